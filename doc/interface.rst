@@ -223,15 +223,15 @@ Registers are 32 bits wide. Fields not listed read as zero and ignore writes. Ev
 Top registers
 ~~~~~~~~~~~~~
 
-==========================  ======  ======  ==========================================================
-address                     name    access  fields
-==========================  ======  ======  ==========================================================
-``0x0000``                  ID      RO      ``0x43514501``
-``0x0010``                  WINDOW_LO  RW   31:21 window base bits 31:21
-``0x0014``                  WINDOW_HI  RW   31:0 window base bits 63:32
-``0x0018``                  DROPPED  RW     15:0 beats outside the window, saturating; a write clears it
-``0x0100 + 4v``, v < 32     NTF_CFG  RW     7:0 count threshold, 25:16 timeout, 31 enable
-==========================  ======  ======  ==========================================================
+=======================  =========  ======  ============================================================
+address                  name       access  fields
+=======================  =========  ======  ============================================================
+``0x0000``               ID         RO      ``0x43514501``
+``0x0010``               WINDOW_LO  RW      31:21 window base bits 31:21
+``0x0014``               WINDOW_HI  RW      31:0 window base bits 63:32
+``0x0018``               DROPPED    RW      15:0 beats outside the window, saturating; a write clears it
+``0x0100 + 4v``, v < 32  NTF_CFG    RW      7:0 count threshold, 25:16 timeout, 31 enable
+=======================  =========  ======  ============================================================
 
 Slice registers
 ~~~~~~~~~~~~~~~

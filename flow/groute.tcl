@@ -34,7 +34,12 @@ route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Let hold repair cost setup where the level asks for it
+set hold_options {}
+if {[info exists hold_repair_allow_setup_violations] && $hold_repair_allow_setup_violations} {
+  lappend hold_options -allow_setup_violations
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_timing.rpt

@@ -3,13 +3,13 @@ Flat timing, core skew and insertion delay
 
 Sign-off times the top with the slice's Liberty view and each slice on its own. Three checks of the project time the whole engine flat instead, with the slice netlist linked under each of ``u_slice_0`` to ``u_slice_7``:
 
-=======================  ==========================================================  ===================================
-make target              what it judges                                              limit
-=======================  ==========================================================  ===================================
-``check-flat-timing``    setup and hold in ``func`` and ``shift``, at SS and FF       no negative slack
-``check-core-skew``      ``core_clk`` arrival at every register and memory clock pin  100 ps (top 40, slice 40, between 20)
-``check-insertion-delay`` ``core_clk`` arrival from the top's pin, split at the slices  300 ps (top 160, slice 140)
-=======================  ==========================================================  ===================================
+=========================  ============================================================  =====================================
+make target                what it judges                                                limit
+=========================  ============================================================  =====================================
+``check-flat-timing``      setup and hold in ``func`` and ``shift``, at SS and FF        no negative slack
+``check-core-skew``        ``core_clk`` arrival at every register and memory clock pin   100 ps (top 40, slice 40, between 20)
+``check-insertion-delay``  ``core_clk`` arrival from the top's pin, split at the slices  300 ps (top 160, slice 140)
+=========================  ============================================================  =====================================
 
 Each writes ``build/checks/NAME.txt`` and prints one ``CHECK`` line, and fails on a miss and on any input that it cannot read. Each has a ``-bad`` target that passes only if the check refuses a damaged input with the expected message:
 
@@ -51,19 +51,19 @@ Run on the placed top and the slice after its tree
 
 The checks were run on the placed top (``4_place.v``, no clock tree yet) and the slice after its tree (``5_cts.v``), with placement estimates of both, in the ``func`` session at SS only. The slice checkpoint was rewritten by the flow while these runs went on, so the second run read a slice estimate that no longer matched its netlist (4,800 drivers without parasitics, against 2,216 in the first).
 
-================================================  ===============  ===============
-figure (func, SS, estimated parasitics)           first run        second run
-================================================  ===============  ===============
-setup WNS                                         -17,723.7 ps     -21,536.5 ps
-setup endpoints failing                           48,890           22,128
-hold WNS                                          -20,096.9 ps     -21,398.3 ps
-global spread of ``core_clk`` arrival             not measured     18,789.4 ps
-largest spread inside one slice (``u_slice_6``)   not measured     18,400.7 ps
-slice mean against the top's mean (``u_slice_1``) not measured     10,428.5 ps
-top's part of the insertion delay                 not measured     157.0 ps
-slice's part of the insertion delay, max          not measured     18,706.2 ps
-insertion delay to any core register, max         not measured     19,091.6 ps
-================================================  ===============  ===============
+=================================================  ============  ============
+figure (func, SS, estimated parasitics)            first run     second run
+=================================================  ============  ============
+setup WNS                                          -17,723.7 ps  -21,536.5 ps
+setup endpoints failing                            48,890        22,128
+hold WNS                                           -20,096.9 ps  -21,398.3 ps
+global spread of ``core_clk`` arrival              not measured  18,789.4 ps
+largest spread inside one slice (``u_slice_6``)    not measured  18,400.7 ps
+slice mean against the top's mean (``u_slice_1``)  not measured  10,428.5 ps
+top's part of the insertion delay                  not measured  157.0 ps
+slice's part of the insertion delay, max           not measured  18,706.2 ps
+insertion delay to any core register, max          not measured  19,091.6 ps
+=================================================  ============  ============
 
 Every figure is dominated by the top's ``core_clk`` net, which is still one placed net from the west pin to about 1,100 pins and the eight slices. Its estimated wire delay reaches about 19 ns at the east end, so all three checks fail by far, as they must until the top's tree is built. The numbers say nothing yet about the design's skew or boundary paths.
 

@@ -3,33 +3,33 @@ Runs
 
 Each row is a run that decided something. Slack is at the SS corner (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, and hold at the FF corner with 8 ps, both with ideal clocks before the clock tree and propagated clocks after it. The memories have a typical view only, so every figure that passes through them is an estimate. A dash means that the stage did not produce the figure. The commit is the one whose flow and RTL the run used. Overflow is that of a global route, after three congestion rounds where the row says so. ``signoff.csv`` is written by ``signoff run --record``, one line of figures for each run with that flag; the slice's first run there predates the fix of the final stage's patches. The pictures in pictures/ are written by the flow (``flow/place.tcl`` for the slice, ``make top-picture`` for the top by unit) and reduced with ImageMagick.
 
-==========================  =====  ==========  =============  ==========  ==========  ==========  ========  =====  ===================  ===============================
-run                         level  stage       WNS (ps)       TNS (ps)    hold (ps)   overflow    DRC       cells  area (um2)           record
-==========================  =====  ==========  =============  ==========  ==========  ==========  ========  =====  ===================  ===============================
-2ec0c17 32 queues           slice  placement   +40.9          0           met         --          --        20,157 13,292 core, 52.5%  slice_placement.rst
-7a7e579 42 queues           slice  placement   -11.8          -19         met         --          --        --     13,292 core          slice_placement.rst
-a36abf5 42 queues           slice  placement   -6.5           -13.4       +9.7        --          --        23,196 13,292 core, 55.9%  slice_placement.rst
-0d5beef RTL fixes           slice  placement   +42.9          0           +9.9        --          --        23,256 13,292 core, 56.3%  slice_placement.rst
-0d5beef tree trial          slice  clock tree  +0.1           0           +10.0       --          --        --     --                   slice_placement.rst
-e279b63 170 um wide         slice  placement   +42.2          0           +9.7        --          --        23,220 14,138 core, 52.9%  slice_placement.rst
-aa6c510 tree trial          slice  clock tree  -84.9          -1,890      +10         --          --        --     58.3%                slice_clock_tree_trial.rst
-2a71c06 memory clocks       slice  clock tree  +9.9           0           +10.0       --          --        25,375 14,138 core, 55.2%  slice_route.rst
-2a71c06 split nets          slice  global rte  -9.7           -243.8      +9.5        0           --        25,558 14,138 core, 55.3%  slice_route.rst
-4b409df first top           top    placement   -414.3         -6,906.6    +10.3       --          --        53,125 156,921 core, 76.6% top_placement.rst
-f5d550e RTL fixes           top    placement   +42.0          0           +10.1       --          --        51,954 156,921 core, 76.5% top_placement.rst
-e279b63 170 um slices       top    placement   +41.1          0           +10.4       --          --        52,415 165,873 core, 76.6% top_placement.rst
-e279b63 3 rounds            top    global rte  --             --          --          22,206      --        --     --                   top_route_trial.rst
-3dd9429 notify regions      top    placement   +26.9          0           +9.8        2,435       --        --     --                   top_route_trial.rst
-b89953d M2 0.25 M3 0.15     slice  clock tree  +9.9           0           +10.0       --          --        --     14,138 core, 55.2%   slice_route.rst
-b89953d M2 0.25 M3 0.15     slice  global rte  -95.9          -25,860.7   -18.8       0           --        --     14,138 core, 55.5%   slice_route.rst
-b89953d M2 0.25 M3 0.15     slice  det. route  -131.7         -44,644.4   -10.6       --          5         --     --                   slice_route.rst
-6c9e00d ECO stage           slice  ECO         -71.6          -6,959.7    -1.3        --          21        25,794 --                   slice_route.rst
-7cbd7c8 sign-off            slice  final       -71.6          -6,960      -1.3        --          21        25,794 14,138 core          slice_route.rst
-d8a5075 spine, 3 rounds    top    placement   --             --          --          103         --        --     --                   top_route.rst
-6d01953 gates split         top    placement   +41.2          0           +10.8       --          --        52,066 173,848 core, 73.1%  top_route.rst
-6d01953 tree, 3 rounds     top    clock tree  -164.8         -7,729.8    +9.5        261         --        59,571 173,848 core, 73.7%  top_route.rst
-6d01953 gates split         top    global rte  -131.3         -56,990.6   -59.4       0           --        63,177 173,848 core, 73.9%  top_route.rst
-==========================  =====  ==========  =============  ==========  ==========  ==========  ========  =====  ===================  ===============================
+=======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
+run                      level  stage       WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  cells   area (um2)           record
+=======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
+2ec0c17 32 queues        slice  placement   +40.9     0          met        --        --   20,157  13,292 core, 52.5%   slice_placement.rst
+7a7e579 42 queues        slice  placement   -11.8     -19        met        --        --   --      13,292 core          slice_placement.rst
+a36abf5 42 queues        slice  placement   -6.5      -13.4      +9.7       --        --   23,196  13,292 core, 55.9%   slice_placement.rst
+0d5beef RTL fixes        slice  placement   +42.9     0          +9.9       --        --   23,256  13,292 core, 56.3%   slice_placement.rst
+0d5beef tree trial       slice  clock tree  +0.1      0          +10.0      --        --   --      --                   slice_placement.rst
+e279b63 170 um wide      slice  placement   +42.2     0          +9.7       --        --   23,220  14,138 core, 52.9%   slice_placement.rst
+aa6c510 tree trial       slice  clock tree  -84.9     -1,890     +10        --        --   --      58.3%                slice_clock_tree_trial.rst
+2a71c06 memory clocks    slice  clock tree  +9.9      0          +10.0      --        --   25,375  14,138 core, 55.2%   slice_route.rst
+2a71c06 split nets       slice  global rte  -9.7      -243.8     +9.5       0         --   25,558  14,138 core, 55.3%   slice_route.rst
+4b409df first top        top    placement   -414.3    -6,906.6   +10.3      --        --   53,125  156,921 core, 76.6%  top_placement.rst
+f5d550e RTL fixes        top    placement   +42.0     0          +10.1      --        --   51,954  156,921 core, 76.5%  top_placement.rst
+e279b63 170 um slices    top    placement   +41.1     0          +10.4      --        --   52,415  165,873 core, 76.6%  top_placement.rst
+e279b63 3 rounds         top    global rte  --        --         --         22,206    --   --      --                   top_route_trial.rst
+3dd9429 notify regions   top    placement   +26.9     0          +9.8       2,435     --   --      --                   top_route_trial.rst
+b89953d M2 0.25 M3 0.15  slice  clock tree  +9.9      0          +10.0      --        --   --      14,138 core, 55.2%   slice_route.rst
+b89953d M2 0.25 M3 0.15  slice  global rte  -95.9     -25,860.7  -18.8      0         --   --      14,138 core, 55.5%   slice_route.rst
+b89953d M2 0.25 M3 0.15  slice  det. route  -131.7    -44,644.4  -10.6      --        5    --      --                   slice_route.rst
+6c9e00d ECO stage        slice  ECO         -71.6     -6,959.7   -1.3       --        21   25,794  --                   slice_route.rst
+7cbd7c8 sign-off         slice  final       -71.6     -6,960     -1.3       --        21   25,794  14,138 core          slice_route.rst
+d8a5075 spine, 3 rounds  top    placement   --        --         --         103       --   --      --                   top_route.rst
+6d01953 gates split      top    placement   +41.2     0          +10.8      --        --   52,066  173,848 core, 73.1%  top_route.rst
+6d01953 tree, 3 rounds   top    clock tree  -164.8    -7,729.8   +9.5       261       --   59,571  173,848 core, 73.7%  top_route.rst
+6d01953 gates split      top    global rte  -131.3    -56,990.6  -59.4      0         --   63,177  173,848 core, 73.9%  top_route.rst
+=======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
 

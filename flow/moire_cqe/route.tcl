@@ -10,6 +10,13 @@ set clock_layers M4-$max_routing_layer
 set layer_adjustments {M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 set route_setup_margin 0
+
+# Hold repair at global route may cost setup
+# Without it the first top run stopped its hold repair after one buffer (RSZ-0064) and left -59.4 ps
+# at FF between the doorbell merge's queue registers and at the snoop inputs, while setup at SS still
+# failed on 1,187 endpoints. A hold miss cannot be traded for clock period, so hold goes first here.
+set hold_repair_allow_setup_violations 1
+
 set route_end_iteration 64
 set route_threads 8
 
