@@ -472,8 +472,9 @@ package cqe_ref_model_pkg;
       end
     endfunction
 
-    // Notification first seen at seen_edge, so loaded into the output register one edge earlier
-    function void notification_taken(int vector, int count, longint seen_edge);
+    // Notification first seen at seen_edge. It entered the output stage, where its count was taken,
+    // at one edge from entered_edge to seen_edge - 1, so each bound is checked at the end that holds it.
+    function void notification_taken(int vector, int count, longint seen_edge, longint entered_edge);
       longint load_edge;
       int taken_before;
       int taken_long_before;
@@ -488,7 +489,7 @@ package cqe_ref_model_pkg;
       foreach (notify_takes[vector][i]) begin
         if (notify_takes[vector][i] <= load_edge - 1)
           taken_before++;
-        if (notify_takes[vector][i] <= load_edge - 3)
+        if (notify_takes[vector][i] <= entered_edge - 3)
           taken_long_before++;
       end
       notifications_taken++;

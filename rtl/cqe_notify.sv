@@ -30,6 +30,10 @@ module cqe_notify
   localparam int SEARCH_BITS = 2 * VECTORS;
   localparam int SEARCH_STAGES = $clog2(SEARCH_BITS);
 
+  // One credit for each place of the output stage
+  localparam int STAGE_CREDITS = 2;
+  localparam int CREDIT_BITS = $clog2(STAGE_CREDITS + 1);
+
   logic [VECTORS-1:0][1:0]     increment;
   logic [VECTORS-1:0][7:0]     count;
   logic [VECTORS-1:0]          due;
@@ -45,19 +49,29 @@ module cqe_notify
   logic [VECTOR_BITS-1:0]      winner;
   logic                        winner_valid;
 
-  logic                        output_clk;
+  logic                        choice_clk;
   logic                        choice_valid;
   logic [VECTOR_BITS-1:0]      choice_vector;
   logic [VECTOR_BITS-1:0]      last_vector;
   logic                        offer_valid;
+  logic [7:0]                  offer_count;
   logic [1:0]                  choice_increment;
 
-  logic                        ready_seen;
-  logic                        shown_seen;
-  logic                        offer_seen;
+  logic [CREDIT_BITS-1:0]      credits;
+  logic                        credit_return;
+  logic                        credit_open;
+  logic                        handover;
+  logic                        handover_seen;
   logic [VECTOR_BITS-1:0]      offer_vector_seen;
   logic [1:0]                  offer_increment_seen;
   logic                        loaded;
+
+  logic                        output_clk;
+  logic                        queue_clk;
+  logic                        queued_valid;
+  logic [VECTOR_BITS-1:0]      queued_vector;
+  logic [7:0]                  queued_count;
+  logic                        taken;
 
   // Count and time each vector
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_vector
@@ -136,9 +150,53 @@ module cqe_notify
 
   // Offer the choice only while its vector is still due and enabled
   assign offer_valid      = choice_valid && due_seen[choice_vector] && vector_enable[choice_vector];
+  assign offer_count      = count[choice_vector];
   assign choice_increment = 2'(counted_valid[0] && (counted_vector[0] == choice_vector)) + 2'(counted_valid[1] && (counted_vector[1] == choice_vector));
 
-  // The ready pin loads the output and choice registers through the clock gate enable only
+  // Hand the offer over while a place is free, taking a returned credit at once
+  assign credit_open = (credits != '0) || credit_return;
+  assign handover    = offer_valid && credit_open;
+
+  // Choose again after a handover or a stale offer, never while an offer waits for a credit
+  cqe_clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (credit_open || !offer_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      last_vector  <= '0;
+    end else begin
+      choice_valid <= winner_valid;
+      if (winner_valid) begin
+        last_vector <= winner;
+      end
+    end
+    choice_vector <= winner;
+  end
+
+  // Count credits and record each handover for the count restart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits       <= CREDIT_BITS'(STAGE_CREDITS);
+      credit_return <= 1'b0;
+      handover_seen <= 1'b0;
+    end else begin
+      credits       <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(handover);
+      credit_return <= taken;
+      handover_seen <= handover;
+    end
+    offer_vector_seen    <= choice_vector;
+    offer_increment_seen <= choice_increment;
+  end
+
+  assign loaded = handover_seen;
+
+  // Output stage at the east end. The ready pin reaches only the registers below, each
+  // through one gate, and the credits keep a handover from meeting a full stage.
   cqe_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (ntf_ready || !ntf_valid || !rst_n),
@@ -146,39 +204,38 @@ module cqe_notify
     .gated_clk   (output_clk)
   );
 
-  // Load the chosen vector and its count, and choose the next one
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
-      ntf_valid    <= 1'b0;
-      choice_valid <= 1'b0;
-      last_vector  <= '0;
+      ntf_valid <= 1'b0;
     end else begin
-      ntf_valid    <= offer_valid;
-      choice_valid <= winner_valid;
-      if (winner_valid) begin
-        last_vector <= winner;
-      end
+      ntf_valid <= queued_valid || handover;
     end
-    ntf_vector    <= choice_vector;
-    ntf_count     <= count[choice_vector];
-    choice_vector <= winner;
+    ntf_vector <= queued_valid ? queued_vector : choice_vector;
+    ntf_count  <= queued_valid ? queued_count : offer_count;
   end
 
-  // Record whether the output register loaded
+  // Hold a second notification while the first waits on the port
+  cqe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (ntf_ready || !queued_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queued_vector <= choice_vector;
+    queued_count  <= offer_count;
+  end
+
+  // Track the second place and register each transfer for its credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_seen <= 1'b0;
-      shown_seen <= 1'b0;
-      offer_seen <= 1'b0;
+      queued_valid <= 1'b0;
+      taken        <= 1'b0;
     end else begin
-      ready_seen <= ntf_ready;
-      shown_seen <= ntf_valid;
-      offer_seen <= offer_valid;
+      queued_valid <= (ntf_valid && !ntf_ready) ? (queued_valid || handover) : (queued_valid && handover);
+      taken        <= ntf_valid && ntf_ready;
     end
-    offer_vector_seen    <= choice_vector;
-    offer_increment_seen <= choice_increment;
   end
-
-  assign loaded = (ready_seen || !shown_seen) && offer_seen;
 
 endmodule

@@ -159,6 +159,7 @@ module moire_cqe_tb;
   bit            notify_taken_before = 1'b0;
   logic [12:0]   notify_data_before = '0;
   longint        notify_first_seen = 0;
+  longint        notify_entered_from = 0;
   longint        lane_takes_total = 0;
   longint        lane_takes_by_lane[2] = '{0, 0};
   longint        lane_takes_by_slice[2][SLICES];
@@ -367,13 +368,17 @@ module moire_cqe_tb;
       // Check the notifications
       if (notify_valid_before && !notify_taken_before && (!ntf_valid || {ntf_vector, ntf_count} != notify_data_before))
         fail($sformatf("notification %h dropped or changed before it was taken", notify_data_before));
-      if (ntf_valid && (!notify_valid_before || notify_taken_before))
+      // Bound the edge on which a notification entered the output stage. After an empty cycle it
+      // entered on the edge before it shows, but after a take it may have waited behind the one taken.
+      if (ntf_valid && (!notify_valid_before || notify_taken_before)) begin
+        notify_entered_from = notify_valid_before ? notify_entered_from + 1 : edge_count - 1;
         notify_first_seen = edge_count;
+      end
       notify_valid_before = ntf_valid;
       notify_taken_before = ntf_valid && ntf_ready;
       notify_data_before = {ntf_vector, ntf_count};
       if (ntf_valid && ntf_ready) begin
-        model.notification_taken(int'(ntf_vector), int'(ntf_count), notify_first_seen);
+        model.notification_taken(int'(ntf_vector), int'(ntf_count), notify_first_seen, notify_entered_from);
         notifications.push_back('{int'(ntf_vector), int'(ntf_count), notify_first_seen});
       end
 

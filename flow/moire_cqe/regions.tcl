@@ -42,7 +42,7 @@ proc region_of {name} {
     u_ingress.* ingress u_broadcast.* ingress snp_credit* ingress ctx_ready* ingress dropped* ingress
     u_cfg_bridge.g_vector* notify u_cfg_bridge.vector_* notify u_notify.g_vector* notify u_notify.count* notify
     u_notify.due* notify u_notify.choice* notify u_notify.last_vector* notify u_notify.offer* notify
-    u_notify.ready_seen* notify u_notify.shown_seen* notify
+    u_notify.handover* notify u_notify.credit* notify u_notify.u_choice_gate* notify
     u_reset_sync.ingress_stage* ingress u_reset_sync.broadcast_stage* ingress
     u_reset_sync.gather_stage* lane u_reset_sync.doorbell_stage* doorbell u_reset_sync.notify_stage* notify
     u_cfg_bridge.window_* ingress
@@ -60,8 +60,9 @@ proc region_of {name} {
 # Draw the regions along the spine, west to east
 # Each slice's gather buffer and response register face its output pins on its own side of the
 # spine. The notification unit sits between columns 0 and 1, near the bridge that writes its
-# settings, and keeps its choice and offer registers, so that only a few narrow buses join it to
-# the lane stage and the output registers at the east end. Beside column 2 its 32-way selects
+# settings, and keeps its choice, offer and credit registers, so that only a few narrow buses join
+# it to the lane stage and its output stage at the east end. The output stage (ntf_*, queued_*
+# and taken) falls to the doorbell box with the rest of u_notify. Beside column 2 its 32-way selects
 # shared one 75 um stretch with the completion wires of slices 4 and 5, which global route could
 # not clear. The lane stage takes the upper two thirds of the east end, under the lane window.
 set lane_bottom [expr {$spine_bottom + $spine_height / 3}]
