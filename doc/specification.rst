@@ -40,7 +40,7 @@ The synthesized counts are all cells of the mapped netlist at SS, without the me
      - a doorbell buffer beside each slice, a merge for each spine half, the output stage onto ``db_``
    * - ``cqe_notify``
      - top
-     - 32 notification vectors with count and timer coalescing, a choice register for the next due vector
+     - 32 notification vectors with count and timer coalescing, a choice register for the next due vector, a two-place output stage onto ``ntf_``
    * - ``cqe_cfg_bridge``
      - top
      - register port, clock crossing, top registers, the slices' response registers
@@ -169,7 +169,7 @@ The top starts each reset with ``BEAT_CREDITS`` (6) beat credits, ``CONTEXT_CRED
 Flow control
 ------------
 
-Each stream that crosses between the top and a slice is flow-controlled by credits, and so are the two long links inside the top from the half merges to the output stages. A credit is spent on the edge that loads the first register of its loop. It comes back through the loop's registers to the spender's counter, and it can be spent again in the cycle after the counter has taken it. Where the spender also takes a credit straight from its return register, as the context and output-stage loops do, that register ends the loop instead of the counter. A loop of L registers therefore needs L credits to carry one transfer per cycle, and with D credits it carries at most D / L per cycle. The receiving buffer has one place for each credit, so it never overflows. If you add a register to a loop, recount it and deepen its buffer to match.
+Each stream that crosses between the top and a slice is flow-controlled by credits, and so are the long links inside the top from the half merges to the output stages and from the notification unit to its output stage. A credit is spent on the edge that loads the first register of its loop. It comes back through the loop's registers to the spender's counter, and it can be spent again in the cycle after the counter has taken it. Where the spender also takes a credit straight from its return register, as the context and output-stage loops do, that register ends the loop instead of the counter. A loop of L registers therefore needs L credits to carry one transfer per cycle, and with D credits it carries at most D / L per cycle. The receiving buffer has one place for each credit, so it never overflows. If you add a register to a loop, recount it and deepen its buffer to match.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +217,12 @@ Each stream that crosses between the top and a slice is flow-controlled by credi
      - 4
      - 4 for each lane (or the doorbell stream) and half
      - 1 completion per lane and half
+   * - notification
+     - notification choice, output stage of ``ntf_``
+     - output register or queued place, ``taken``, ``credit_return``
+     - 3
+     - 2
+     - 0.67 notifications
 
 Snoop credits
 ~~~~~~~~~~~~~
@@ -248,7 +254,7 @@ The slice's doorbell unit spends a credit when it loads its ``dr_`` output regis
 Output stages
 ~~~~~~~~~~~~~
 
-The lane output registers at the east end load under ``cplN_ready``, and the half merge registers are up to 430 um away, too far to see that ready within the cycle. The lane stage therefore has a queue of 4 entries for each lane and each half, bypassed into the lane output register when it is empty, and each half merge holds 4 credits for each lane. A credit is spent when the half merge register is loaded (edge 10). The entry goes to the lane output register or to the queue at edge 11, and a return register at the lane stage is loaded as the entry leaves the queue. A copy of that register in the half brings the credit back, and the half merge can spend it in the same cycle. The loop has 4 registers, so 4 credits carry one completion per cycle on each lane from each half. The doorbell output stage is built the same way, with one queue for each half.
+The lane output registers at the east end load under ``cplN_ready``, and the half merge registers are up to 430 um away, too far to see that ready within the cycle. The lane stage therefore has a queue of 4 entries for each lane and each half, bypassed into the lane output register when it is empty, and each half merge holds 4 credits for each lane. A credit is spent when the half merge register is loaded (edge 10). The entry goes to the lane output register or to the queue at edge 11, and a return register at the lane stage is loaded as the entry leaves the queue. A copy of that register in the half brings the credit back, and the half merge can spend it in the same cycle. The loop has 4 registers, so 4 credits carry one completion per cycle on each lane from each half. The doorbell output stage is built the same way, with one queue for each half. The notification output stage has two places and its own loop (see Notification choice).
 
 The half merge also applies the lane rule of the interface document (section Lane assignment). It keeps, for each of its slices, the bound lane, the lane of its last grant, the number of completions between the gather buffer and a lane port, and a 16-cycle activity timer. A slice requests its bound lane when its gather buffer holds a completion and either nothing of it is in flight or its last grant was on the bound lane. The request is formed from these registers alone, with no count from the other half in front of it, so the lane rule adds no register between the gather buffer and the half merge register, and the latency stays at 11 and 12 cycles. The lane stage reports every transfer with its lane and slice, and ``cqe_notify`` counts notifications from the same report.
 
@@ -264,7 +270,26 @@ A top register read takes two cycles on the core side. The addressed notificatio
 Notification choice
 ~~~~~~~~~~~~~~~~~~~
 
-``cqe_notify`` chooses the next due vector a cycle ahead. A round robin of logarithmic depth (a prefix OR over two copies of the due flags) loads the chosen vector into a choice register, and in the next cycle its count is selected into the output register. The choice register loads together with the output register and leaves out the vector just loaded, so a vector is never offered twice, and its count restarts as the interface document states. A notification therefore leaves one cycle later after its vector becomes due, because the choice and the count select no longer share a cycle.
+``cqe_notify`` chooses the next due vector a cycle ahead. A round robin of logarithmic depth (a prefix OR over two copies of the due flags) loads the chosen vector into a choice register. The choice is handed to the output stage while the unit holds a credit, and the count of its vector is selected on the way. The vector's count restarts on the edge of the handover, as the interface document states. The choice register loads again after every handover and whenever its vector is no longer due, and it leaves out the vector just handed over, so a vector is never offered twice. A notification leaves one cycle later after its vector becomes due, because the choice and the count select do not share a cycle.
+
+The counters, the due flags, the choice register and the credit count are placed between slice columns 0 and 1, beside the bridge that writes the vector settings. The output stage is placed at the east end beside the ``ntf_`` pins, 450 to 700 um away, too far for ``ntf_ready`` to reach the choice within the cycle. The stage therefore holds two notifications, the output register and one queued place, and the unit holds 2 credits. ``ntf_ready`` drives only the clock gate enables of the output register and the queued place and the ``taken`` register. Every other signal between the two ends goes from a register to a register, except the handover itself, which loads the output stage straight from the choice and the counters.
+
+=====================================================  =====  ============================================================
+register                                               end    loads
+=====================================================  =====  ============================================================
+``g_vector[*].total``, ``g_vector[*].timer``           west   with a count, restarting in the cycle after a handover
+``due_seen``                                           west   every cycle
+``choice_valid``, ``choice_vector``, ``last_vector``   west   with a credit, or while the choice is not due
+``credits``                                            west   every cycle, 2 after reset
+``credit_return``                                      west   from ``taken``
+``handover_seen``, ``offer_vector_seen``               west   every cycle
+``ntf_valid``, ``ntf_vector``, ``ntf_count``           east   while ``ntf_ready`` is high or ``ntf_valid`` is low
+``queued_vector``, ``queued_count``                    east   while ``ntf_ready`` is high or the place is empty
+``queued_valid``                                       east   every cycle
+``taken``                                              east   every cycle, with ``ntf_valid`` and ``ntf_ready``
+=====================================================  =====  ============================================================
+
+A handover goes to the output register when it is empty or taken in that cycle, and otherwise to the queued place, which moves into the output register when that is taken. A credit is spent on the handover edge. The transfer loads ``taken`` on the next edge at the earliest, ``credit_return`` follows a cycle later, and the unit can spend that credit on the edge after. The loop has 3 registers, so the 2 credits carry 0.67 notifications per cycle. A vector that waits for a credit keeps counting, so a slower stream of notifications loses no completion. The notifications in the stage, the credits in ``credits`` and ``credit_return`` and a transfer in ``taken`` always add up to 2, so a handover never meets a full stage.
 
 Context port and throughput
 ---------------------------
@@ -347,6 +372,8 @@ The spine runs along the middle from the west edge to the east edge and holds al
      - what
    * - west end
      - ``cqe_cfg_bridge``, ``cqe_reset_sync``, the clock root, beside the west pins
+   * - between columns 0 and 1
+     - the counters, due flags, choice and credit registers of ``cqe_notify``, near the bridge that writes the vector settings
    * - centre, about 350 um
      - ``cqe_ingress`` and the context input of ``cqe_broadcast``: snoop and context input registers, credit buffer, skid buffer, decode and credit counters, above the south pins
    * - columns 1 and 2
@@ -356,7 +383,7 @@ The spine runs along the middle from the west edge to the east edge and holds al
    * - columns 1 and 3
      - the completion and doorbell half merges of the west and east half
    * - east end
-     - lane stage, ``cqe_doorbell_merge``, ``cqe_notify``, beside the east pins
+     - lane stage, ``cqe_doorbell_merge``, the output stage of ``cqe_notify``, beside the east pins
 
 Each half merge sits at the column of its half that is nearer the east end. A merge in the middle of the east half would send column 3's completions back west across the busiest cut, which would then carry about 1,300 wires instead of 1,019.
 
