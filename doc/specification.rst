@@ -571,7 +571,7 @@ The reference model is a SystemVerilog model of the engine at its ports, built f
    * - ``doorbell``
      - doorbell thresholds, merging while ``db_ready`` is low, disable and set-up with a waiting doorbell
    * - ``notify``
-     - notification count and timer, notifications after their completions, saturation
+     - notification count and timer, notifications after their completions, saturation, round robin, the rate of 0.67 per cycle
    * - ``registers``
      - every register, refused accesses
    * - ``resets``

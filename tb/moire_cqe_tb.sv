@@ -2062,6 +2062,33 @@ module moire_cqe_tb;
       if (total != 80)
         fail($sformatf("vector %0d announced %0d of 80 completions", 6 + i, total));
     end
+
+    // Measure the notification rate while the four vectors stay due, against 2 credits on a loop of 3
+    phase("four vectors due together, ntf_ready high");
+    begin
+      int  first_index;
+      int  last_index;
+      real rate;
+      first_index = notifications.size();
+      for (int n = 0; n < 40; n++)
+        for (int i = 0; i < 4; i++)
+          post_entries(queue_round[i], 2);
+      wait_quiet("notification rate");
+      last_index = notifications.size();
+      rate = 0.0;
+      if (last_index - first_index >= 2)
+        rate = real'(last_index - first_index - 1) /
+               real'(notifications[last_index-1].seen_edge - notifications[first_index].seen_edge);
+      phase($sformatf("%0d notifications, %0.2f per cycle", last_index - first_index, rate));
+      if (rate < 0.6)
+        fail($sformatf("notification rate %0.2f per cycle with ntf_ready high, expected 0.67", rate));
+    end
+    finish_notifications(2);
+    for (int i = 0; i < 4; i++) begin
+      found = notifications_for(6 + i, total);
+      if (total != 160)
+        fail($sformatf("vector %0d announced %0d of 160 completions", 6 + i, total));
+    end
     finish_doorbells();
     check_counters();
   endtask
