@@ -274,9 +274,12 @@ Notification choice
 
 The counters, the due flags, the choice register and the credit count are placed between slice columns 0 and 1, beside the bridge that writes the vector settings. The output stage is placed at the east end beside the ``ntf_`` pins, 450 to 700 um away, too far for ``ntf_ready`` to reach the choice within the cycle. The stage therefore holds two notifications, the output register and one queued place, and the unit holds 2 credits. ``ntf_ready`` drives only the clock gate enables of the output register and the queued place and the ``taken`` register. Every other signal between the two ends goes from a register to a register, except the handover itself, which loads the output stage straight from the choice and the counters.
 
+The lane stage's report of each taken completion (``counted_valid``, ``counted_vector``) crosses about 500 um of spine to reach the counters, and its buffered wire takes about 500 ps. The report is therefore registered beside the counters (``counted_valid_seen``, ``counted_vector_seen``), and the increments, the count restart and the vector clock gate enables are formed from that register. When the counters took the report straight from the lane stage, the placed top missed setup on them by 108 ps at SS. The register puts each completion into its vector's count one cycle later, at the cycle that the interface document gives (section Notifications).
+
 =====================================================  =====  ============================================================
 register                                               end    loads
 =====================================================  =====  ============================================================
+``counted_valid_seen``, ``counted_vector_seen``        west   every cycle
 ``g_vector[*].total``, ``g_vector[*].timer``           west   with a count, restarting in the cycle after a handover
 ``due_seen``                                           west   every cycle
 ``choice_valid``, ``choice_vector``, ``last_vector``   west   with a credit, or while the choice is not due

@@ -483,7 +483,8 @@ package cqe_ref_model_pkg;
       load_edge = seen_edge - 1;
       threshold = int'(notify_config[vector][7:0]);
       timeout = int'(notify_config[vector][25:16]);
-      // Allow the count to trail the lanes by two cycles, since a take may be registered before it is counted
+      // Allow the count to trail the lanes by two cycles, since a take is registered at the lane stage and
+      // again beside the counters before it is counted
       taken_before = 0;
       taken_long_before = 0;
       foreach (notify_takes[vector][i]) begin

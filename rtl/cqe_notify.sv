@@ -34,6 +34,9 @@ module cqe_notify
   localparam int STAGE_CREDITS = 2;
   localparam int CREDIT_BITS = $clog2(STAGE_CREDITS + 1);
 
+  logic [1:0]                  counted_valid_seen;
+  logic [1:0][VECTOR_BITS-1:0] counted_vector_seen;
+
   logic [VECTORS-1:0][1:0]     increment;
   logic [VECTORS-1:0][7:0]     count;
   logic [VECTORS-1:0]          due;
@@ -73,6 +76,17 @@ module cqe_notify
   logic [7:0]                  queued_count;
   logic                        taken;
 
+  // Register the lane report beside the counters, because its wire from the lane stage at the
+  // east end takes about half the cycle and leaves too little for the count logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_valid_seen <= '0;
+    end else begin
+      counted_valid_seen <= counted_valid;
+    end
+    counted_vector_seen <= counted_vector;
+  end
+
   // Count and time each vector
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_vector
     logic                  vector_clk;
@@ -81,7 +95,7 @@ module cqe_notify
     logic [TIMER_BITS-1:0] timer;
     logic                  expired;
 
-    assign increment[vector] = 2'(counted_valid[0] && (counted_vector[0] == VECTOR_BITS'(vector))) + 2'(counted_valid[1] && (counted_vector[1] == VECTOR_BITS'(vector)));
+    assign increment[vector] = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == VECTOR_BITS'(vector))) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == VECTOR_BITS'(vector)));
     assign reload[vector]    = loaded && (offer_vector_seen == VECTOR_BITS'(vector));
     assign chosen[vector]    = choice_valid && (choice_vector == VECTOR_BITS'(vector));
 
@@ -151,7 +165,7 @@ module cqe_notify
   // Offer the choice only while its vector is still due and enabled
   assign offer_valid      = choice_valid && due_seen[choice_vector] && vector_enable[choice_vector];
   assign offer_count      = count[choice_vector];
-  assign choice_increment = 2'(counted_valid[0] && (counted_vector[0] == choice_vector)) + 2'(counted_valid[1] && (counted_vector[1] == choice_vector));
+  assign choice_increment = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == choice_vector)) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == choice_vector));
 
   // Hand the offer over while a place is free, taking a returned credit at once
   assign credit_open = (credits != '0) || credit_return;
