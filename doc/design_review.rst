@@ -50,7 +50,7 @@ Each row is a fault that a concrete case showed in the design, with its severity
    * - R8
      - Slice area headroom. A slice of 150 x 86.4 um at 53% leaves 76 um2 of spare cell area, which the taps alone use. Growth of 8 to 24% for scan, repair and the tree, and about 3,000 hold buffers on macro inputs, put the placed slice at 54 to 58%.
      - high
-     - The slice was planned at 160 x 86.4 um with 16% growth allowed. At 42 queues the placed slice is at 56.3%, so its width is set at RTL freeze, about 170 um for 53%. The pin channels leave room for the hold buffers.
+     - The slice was planned at 160 x 86.4 um with 16% growth allowed. At 42 queues the placed slice is at 56.3%, so its width was set to 170 um for 53%, and the outline was fixed from it at RTL freeze (commit 90315a8). The pin channels leave room for the hold buffers.
      - utilization script on the placed slice (run record "Slice placement"), outline fixed from it at RTL freeze
    * - R9
      - Spine routing. With an 8-to-2 merge at the east end, about 1,250 wires cross the cut just west of the last column, against about 650 usable tracks in a 28 um spine. The overflow needs M7 drops over the north-east slice, which the rev A lane wires also need.

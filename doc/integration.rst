@@ -1,7 +1,7 @@
 Moire-CQE integration notes
 ===========================
 
-Moire-CQE is a hardened block of about 700 um by 225 um that you place once for each downstream PCIe port group of the chip. It takes the posted writes snooped on that port group and returns checked completions, doorbell requests and notifications to the processor complex. Its ports and registers are given in the Moire-CQE interface document, and its construction in the Moire-CQE specification. This note gives what you need to place, clock, power and time the block in the chip. Two revisions are delivered, which differ only in where the completion lanes leave the block and in two port budgets. The outline is final at RTL freeze, and its width can grow to about 740 um if the slices inside it are widened.
+Moire-CQE is a hardened block of 738.944 um by 235.98 um that you place once for each downstream PCIe port group of the chip. It takes the posted writes snooped on that port group and returns checked completions, doorbell requests and notifications to the processor complex. Its ports and registers are given in the Moire-CQE interface document, and its construction in the Moire-CQE specification. This note gives what you need to place, clock, power and time the block in the chip. Two revisions are delivered, which differ only in where the completion lanes leave the block and in two port budgets. The outline is fixed since RTL freeze.
 
 Views
 -----

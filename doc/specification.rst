@@ -11,7 +11,7 @@ Levels and units
 =====  ==============  =================================  =============  ==================  ==========
 level  module          instances                          planned cells  synthesized cells   routes on
 =====  ==============  =================================  =============  ==================  ==========
-top    ``moire_cqe``   1                                  17,000         47,944              M1 to M7
+top    ``moire_cqe``   1                                  17,000         48,074              M1 to M7
 slice  ``cqe_slice``   8, ``u_slice_0`` to ``u_slice_7``  22,000 each    23,078 each         M1 to M5
 =====  ==============  =================================  =============  ==================  ==========
 
@@ -336,7 +336,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is about 739 um by 236 um. Four slice columns, numbered 0 to 3 from west to east, sit between five plain channels of at most 12 um (4 x 170 + 5 x 12 = 740 um). The columns are 181.872 um apart, the slice and a channel rounded down to the 0.432 um step that the sites and the M5 tracks share, so the channels are 11.87 um between columns and 11.66 um at the west and east edges, and the width is 738.944 um. The north row is placed at R0 and the south row at MX, so every slice faces the spine with its pin edge. The height is two rows and the spine, with a narrow channel at the north and south edges: 5.13 + 86.4 + 52.92 + 86.4 + 5.13 = 235.98 um. The width follows the slice, which was widened from 160 um after its placement (see Slice below), and the spine was raised from 42.12 um after the first global routes of the top (see Spine height below), so the outline is 738.944 x 235.98 um (174,376 um2), 3.1 to 1. The outline joins the locked limits at RTL freeze, from the first slice placement.
+The outline is about 739 um by 236 um. Four slice columns, numbered 0 to 3 from west to east, sit between five plain channels of at most 12 um (4 x 170 + 5 x 12 = 740 um). The columns are 181.872 um apart, the slice and a channel rounded down to the 0.432 um step that the sites and the M5 tracks share, so the channels are 11.87 um between columns and 11.66 um at the west and east edges, and the width is 738.944 um. The north row is placed at R0 and the south row at MX, so every slice faces the spine with its pin edge. The height is two rows and the spine, with a narrow channel at the north and south edges: 5.13 + 86.4 + 52.92 + 86.4 + 5.13 = 235.98 um. The width follows the slice, which was widened from 160 um after its placement (see Slice below), and the spine was raised from 42.12 um after the first global routes of the top (see Spine height below), so the outline is 738.944 x 235.98 um (174,376 um2), 3.1 to 1. This outline is fixed at RTL freeze (see RTL freeze below).
 
 Slice
 ~~~~~
@@ -356,7 +356,7 @@ at 53% utilization                                             13,827
 
 A slice of 160 um by 86.4 um (320 rows, 13,824 um2) would hold this at 53.0%. Utilization here is standard cells and macros over the slice core, measured on the placed slice before the clock tree.
 
-The placed slice at 42 queues, after its timing fixes, came to 56.3% at 160 um (run record "Slice placement"). Because the cells and the macros both keep their area, 53% needs 160 x 56.3 / 53 = 170 um. The slice is therefore 170 um by 86.4 um, and it places at 52.9% (same record). The width is confirmed at RTL freeze.
+The placed slice at 42 queues, after its timing fixes, came to 56.3% at 160 um (run record "Slice placement"). Because the cells and the macros both keep their area, 53% needs 160 x 56.3 / 53 = 170 um. The slice is therefore 170 um by 86.4 um, and it places at 52.9% (same record). The slice RTL did not change after that, and the placed slice of the frozen RTL came to 53.08% (``make check-slice-utilization``, run record "Slice clock tree and routing").
 
 The eight macros sit against the far edge in four facing pairs. Each pair turns its pin edges into one shared channel (``MY`` on the west, ``R0`` on the east). The two context pairs are at the west end, nearest the lookup logic, and the two reorder pairs at the east end. The channel widths are shared out by the pins that face each channel, and soft blockages keep placement out of them for the hold buffers. The logic fills the band between the macros and the spine edge, about 43 um deep under the context banks and 51 um under the reorder macros.
 
@@ -598,6 +598,13 @@ channel widths           plain channels of the top                              
 =======================  ==========================================================  ===============================
 
 A short script in CI also holds the placed design and the flow's settings to the floorplan and scan plan: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 90315a8. Its last two changes are at the top: the notification output stage with its credits, and the register of the lane report beside the notification counters (see Notification choice). The slice RTL has not changed since commit b89953d. At freeze the testbench passes 16 of 16 runs at the top with 100% of lines and 99.1% of branches covered, and the slice reaches 100% of lines and 97.7% of branches (run record "Code coverage"). A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+The outline is fixed at freeze from the placed slice. At 53% utilization the slice is 170 um by 86.4 um, so the outline is 738.944 um wide and 235.98 um high, 174,376 um2.
 
 Revision B
 ----------

@@ -71,9 +71,8 @@ What is not met or not yet run, each with its record. The slice's failing sign-o
 - The slice's final netlist gives each `scan_out` a second driver (a placeholder that the scan stitch left in place). `flow/scan_stitch.tcl` is fixed, but the slice in the build predates the fix. Two tie-high nets into memory pins were split into channel buffers with 129 loads each and break the slew limit; `flow/split_memory_nets.tcl` now leaves constant nets to the tie repair, also after the slice in the build was made. Both fixes rerun the slice from global placement, which was not done this session.
 - Skew through the hierarchy (100 ps) has not been measured flat on routed netlists, and the insertion delay of the specification (300 ps) is not met at either level's tree.
 - The top's ECO stage has not been run; the full reroute that it makes would take about an hour at the top.
-- RTL freeze is not declared. The notification unit now has a two-place output stage at the east end with credits to the choice registers (specification, Notification choice), so `ntf_ready` reaches only registers beside its pin. The top has not been placed or routed with this change, so the `ntf_ready` figures above are from the old RTL. The counters' miss from the lane stage (108 ps at placement) is answered by a register of the lane report beside the counters, which has not been placed yet either.
-- The outline is 738.944 by 235.98 um (174,376 um2, 3.1 to 1) since the spine was raised to 52.92 um (specification, Spine height). It is fixed at RTL freeze.
-- The top synthesizes to 48,074 cells (47,939 before the register of the lane report beside the notification counters, 47,884 before the notification output stage) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
+- RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes; the frozen RTL has not been taken through the top's flow yet (runs/top_route.rst).
+- The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR estimate at the slices' pins was 2.4%, over the top's 1.5% share (an estimate on the 42.12 um spine, not a sign-off figure).
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
 - Mutants survive at both levels within the bars (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
