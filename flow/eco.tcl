@@ -67,6 +67,9 @@ unset_case_analysis [get_ports scan_en]
 # The clock gates may now take a faster flavour or size, since the tree is built and their enables
 # end many of the worst paths (ICGx1 at RVT needs 74 ps of setup at SS).
 unset_dont_use [get_lib_cells */ICG*]
+# Repair slew and load first: the fifth slice run, with timing repair alone here, ended with a BUFx5 of the
+# reset tree driving 109 loads at 0.72 ns of slew at SS.
+repair_design
 # Buffers are not removed: merging two nets stopped the incremental global route (GRT-0013).
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
