@@ -123,3 +123,43 @@ drc             2 M4 spacing markers (M4.S.1) in the same stretch; the deck ran 
 It passed placement, grid, size, design, crossings, equivalence with the synthesized netlist and with the RTL (4,455 registers' next states, clocks and resets proved), parasitics, corners, macros, exceptions, constraints, SDC, bench, gate-level simulation, coverage, mutants (90%, control 100%), power (63.18 mW at TT on the workload test) and static IR drop (0.42% on VDD and 0.73% on VSS, supplies ideal at the slice's M5 pins). Port-register skew was 28.4 ps against the 47.05 ps allowed. Each failing item stands in ``signoff/pending`` with its cause, and the same run repeated with that list ended SIGNOFF OPEN.
 
 The structure and electrical failures come from two flow scripts: the scan stitch left the placeholder that had driven each ``scan_out`` (fixed in 7cbd7c8, after this slice was built), and ``flow/split_memory_nets.tcl`` split constant nets too (fixed in 3996e65, also after this slice was built; checked on a scratch placement of the slice, where 166 nets were split instead of 168 and the ties fanned out to 256 cells). The routing, LVS and DRC failures are the detailed route's leftovers in one stretch of about 15 x 12 um, which has failed in every route of this floorplan; lower density there, for example padding on the select cells or a partial placement blockage, is the next step. The scan shift of the final slice netlist passes on all four chains (``scripts/check_scan_shift.py --levels cqe_slice``, run outside make on ``build/cqe_slice/6_final.v``).
+
+Fifth run, with the scan and channel-split fixes
+------------------------------------------------
+
+The slice was built again from global placement with the two script fixes (the scan stitch removes the placeholder on each ``scan_out``, and the memory channel split leaves constant nets to the tie repair), by ``make slice-final slice-abstract slice-gds`` on the flow of commit 6843244. The split now took 166 nets, and the tie nets fanned out to a tie cell each. A first attempt stopped in its global route stage, because ``flow/groute.tcl`` was edited while the stage was reading it; the stage was run again from its start.
+
+=================================  ==============  ==============  ==============  ==============
+figure                             placement       clock tree      global route    detailed route
+=================================  ==============  ==============  ==============  ==============
+WNS at SS (ps)                     +42.1           +9.9            -32.9           -87.2 (extracted)
+TNS at SS (ps)                     0               0               -177.5          -27,517.5
+hold at FF (ps)                    +10.1           +10.0           +10.0           +0.2
+overflow / router violations       --              --              0               20
+=================================  ==============  ==============  ==============  ==============
+
+The global route came out 63 ps better than in the fourth run, with the same settings, and its detailed route converged to 20 violations in 16 iterations. The ECO stage as it then stood (setup and hold repair only) made setup worse, from -87.2 ps to -116.6 ps, and hold at FF went to -11.1 ps, because every net was routed again. Its sign-off run found the structure failure gone, but 183 pins over the slew limit at SS, up to 0.71 ns, behind one BUFx5 of the reset tree with 109 loads.
+
+Sixth run, ECO with slew repair
+-------------------------------
+
+The ECO stage now runs ``repair_design`` ahead of its setup repair (commit cbf71c7), and the slice was finished again from its routed database. ``repair_design`` found 9 slew misses on the global routes and added 13 buffers. The stage ended with:
+
+    ECO after at ss: setup worst -94.3 ps, total -12794.7 ps; hold worst 26.3 ps, total 0.0 ps
+    ECO after at ff: setup worst 203.6 ps, total 0.0 ps; hold worst 4.3 ps, total 0.0 ps
+
+and 9 router violations. The slice has 26,001 cells besides taps, 9.7% of them SLVT, and places at 53.08% (``make check-slice-utilization``, PASS).
+
+``signoff run signoff/cqe_slice.toml --record`` on this slice gave SIGNOFF FAIL with 20 checks passed. Part of the failures were three rows of the pending list with nothing failing under them any more (the scan-out drivers, the hold miss at FF and the M4 spacing marker), which were removed. What remains stands in ``signoff/pending``:
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+electrical      87 pins over the 0.32 ns slew limit at SS (worst 0.453 ns), and one output at 26.3 fF against 23.04 fF
+slack           setup -94.3 ps at SS, 674 of 9,692 endpoints, -12.79 ns in all; hold met at FF (+4.3 ps)
+clocks          clock slew 71.8 ps at TT at one register clock pin (``slot_error``), over 60 ps
+routing         9 router violations at x = 87 to 88 um, y = 23 to 31 um, in the queue state's read selects
+lvs             4 shorts on M2, the same leftovers
+==============  ==========================================================================================
+
+The DRC deck passed on the 36 windows that it ran. Port-register skew was 24.1 ps at SS against 47.05 ps, static IR drop 0.44% on VDD and 0.73% on VSS (ideal supplies at the M5 pins), and power 63.15 mW at TT on the workload test. The worst setup path now starts at the slice's reset register (``reset``), whose buffer tree of BUFx5 and BUFx6f cells with 60 to 90 loads each reaches the enables of the queue state's clock gates at slews of 130 to 170 ps. The usual remedy is a reset register for each unit, marked keep as the top's reset copies are, which is an RTL change to the slice after freeze that this report gives the reason for. The slew misses are nets whose detailed wires came out longer than the global routes on which the ECO's ``repair_design`` judged them. The router leftovers are in the same stretch as in every earlier run, which lower density there (padding on the select cells or a partial placement blockage) is still expected to clear.
