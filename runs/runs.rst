@@ -29,6 +29,15 @@ d8a5075 spine, 3 rounds  top    placement   --        --         --         103 
 6d01953 gates split      top    placement   +41.2     0          +10.8      --        --   52,066  173,848 core, 73.1%  top_route.rst
 6d01953 tree, 3 rounds   top    clock tree  -164.8    -7,729.8   +9.5       261       --   59,571  173,848 core, 73.7%  top_route.rst
 6d01953 gates split      top    global rte  -131.3    -56,990.6  -59.4      0         --   63,177  173,848 core, 73.9%  top_route.rst
+2e33768 fixes            slice  global rte  -32.9     -177.5     +10.0      0         --   --      --                   slice_route.rst
+6843244 fifth run        slice  det. route  -87.2     -27,517.5  +0.2       --        20   --      --                   slice_route.rst
+6843244 fifth run        slice  ECO         -116.6    -23,101.2  -11.1      --        4    26,001  --                   slice_route.rst
+cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --        9    26,001  14,138 core          slice_route.rst
+6843244 first routed     top    global rte  -122.2    -872.0     +5.1       0         --   61,596  173,848 core, 73.8%  top_route.rst
+6843244 first routed     top    det. route  -182.9    -1,944.0   -46.0      --        0    61,596  --                   top_route.rst
+84beee3 hold ECO         top    final       -179.5    -1,768.3   +0.6       --        0    63,241  173,848 core         top_route.rst
+90315a8 frozen RTL       top    clock tree  +2.6      0          +9.3       --        --   60,897  173,848 core, 73.7%  top_route.rst
+90315a8 frozen RTL       top    global rte  -60.4     -123.7     -0.6       0         --   --      --                   top_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:

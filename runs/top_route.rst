@@ -1,5 +1,5 @@
-Top clock tree and route, third session
-=======================================
+Top clock tree and route
+========================
 
 The top was taken through the flow's stage scripts, called one by one outside make, in a separate worktree of the repository (``git worktree``, build folder of its own), because its make targets depend on the slice's views, which the slice's own run was rewriting at the same time. Each run below names the commit whose scripts it ran. Figures are at SS with 5% derates unless stated, on placement or global-route parasitics, and rest on the memories' typical view, so they are estimates until the final extraction.
 
@@ -66,3 +66,57 @@ Not run
 -------
 
 The top's detailed route to its end, ECO stage, final stage, GDS and sign-off, and the own checks that need the top's final database (SLVT share over the engine, channel widths, scan shift through all 40 chains, flat timing, skew and insertion delay through the hierarchy). The next run of the top needs the notification unit nearer its east-side inputs without crowding the spine's busiest cut, which may call for a registered copy of the ready handshake in the RTL, and less congestion in the lane stage, so that the global route converges in fewer rounds.
+
+First routed top
+----------------
+
+The top was run again from global placement, stage by stage in the same worktree, on the scripts of commit 6843244 (scan stitch without the placeholder drivers, hold repair at global route allowed to cost setup) and the RTL before the freeze. Up to the detailed route it used the interim slice views described above; the ECO, final stage and GDS used the views and GDS of the sixth slice run (runs/slice_route.rst).
+
+=================================  ==============  ==============  ==============  ==============  ==============
+figure                             placement       clock tree      global route    detailed route  ECO and final
+=================================  ==============  ==============  ==============  ==============  ==============
+WNS at SS (ps)                     +39.9           -139.1          -122.2          -182.9          -179.5
+TNS at SS (ps)                     0               -627.2          -872.0          -1,944.0        -1,768.3
+hold at SS / FF (ps)               +30.1 / +9.5    +11.9 / +9.9    -3.3 / +5.1     -23.2 / -46.0   +12.2 / +0.6
+overflow / router violations       --              --              0               0               0
+cells (without taps)               54,580          59,894          61,596          61,596          63,241
+=================================  ==============  ==============  ==============  ==============  ==============
+
+The detailed-route and final figures are on extracted wires. The global route again needed 27 extra rounds (89 minutes). With hold repair allowed to cost setup it added 677 hold buffers, and the stage ended at -0.87 ns of TNS against -57.0 ns in the third-session run. The detailed route converged to zero violations in 12 iterations and 49 minutes on 8 threads (28,551 after the first). On the extracted wires, with the final slice views, hold at FF failed by 46 ps on 2,035 endpoints, mostly slice outputs into the gather buffers: each slice's clock chain and its clock-to-output are shorter at FF, relative to the top's tree, than at SS, where the chains were sized.
+
+The ECO stage of the top (``flow/moire_cqe/eco.tcl``, commit 84beee3) repairs hold only, on the extracted wires, with the global route opened incrementally, and adds 1,645 buffers. Routing only the nets that the buffers split failed: the router rerouted every net over the old wires and had 3.4 million violations after its first iteration, so the stage destroys every wire and routes again on the kept guides (zero violations, about 40 minutes on 8 threads). The written netlist then named 54 slice clock chain buffers and their output nets alike, which Yosys and Verilator refuse. The tree stage now names those nets apart, and the ECO stage renames any such net before it writes its database. On this top that last step was run alone on the ECO database, which had been written before the step existed.
+
+The setup misses are all on ``ntf_ready`` (to ``u_notify.ready_seen`` and the enables of the notification output gate's copies, 76 endpoints at SS) and six lane output bits against their output budget. The frozen RTL removes the first kind (see below). The register arrivals spread from about 380 to 870 ps at SS after the tree in every run: the builder balances the clock gates as macros against the free registers with chains of delay buffers, and the mean insertion of about 700 ps costs about 60 ps of derate on every path between branches. That is the top's main open point after the notification paths.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/moire_cqe.toml --record`` was started on this top in the worktree. At the time of this record it had reported, among others, PASS for size, placement, grid, equivalence, design, bench, coverage, parasitics, corners, power and rtl, and FAIL for:
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+structure       36 constant outputs (unused lane bits) and 104 unread inputs not listed under [[allow]]
+crossings       92 crossings between ``core_clk`` and ``reg_clk`` in the bridge without a [[crossing]] entry
+macros          the slice LEF differs from the one that the layout was made with (obstruction heights)
+gatesim         the synthesized netlist fails every test at an assertion of ``cqe_entry_queue`` (line 202) in ``u_slice_7``, not traced
+electrical      192 pins over the slew limit at SS, worst 0.57 ns (a gated clock net in the doorbell merge)
+slack           setup -152.5 ps at SS (``ntf_ready``), output budget -75.3 ps at ``cpl0_data[85]``; hold -7.2 ps at FF at 19 context inputs
+==============  ==========================================================================================
+
+The remaining checks (clocks, routing, LVS, DRC, IR drop, mutants) had not reported when this record was written, and the top has no pending list of its own yet. The project's own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 3.63%, the engine 8.28%), ``make check-channel-widths`` PASS (11.872 um). ``make check-scan-shift`` failed to run on the first final netlist, because Verilator refused the clock chain names above; it was started again on the renamed netlist. Flat timing, core skew and insertion delay through the hierarchy were not run on the routed netlists.
+
+Frozen RTL through global route
+-------------------------------
+
+The frozen RTL (commit 90315a8: the notification output stage with credits, and the lane report registered beside the counters) was taken through placement, the tree and global route in a third worktree, on the sixth slice run's views. ``ntf_ready`` no longer appears among the worst paths.
+
+=================================  ==============  ==============  ==============
+figure                             placement       clock tree      global route
+=================================  ==============  ==============  ==============
+WNS at SS (ps)                     +42.4           +2.6            -60.4
+TNS at SS (ps)                     0               0               -123.7
+hold at SS / FF (ps)               +29.8 / +9.4    +10.4 / +9.3    +11.1 / -0.6
+=================================  ==============  ==============  ==============
+
+Setup met after the tree for the first time at the top. The global route took 27 extra rounds again. This run has not been detail-routed.

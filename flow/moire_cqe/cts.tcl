@@ -191,7 +191,7 @@ proc build_chain {name iterm source stages} {
       $buffer setLocation $pin_x $pin_y
     }
     $buffer setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block slice_clock_${name}_$stage]
+    set output_net [odb::dbNet_create $block slice_clock_${name}_${stage}_net]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output_net

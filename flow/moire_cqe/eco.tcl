@@ -106,6 +106,15 @@ if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"
 }
 check_antennas -report_file $out/6_3_eco.antenna.rpt
+
+# Rename each net that shares its name with a cell
+# Trees built before the slice clock chains named their nets apart gave each chain buffer's output net
+# the buffer's name, and a Verilog reader refuses the written netlist.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 write_db $out/6_3_eco.odb
 
 # Report on the wires extracted again

@@ -4,28 +4,30 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. The slice has been taken through the flow to GDS and its views, and through a full `signoff run`: SIGNOFF OPEN, that is, seven checks fail and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top has been taken through placement and its clock tree on the routed slice's views; its global route converged without overflow, and its detailed route was started and stopped in its first iterations to land this record, so it has no routed database, GDS or sign-off run yet (runs/top_route.rst). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice's `signoff run` ends SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record was routed without violations and its hold repaired by its ECO stage, on the RTL before the freeze. Its first `signoff run` had reported setup, slew, structure, crossing, macro-view and gate-level simulation failures and had not finished when this record was written, so the top has no pending list yet (runs/top_route.rst). The frozen RTL meets setup at the top after the clock tree and has been taken through global route only. The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
+![Routed top, drawn by the final stage](runs/pictures/moire_cqe_final.png)
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -71.6 ps, 570 endpoints, -6.96 ns in all (sign-off, extracted); top -164.8 ps after its tree (placement parasitics), all but the `ntf_ready` paths and the notification counters above -20 ps, and -131.3 ps (-57.0 ns in all) at the end of its global route stage | slice: `signoff run signoff/cqe_slice.toml`, configuration of 7cbd7c8 on the slice routed at b89953d, repaired by the ECO stage of 6c9e00d and finished at d28ec03 (runs/slice_route.rst); top: 6d01953 (runs/top_route.rst) |
-| hold at FF, 8 ps uncertainty | met | slice -1.3 ps at 4 memory write-data pins (sign-off); top +9.5 ps after its tree, -59.4 ps at the end of its global route stage | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -94.3 ps, 674 endpoints, -12.79 ns in all (sign-off); top of record -152.5 ps (sign-off, `ntf_ready`, 76 endpoints), -179.5 ps in its final report; frozen RTL at the top +2.6 ps after its tree, -60.4 ps at global route | slice: sixth run, commit cbf71c7 (runs/slice_route.rst); top: 6843244 and 84beee3, frozen RTL 90315a8 (runs/top_route.rst) |
+| hold at FF, 8 ps uncertainty | met | slice +4.3 ps (sign-off); top of record -7.2 ps at 19 context inputs (sign-off) after its hold ECO (+0.6 ps in its final report) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | `signoff run signoff/moire_cqe.toml --only bench`, commit bbd3e79 (runs/lane_balance.rst) |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | slice sign-off run above; top 6a4a5c8 (runs/coverage.rst) |
 | mutants | the locked bars | slice 90% (27 of 30), control 100% | slice sign-off run above |
-| cells | slice about 22,000, top about 17,000 | slice 23,078 at synthesis, 25,794 routed; top 47,884 at synthesis, 59,571 after its tree | runs/slice_route.rst, runs/top_route.rst |
+| cells | slice about 22,000, top about 17,000 | slice 23,078 at synthesis, 26,001 routed; top 48,074 at synthesis of the frozen RTL, 63,241 routed (RTL before the freeze) | runs/slice_route.rst, runs/top_route.rst |
 | slice utilization | 53% | 53.08% placed (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
-| SLVT share | at most 28% | slice 12.8% routed; top 4.7% after its tree (flow reports; `make check-slvt-share` needs the top's final database) | runs/slice_route.rst, runs/top_route.rst |
-| plain channels | at most 12 um | 11.872 um between columns, 11.664 um at the edges (`make check-channel-widths` on the placed top of d72d15c; the outline's width has not changed since) | d72d15c |
-| scan shift through every chain | every chain | routed slice: 4 of 4 chains (`scripts/check_scan_shift.py --levels cqe_slice` on its final netlist); top: 40 of 40 on the placed top of a1c6e20 | runs/scan_shift.rst |
-| skew through the hierarchy | 100 ps | not measured flat on routed netlists; within the slice, registers at 233 to 289 ps and memories to 309 ps at SS after the tree; port-register skew 28.4 ps against 47.05 ps (sign-off) | runs/slice_route.rst |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: slice 224 to 310 ps (its view); top registers at 694.5 ps mean after the tree | runs/top_route.rst |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.42% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins) | slice sign-off run above |
-| power | none set | slice 63.18 mW at TT on the workload test (sign-off) | same |
-| routing, DRC, LVS | clean | slice: 21 router violations, 7 shorts and 2 M4 spacing markers in one stretch of the queue state's selects; top: global route without overflow after 27 extra rounds, not yet detail-routed | runs/slice_route.rst, runs/top_route.rst |
+| SLVT share | at most 28% | slice 9.70%, top 3.63%, the engine 8.28% (`make check-slvt-share` on both final databases, PASS) | runs/top_route.rst |
+| plain channels | at most 12 um | 11.872 um (`make check-channel-widths` on the routed top, PASS) | runs/top_route.rst |
+| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top: the check could not read the first routed netlist (chain buffer and net names alike) and was started again on the renamed one | runs/top_route.rst, runs/scan_shift.rst |
+| skew through the hierarchy | 100 ps | not measured flat on routed netlists; top registers spread from about 380 to 870 ps at SS after the tree in every run; slice port-register skew 24.1 ps against 47.05 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: slice 222 to 316 ps (its view); top registers at about 700 ps mean after the tree | runs/top_route.rst |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top not yet reported | runs/slice_route.rst |
+| power | none set | slice 63.15 mW at TT on the workload test (sign-off) | same |
+| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects, DRC deck clean on the windows it ran; top: zero router violations, LVS PASS, DRC not yet reported | runs/slice_route.rst, runs/top_route.rst |
 
 ## Tools
 
@@ -66,12 +68,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
-- The top has no routed database, GDS or sign-off run. Its global route after the tree converged to zero overflow after 27 extra rounds (64 minutes), and the stage ended at -131.3 ps setup at SS (worst at the notification counters) and -59.4 ps hold at FF after its hold repair gave up; its detailed route was started and stopped in its second iteration (28,966 violations after the first) to land this record (runs/top_route.rst). `ntf_ready` misses the enables of the notification output gate copies by up to 165 ps at SS, and the notification counters miss by up to 55 ps from the lane stage: the notification unit sits at the west end and its inputs come from the east.
-- The slice misses setup at SS by 71.6 ps (570 endpoints) after the ECO stage, and hold at FF by 1.3 ps at four memory pins. Its detailed route leaves 21 violations in the queue state's read selects, the stretch where the third run also failed; that stretch needs lower local density or cell padding before the slice's next run.
-- The slice's final netlist gives each `scan_out` a second driver (a placeholder that the scan stitch left in place). `flow/scan_stitch.tcl` is fixed, but the slice in the build predates the fix. Two tie-high nets into memory pins were split into channel buffers with 129 loads each and break the slew limit; `flow/split_memory_nets.tcl` now leaves constant nets to the tie repair, also after the slice in the build was made. Both fixes rerun the slice from global placement, which was not done this session.
-- Skew through the hierarchy (100 ps) has not been measured flat on routed netlists, and the insertion delay of the specification (300 ps) is not met at either level's tree.
-- The top's ECO stage has not been run; the full reroute that it makes would take about an hour at the top.
-- RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes; the frozen RTL has not been taken through the top's flow yet (runs/top_route.rst).
+- The top's first `signoff run` was still running when this record was written. It had failed structure (36 constant lane outputs and 104 unread inputs not listed under [[allow]]), crossings (92 bridge crossings without a [[crossing]] entry), macros (the slice LEF differs from the one that the top was laid out with, in its obstruction heights), gate-level simulation (an assertion of `cqe_entry_queue` in `u_slice_7` on the synthesized netlist, not traced), electrical (192 slew pins at SS) and slack (setup -152.5 ps on `ntf_ready`, hold -7.2 ps at 19 context inputs). The top has no pending list yet (runs/top_route.rst).
+- The top of record was built from the RTL before the freeze. The frozen RTL meets setup at the top after its tree and reaches -60.4 ps at global route, and has not been detail-routed.
+- The top's clock tree spreads its registers from about 380 to 870 ps at SS, with about 700 ps of mean insertion against the specification's 300 ps. The builder balances the clock gates as macros against the free registers with chains of delay buffers.
+- The slice misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables; a reset copy for each unit, as at the top, is the expected fix and is an RTL change after freeze. Its detailed route leaves 9 violations and 4 shorts in the queue state's read selects, the stretch where every run has failed, and 87 pins miss the slew limit after the ECO's reroute.
+- Flat timing, core skew and insertion delay through the hierarchy (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`) have not been run on the routed netlists, and the bad-input targets of the own checks were not run again this session.
+- RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR estimate at the slices' pins was 2.4%, over the top's 1.5% share (an estimate on the 42.12 um spine, not a sign-off figure).
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
