@@ -91,7 +91,7 @@ The setup misses are all on ``ntf_ready`` (to ``u_notify.ready_seen`` and the en
 Sign-off of the routed top
 --------------------------
 
-``signoff run signoff/moire_cqe.toml --record`` was started on this top in the worktree. At the time of this record it had reported, among others, PASS for size, placement, grid, equivalence, design, bench, coverage, parasitics, corners, power and rtl, and FAIL for:
+``signoff run signoff/moire_cqe.toml --record`` on this top, in the worktree (21 minutes), gave SIGNOFF FAIL with 18 checks passed, among them equivalence, design, bench, coverage, mutants, placement, grid, power, LVS (traced to the cells' and slices' pins) and DRC on 356 of 1,776 windows. Every failing item now stands in ``signoff/pending``:
 
 ==============  ==========================================================================================
 check           result
@@ -100,11 +100,15 @@ structure       36 constant outputs (unused lane bits) and 104 unread inputs not
 crossings       92 crossings between ``core_clk`` and ``reg_clk`` in the bridge without a [[crossing]] entry
 macros          the slice LEF differs from the one that the layout was made with (obstruction heights)
 gatesim         the synthesized netlist fails every test at an assertion of ``cqe_entry_queue`` (line 202) in ``u_slice_7``, not traced
-electrical      192 pins over the slew limit at SS, worst 0.57 ns (a gated clock net in the doorbell merge)
+routing         8 shorts of the top's VSS rails on M2 with the slice obstructions at the slices' spine edges, from the same obstruction change (86.027 to 86.063 um)
+ir              6.30% on VSS at the slice clock chain buffers at a slice edge, over 1.5%, not traced
 slack           setup -152.5 ps at SS (``ntf_ready``), output budget -75.3 ps at ``cpl0_data[85]``; hold -7.2 ps at FF at 19 context inputs
+clocks          port-register skew 86.8 ps at SS against 47.05 ps; clock slew 247 ps at TT at 10 pins
+electrical      192 pins over the slew limit at SS, worst 0.57 ns at a gated clock net in the doorbell merge
+levels          the slice GDS beside this top was not judged by a slice run of its own in the same build
 ==============  ==========================================================================================
 
-The remaining checks (clocks, routing, LVS, DRC, IR drop, mutants) had not reported when this record was written, and the top has no pending list of its own yet. The project's own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 3.63%, the engine 8.28%), ``make check-channel-widths`` PASS (11.872 um). ``make check-scan-shift`` failed to run on the first final netlist, because Verilator refused the clock chain names above; it was started again on the renamed netlist. Flat timing, core skew and insertion delay through the hierarchy were not run on the routed netlists.
+The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 3.63%, the engine 8.28%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains after the renaming (the first final netlist could not be read by Verilator). Flat timing, core skew and insertion delay through the hierarchy were not run on the routed netlists, and the bad-input targets were not run again.
 
 Frozen RTL through global route
 -------------------------------

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The slice's `signoff run` ends SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record was routed without violations and its hold repaired by its ECO stage, on the RTL before the freeze. Its first `signoff run` had reported setup, slew, structure, crossing, macro-view and gate-level simulation failures and had not finished when this record was written, so the top has no pending list yet (runs/top_route.rst). The frozen RTL meets setup at the top after the clock tree and has been taken through global route only. The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice's `signoff run` ends SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record was routed without violations and its hold repaired by its ECO stage, on the RTL before the freeze. Its `signoff run` ends SIGNOFF FAIL with 18 checks passed, and its failures stand in `signoff/pending` (runs/top_route.rst). The frozen RTL meets setup at the top after the clock tree and has been taken through global route only. The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -22,12 +22,12 @@ The design is **not signed off**. Both levels have been routed to GDS. The slice
 | slice utilization | 53% | 53.08% placed (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
 | SLVT share | at most 28% | slice 9.70%, top 3.63%, the engine 8.28% (`make check-slvt-share` on both final databases, PASS) | runs/top_route.rst |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths` on the routed top, PASS) | runs/top_route.rst |
-| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top: the check could not read the first routed netlist (chain buffer and net names alike) and was started again on the renamed one | runs/top_route.rst, runs/scan_shift.rst |
+| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top 40 of 40 on the routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
 | skew through the hierarchy | 100 ps | not measured flat on routed netlists; top registers spread from about 380 to 870 ps at SS after the tree in every run; slice port-register skew 24.1 ps against 47.05 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
 | insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: slice 222 to 316 ps (its view); top registers at about 700 ps mean after the tree | runs/top_route.rst |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top not yet reported | runs/slice_route.rst |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top 6.30% VSS, not met | runs/slice_route.rst |
 | power | none set | slice 63.15 mW at TT on the workload test (sign-off) | same |
-| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects, DRC deck clean on the windows it ran; top: zero router violations, LVS PASS, DRC not yet reported | runs/slice_route.rst, runs/top_route.rst |
+| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects, DRC deck clean on the windows it ran; top: zero router violations, LVS PASS, DRC PASS on 356 of 1,776 windows, 8 rail shorts at the slices' edges | runs/slice_route.rst, runs/top_route.rst |
 
 ## Tools
 
@@ -68,7 +68,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
-- The top's first `signoff run` was still running when this record was written. It had failed structure (36 constant lane outputs and 104 unread inputs not listed under [[allow]]), crossings (92 bridge crossings without a [[crossing]] entry), macros (the slice LEF differs from the one that the top was laid out with, in its obstruction heights), gate-level simulation (an assertion of `cqe_entry_queue` in `u_slice_7` on the synthesized netlist, not traced), electrical (192 slew pins at SS) and slack (setup -152.5 ps on `ntf_ready`, hold -7.2 ps at 19 context inputs). The top has no pending list yet (runs/top_route.rst).
+- The top of record ends `signoff run` with SIGNOFF FAIL, 18 checks passed. Its failures stand in `signoff/pending`: unlisted constant outputs, unread inputs and bridge crossings, a slice LEF that changed after the top was laid out (with 8 VSS rail shorts at the slices' edges from it), gate-level simulation of the synthesized netlist (an assertion of `cqe_entry_queue`, not traced), 6.3% VSS drop at the slice clock chains, setup -152.5 ps on `ntf_ready`, hold -7.2 ps at 19 context inputs, port-register skew 86.8 ps and 192 slew pins (runs/top_route.rst).
 - The top of record was built from the RTL before the freeze. The frozen RTL meets setup at the top after its tree and reaches -60.4 ps at global route, and has not been detail-routed.
 - The top's clock tree spreads its registers from about 380 to 870 ps at SS, with about 700 ps of mean insertion against the specification's 300 ps. The builder balances the clock gates as macros against the free registers with chains of delay buffers.
 - The slice misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables; a reset copy for each unit, as at the top, is the expected fix and is an RTL change after freeze. Its detailed route leaves 9 violations and 4 shorts in the queue state's read selects, the stretch where every run has failed, and 87 pins miss the slew limit after the ECO's reroute.
