@@ -547,7 +547,7 @@ In ``shift`` mode both clocks run at 100 MHz and the scan ports have a 3.0 ns bu
 Verification
 ------------
 
-The reference model is a SystemVerilog model of the engine at its ports, built from this specification and the interface document, and the top testbench checks the RTL against it. The slices are tested where they stand, through the top testbench, which has twelve runs.
+The reference model is a SystemVerilog model of the engine at its ports, built from this specification and the interface document, and the top testbench checks the RTL against it. The slices are tested where they stand, through the top testbench, which has twelve runs. The testbench keeps the design's assertions off until the core reset has reached every register, five ``core_clk`` edges after the pin falls, because in a gate-level run from a random start the slices' state is unknown before then.
 
 .. list-table::
    :header-rows: 1

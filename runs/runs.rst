@@ -51,4 +51,5 @@ lane seeds, bbd3e79    60 of 60 workload seeds at 2.000 (29 of 60 before)     la
 mutants, 926daf8       both levels within the bars, 11 survivors              mutants.rst
 coverage, 6a4a5c8      lines 100% both, branches 97.7% slice, 99.1% top       coverage.rst
 scan shift, a1c6e20    40 of 40 chains, slice after its tree and placed top   scan_shift.rst
+top gatesim, 90315a8   12 of 12 runs from every start (0 of 12 before)        top_gatesim.rst
 =====================  =====================================================  ============================================

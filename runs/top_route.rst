@@ -99,7 +99,7 @@ check           result
 structure       36 constant outputs (unused lane bits) and 104 unread inputs not listed under [[allow]]
 crossings       92 crossings between ``core_clk`` and ``reg_clk`` in the bridge without a [[crossing]] entry
 macros          the slice LEF differs from the one that the layout was made with (obstruction heights)
-gatesim         the synthesized netlist fails every test at an assertion of ``cqe_entry_queue`` (line 202) in ``u_slice_7``, not traced
+gatesim         the synthesized netlist fails every test at an assertion of ``cqe_entry_queue`` (line 202) in ``u_slice_7``, traced since to the testbench (run record "Gate-level simulation of the top")
 routing         8 shorts of the top's VSS rails on M2 with the slice obstructions at the slices' spine edges, from the same obstruction change (86.027 to 86.063 um)
 ir              6.30% on VSS at the slice clock chain buffers at a slice edge, over 1.5%, not traced
 slack           setup -152.5 ps at SS (``ntf_ready``), output budget -75.3 ps at ``cpl0_data[85]``; hold -7.2 ps at FF at 19 context inputs

@@ -304,6 +304,7 @@ module moire_cqe_tb;
       credits_since_reset = 0;
     end
     if (core_reset_low && edge_count == core_reset_fall + CORE_RESET_EDGES + 1) begin
+      $asserton;
       model.reset_core();
       snoop_credits = 0;
       lane_valid_before = '{0, 0};
@@ -2413,6 +2414,9 @@ module moire_cqe_tb;
   // Run selection
 
   initial begin
+    // Keep the design's assertions off until the core reset has reached every register. From a random start the
+    // slices would otherwise check state that their reset register has not yet cleared.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     model.trace = trace;

@@ -68,7 +68,8 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
-- The top of record ends `signoff run` with SIGNOFF FAIL, 18 checks passed. Its failures stand in `signoff/pending`: unlisted constant outputs, unread inputs and bridge crossings, a slice LEF that changed after the top was laid out (with 8 VSS rail shorts at the slices' edges from it), gate-level simulation of the synthesized netlist (an assertion of `cqe_entry_queue`, not traced), 6.3% VSS drop at the slice clock chains, setup -152.5 ps on `ntf_ready`, hold -7.2 ps at 19 context inputs, port-register skew 86.8 ps and 192 slew pins (runs/top_route.rst).
+- The top of record ends `signoff run` with SIGNOFF FAIL, 18 checks passed. Its failures stand in `signoff/pending`: unlisted constant outputs, unread inputs and bridge crossings, a slice LEF that changed after the top was laid out (with 8 VSS rail shorts at the slices' edges from it), 6.3% VSS drop at the slice clock chains, setup -152.5 ps on `ntf_ready`, hold -7.2 ps at 19 context inputs, port-register skew 86.8 ps and 192 slew pins (runs/top_route.rst).
+- Gate-level simulation of the top's synthesized netlist failed every run at a slice assertion before the core reset had reached the slices. The testbench now keeps assertions off until then, and the frozen RTL's netlist passes all 12 runs from every start. The top's final netlist has not been simulated, since the frozen RTL has not been routed (runs/top_gatesim.rst).
 - The top of record was built from the RTL before the freeze. The frozen RTL meets setup at the top after its tree and reaches -60.4 ps at global route, and has not been detail-routed.
 - The top's clock tree spreads its registers from about 380 to 870 ps at SS, with about 700 ps of mean insertion against the specification's 300 ps. The builder balances the clock gates as macros against the free registers with chains of delay buffers.
 - The slice misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables; a reset copy for each unit, as at the top, is the expected fix and is an RTL change after freeze. Its detailed route leaves 9 violations and 4 shorts in the queue state's read selects, the stretch where every run has failed, and 87 pins miss the slew limit after the ECO's reroute.
