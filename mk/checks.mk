@@ -126,23 +126,32 @@ build/checks/estimate/%.spef: | $(LIBRARIES)
 $(flat_out)/inputs.hash: FORCE $(filter build/checks/estimate/%,$(flat_spefs))
 	@mkdir -p $(@D)
 	@{ echo "$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)"; \
-	  sha256sum $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(flat_spefs)) scripts/check_flat_timing*.tcl \
-	  constraints/moire_cqe.*.sdc flow/platform.tcl; } | sha256sum > $@.new
+	  sha256sum $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(flat_spefs)) scripts/check_flat_timing.tcl \
+	  scripts/check_flat_timing_stitch.tcl constraints/moire_cqe.*.sdc flow/platform.tcl; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One session: join the parasitics at the slice pins, then time; $(1) is the output folder, $(2) the slice netlist
+# Join the parasitics at the slice pins once a corner, for both modes and the damaged slice
+flat_parasitics := $(if $(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),yes)
+flat_stitched = $(flat_out)/stitched_$(1)_top.spef $(flat_out)/stitched_$(1)_slice.spef
+
+$(flat_out)/stitched_%_top.spef: $(flat_out)/inputs.hash
+	@echo "Joining the $* parasitics at the slice pins, log in $(@:.spef=.log)"
+	@tclsh scripts/check_flat_timing_stitch.tcl $(subst %,$*,$(FLAT_TOP_SPEF)) $(subst %,$*,$(FLAT_SLICE_SPEF)) \
+	  $@ $(flat_out)/stitched_$*_slice.spef > $(@:.spef=.log) 2>&1
+
+$(foreach corner,ss ff,$(eval $(foreach mode,func shift,$(flat_out)/$(mode)_$(corner).txt $(flat_bad)/$(mode)_$(corner).txt): \
+  $(if $(flat_parasitics),$(flat_out)/stitched_$(corner)_top.spef)))
+
+# One session on the joined parasitics; $(1) is the output folder, $(2) the slice netlist
 define flat_session
 @mkdir -p $(1)
 @echo "Flat timing session $* on $(2), log in $(1)/$*.log"
 @rm -f $(1)/$*.log
-@if [ -n "$(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF)" ]; then \
-  tclsh scripts/check_flat_timing_stitch.tcl $(subst %,$(flat_corner),$(FLAT_TOP_SPEF)) $(subst %,$(flat_corner),$(FLAT_SLICE_SPEF)) \
-    $(1)/$*_top.spef $(1)/$*_slice.spef >> $(1)/$*.log 2>&1; fi
 FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_OUT=$(1) FLAT_THREADS=$(FLAT_THREADS) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(2) \
-  TOP_SPEF=$(if $(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),$(1)/$*_top.spef) SLICE_SPEF=$(if $(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),$(1)/$*_slice.spef) \
-  $(STA) scripts/check_flat_timing.tcl >> $(1)/$*.log 2>&1
-@rm -f $(1)/$*_top.spef $(1)/$*_slice.spef
+  TOP_SPEF=$(if $(flat_parasitics),$(word 1,$(call flat_stitched,$(flat_corner)))) \
+  SLICE_SPEF=$(if $(flat_parasitics),$(word 2,$(call flat_stitched,$(flat_corner)))) \
+  $(STA) scripts/check_flat_timing.tcl > $(1)/$*.log 2>&1
 endef
 
 $(flat_out)/%.txt: $(flat_out)/inputs.hash | $(LIBRARIES)
@@ -163,7 +172,7 @@ check-insertion-delay:
 	@tclsh scripts/check_insertion_delay.tcl $(flat_out)/func_ss.arrivals.tsv build/checks/insertion-delay.txt
 
 # The slice with one register clocked through 60 buffers, timed flat at SS in func mode
-# Its paths inside the slice must fail setup.
+# The worst setup path inside the slices must start at that register, since the real slices may fail setup too.
 $(flat_bad)/cqe_slice.v: $(flat_out)/inputs.hash scripts/check_skew_damage.tcl | $(LIBRARIES)
 	@mkdir -p $(@D)
 	SLICE_NETLIST=$(FLAT_SLICE_NETLIST) DAMAGED=$@ $(STA) scripts/check_skew_damage.tcl > $@.log 2>&1
@@ -177,9 +186,10 @@ check-flat-timing-bad:
 	@if tclsh scripts/check_flat_timing_report.tcl build/checks/bad/flat-timing.txt $(flat_bad)/func_ss.txt > build/checks/bad/flat-timing.log 2>&1; then \
 	  echo "The flat-timing check passed the slice with a late register clock"; exit 1; fi
 	@grep -q '^CHECK flat-timing FAIL' build/checks/bad/flat-timing.log || { echo "The flat-timing check gave no FAIL verdict"; exit 1; }
-	@grep -qF "setup fails inside the slices in func_ss" build/checks/bad/flat-timing.log || \
-	  { echo "The flat-timing check missed: setup fails inside the slices in func_ss"; exit 1; }
-	@echo "The flat-timing check refused the slice with $$(cat $(flat_bad)/cqe_slice.v.register) clocked late: setup fails inside the slices"
+	@register=$$(cat $(flat_bad)/cqe_slice.v.register); \
+	  grep -F "setup fails inside the slices in func_ss" build/checks/bad/flat-timing.log | grep -qF "/$$register/" || \
+	  { echo "The flat-timing check missed: setup fails inside the slices in func_ss ... from $$register"; exit 1; }; \
+	  echo "The flat-timing check refused the slice with $$register clocked late: setup fails inside the slices from it"
 
 # The real session's arrivals with one register of u_slice_3 moved 1 ns after the latest, which both checks must name
 $(flat_bad)/late.arrivals.tsv: $(flat_out)/func_ss.txt scripts/check_skew_late_register.tcl

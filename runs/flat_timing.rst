@@ -13,7 +13,7 @@ make target                what it judges                                       
 
 Each writes ``build/checks/NAME.txt`` and prints one ``CHECK`` line, and fails on a miss and on any input that it cannot read. Each has a ``-bad`` target that passes only if the check refuses a damaged input with the expected message:
 
-- ``check-flat-timing-bad`` times the slice with its first logic-driving register (by name) clocked through 60 buffers, more than a period at SS, and expects a setup failure inside the slices.
+- ``check-flat-timing-bad`` times the slice with its first logic-driving register (by name) clocked through 60 buffers, more than a period at SS, and expects the worst failing setup path inside the slices to start at that register. A setup failure inside the slices alone is not enough, because the real slices can fail setup too.
 - ``check-core-skew-bad`` and ``check-insertion-delay-bad`` move one register of ``u_slice_3`` to 1 ns after the latest arrival in a copy of the real arrivals, and expect the slice's spread and the slice's part of the insertion delay to name that register.
 
 Sessions
@@ -21,9 +21,18 @@ Sessions
 
 ``scripts/check_flat_timing.tcl`` runs in ``sta``, one session for each mode and corner (``build/checks/flat/MODE_CORNER.txt``). It reads the corner's Liberty and the memories' typical view, both netlists, the parasitics, and then the mode's SDC of the top as the flow reads it after the tree (``::clock_tree_built`` set, clocks propagated). The SDC's own 5% derate holds for every cell and net. Its 10% derate on ``u_slice_*`` does not reach the cells of a linked netlist, because OpenSTA applies an instance derate to leaf instances only, so the session derates the two memory masters by 10% instead. The top's SPEF is read a second time after the SDC, since the SDC sets loads on the top's ports.
 
-By default the sessions read ``build/moire_cqe/6_final.v``, ``build/cqe_slice/6_final.v`` and ``6_final_CORNER.spef`` of both levels. Each name is a make variable (``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF``, with ``%`` for the corner). A check never makes these files, so it never starts a stage of the flow, and a missing file fails the session and the check. The sessions rerun when the content or the names of their inputs change.
+By default the sessions read ``build/moire_cqe/6_final.v``, ``build/cqe_slice/6_final.v`` and ``6_final.spef`` of both levels. Each name is a make variable (``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF``, with ``%`` for the corner). A check never makes these files, so it never starts a stage of the flow, and a missing file fails the session and the check. The sessions rerun when the content or the names of their inputs change.
 
-OpenSTA takes the parasitics of a net from the SPEF of the level that drives it. A net that crosses a slice pin therefore loses the wire on the far side of the pin and the delay up to it: in a small case with 100 fF before the pin and 50 fF after it, the slice's part was dropped and the load inside the slice saw no wire delay. ``scripts/check_flat_timing_stitch.tcl`` joins each such net at its pin into one net in the top's scope, and writes the slice's other nets into a file that the session reads under each instance with ``read_spef -path``. On the present checkpoints it joins 3,848 slice pins (481 for each slice). A further 19 pins of each slice have no net inside it and stay as they are.
+OpenSTA takes the parasitics of a net from the SPEF of the level that drives it. A net that crosses a slice pin therefore loses the wire on the far side of the pin and the delay up to it: in a small case with 100 fF before the pin and 50 fF after it, the slice's part was dropped and the load inside the slice saw no wire delay. ``scripts/check_flat_timing_stitch.tcl`` joins each such net at its pin into one net in the top's scope, and writes the slice's other nets into a file that the session reads under each instance with ``read_spef -path``. On the present checkpoints it joins 3,848 slice pins (481 for each slice). A further 19 pins of each slice have no net inside it and stay as they are. The join runs once for each corner (``build/checks/flat/stitched_CORNER_top.spef`` and ``_slice.spef``), and both modes and the damaged slice read the result. It fails on a SPEF line that it cannot place and on a net without ``*END``.
+
+The verdict fails when the SPEF reader warned in a session, since a node that the reader cannot find is dropped with a warning only, and a resistor on that node would cut its net. It also fails on a driver with loads but without parasitics, on a partly annotated driver, and on a summary line or figure that it cannot read. Drivers without loads need no parasitics: on the routed top these are 3,480 (the tree's dummy loads, the unread inputs and the unused memory outputs), listed in ``build/checks/flat/SESSION.annotation.rpt``.
+
+The four sessions can run side by side at one thread each, which keeps within four threads. On the routed top that took 490 s for all four, against 405 s for the ``func`` session at SS alone on four threads (run record "Top clock tree and route")::
+
+    make -j4 FLAT_THREADS=1 check-flat-timing
+    make check-core-skew check-insertion-delay
+
+Each session then needs about 5.5 GB. Note that ``sta`` reads its script while it runs, so a session stops with ``Error 341`` if you edit ``scripts/check_flat_timing.tcl`` under it.
 
 Skew and insertion delay
 ------------------------

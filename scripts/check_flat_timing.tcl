@@ -91,16 +91,28 @@ foreach slice $slices {
 }
 progress "Linked [llength [get_cells -hierarchical *]] instances"
 
-# Read the top's parasitics, then the slice's under each instance
-proc read_parasitics {} {
-  read_spef $::env(TOP_SPEF)
-  foreach slice [get_cells u_slice_*] {
-    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+# Read one SPEF and count the reader's warnings
+# A node that the reader cannot find is skipped with a warning only, and a resistor on it is lost,
+# so the verdict fails on any such warning.
+set spef_warnings 0
+proc read_parasitics {args} {
+  sta::redirect_string_begin
+  set status [catch {read_spef {*}$args} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$status} {
+    fail "read_spef $args: $message"
   }
+  incr ::spef_warnings [regexp -all -line {^(Warning|Error)} $messages]
 }
+
+# Read the top's parasitics, then the slice's under each instance
 if {$parasitics ne "none"} {
-  read_parasitics
-  progress "Read parasitics"
+  read_parasitics $::env(TOP_SPEF)
+  foreach slice [get_cells u_slice_*] {
+    read_parasitics -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+  progress "Read parasitics with $spef_warnings warnings"
 } else {
   puts "No parasitics: pin capacitance only, wires count as zero"
 }
@@ -120,19 +132,48 @@ set_timing_derate -late 1.10 -cell_delay $memories
 
 # Read the top's parasitics again, since the constraints set loads on its ports
 if {$parasitics ne "none"} {
-  read_spef $::env(TOP_SPEF)
+  read_parasitics $::env(TOP_SPEF)
 }
 progress "Read constraints"
 
-# Count the drivers whose nets have no parasitics
+# Count the drivers whose nets have no parasitics, and those of them with loads
+# A driver without loads (an unread input, a tree's dummy load, an unused memory output) needs no
+# parasitics. One with loads would be timed without its wire, and the verdict fails on it.
+proc loads {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
 if {$parasitics ne "none"} {
-  report_parasitic_annotation > $out/$session.annotation.rpt
+  report_parasitic_annotation -report_unannotated > $out/$session.annotation.rpt
   set channel [open $out/$session.annotation.rpt]
   set annotation [read $channel]
   close $channel
-  set unannotated 0
+  set unannotated none
+  set partial none
   regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
-  puts "Drivers without parasitics: $unannotated"
+  regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial
+  set loaded {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[string match "Found * partially *" $name]} break
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [loads $pin]} {
+      lappend loaded $name
+    }
+  }
+  puts "Drivers without parasitics: $unannotated, [llength $loaded] of them with loads; partly annotated: $partial"
+  foreach name [lrange $loaded 0 9] {
+    puts "  without parasitics but with loads: $name"
+  }
 }
 
 # Worst and total slack of each check, and the worst endpoint
@@ -145,6 +186,9 @@ puts $summary "slice_spef $::env(SLICE_SPEF)"
 puts $summary "parasitics $parasitics"
 if {$parasitics ne "none"} {
   puts $summary "unannotated_drivers $unannotated"
+  puts $summary "unannotated_loaded_drivers [llength $loaded]"
+  puts $summary "partly_annotated_drivers $partial"
+  puts $summary "spef_warnings $spef_warnings"
 }
 set slice_clock_pins {}
 set slice_data_pins {}

@@ -22,19 +22,49 @@ foreach file $session_files {
   }
   set channel [open $file]
   set values [dict create]
+  set number 0
   foreach line [split [read $channel] \n] {
+    incr number
     if {[regexp {^(\S+) ?(.*)$} $line -> key value]} {
       dict set values $key $value
+    } elseif {$line ne ""} {
+      lappend failures "session $session has a line that cannot be read in $file, line $number"
     }
   }
   close $channel
-  foreach key {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations parasitics} {
+  set keys {setup_wns setup_tns setup_violations setup_endpoint hold_wns hold_tns hold_violations hold_endpoint parasitics}
+  if {[dict exists $values parasitics] && [dict get $values parasitics] ne "none"} {
+    lappend keys unannotated_drivers unannotated_loaded_drivers partly_annotated_drivers spef_warnings
+  }
+  set complete 1
+  foreach key $keys {
     if {![dict exists $values $key]} {
       lappend failures "session $session has no $key in $file"
-      continue
+      set complete 0
     }
   }
-  if {![dict exists $values hold_wns] || ![dict exists $values setup_wns]} continue
+  foreach {pattern class} {*_wns double *_tns double *_violations integer *_drivers integer spef_warnings integer} {
+    foreach key [dict keys $values $pattern] {
+      if {![string is $class -strict [dict get $values $key]]} {
+        lappend failures "session $session has no number for $key in $file"
+        set complete 0
+      }
+    }
+  }
+  if {!$complete} continue
+
+  # Refuse parasitics that the reader only partly understood, or that miss a loaded net
+  if {[dict get $values parasitics] ne "none"} {
+    if {[dict get $values spef_warnings] != 0} {
+      lappend failures "session $session had [dict get $values spef_warnings] warnings while reading parasitics, see [file rootname $file].log"
+    }
+    foreach {key what} {unannotated_loaded_drivers "drivers with loads but without parasitics" \
+        partly_annotated_drivers "partly annotated drivers"} {
+      if {[dict get $values $key] != 0} {
+        lappend failures "session $session has [dict get $values $key] $what, see [file rootname $file].log"
+      }
+    }
+  }
 
   # Judge setup and hold, and keep the worst slack for the figure
   set parasitics [dict get $values parasitics]

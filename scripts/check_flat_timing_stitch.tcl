@@ -11,10 +11,15 @@ proc usage {} {
 }
 if {[llength $argv] != 4} usage
 lassign $argv top_file slice_file stitched_file inner_file
+
+proc fail {message} {
+  puts "Error: $message"
+  exit 1
+}
+
 foreach file [list $top_file $slice_file] {
   if {![file readable $file]} {
-    puts "Error: cannot read $file"
-    exit 1
+    fail "cannot read $file"
   }
 }
 
@@ -40,7 +45,7 @@ proc read_net {channel first map} {
   while {[gets $channel line] >= 0} {
     set trimmed [string trim $line]
     switch -glob -- $trimmed {
-      "\*END*" { break }
+      "\*END*" { return $net }
       "\*CONN*" { set section conn }
       "\*CAP*" { set section cap }
       "\*RES*" { set section res }
@@ -49,11 +54,13 @@ proc read_net {channel first map} {
       default {
         if {$section in {conn cap res}} {
           dict lappend net $section [expand $trimmed $map]
+        } elseif {$section ne "induc"} {
+          fail "cannot read this line of net [lindex $first 1]: $trimmed"
         }
       }
     }
   }
-  return $net
+  fail "net [lindex $first 1] has no *END"
 }
 
 proc write_net {channel net} {
@@ -93,6 +100,9 @@ proc read_header {channel output} {
 set input [open $slice_file]
 set inner [open $inner_file.part w]
 lassign [read_header $input $inner] slice_map line
+if {$line eq ""} {
+  fail "$slice_file holds no net"
+}
 set boundary {}
 set inner_count 0
 while {$line ne ""} {
@@ -146,6 +156,10 @@ proc join_slice {net instance port slice_net next_node} {
       incr next
       return [dict get $renamed $node]
     }
+    # Name another port of the slice as the instance's pin, since a bare name would read as a top port
+    if {[string first : $node] < 0} {
+      return "$instance:$node"
+    }
     return "$instance/$node"
   }}
 
@@ -189,6 +203,9 @@ proc join_slice {net instance port slice_net next_node} {
 set input [open $top_file]
 set output [open $stitched_file.part w]
 lassign [read_header $input $output] top_map line
+if {$line eq ""} {
+  fail "$top_file holds no net"
+}
 puts $output "// Top nets with the slice nets joined at their pins, from $top_file and $slice_file\n"
 set joined 0
 set open_pins 0

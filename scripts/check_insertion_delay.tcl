@@ -27,17 +27,30 @@ set channel [open $arrivals_file]
 set pins {}
 set entries {}
 set parasitics unknown
+set number 0
 foreach line [split [read $channel] \n] {
+  incr number
   regexp {^# parasitics (\S+)} $line -> parasitics
   set fields [split $line \t]
-  switch -- [lindex $fields 0] {
-    register {
+  set kind [lindex $fields 0]
+  switch -- $kind {
+    register - entry {
       lassign $fields kind level pin early late
-      dict lappend pins $level [list [expr {($early + $late) / 2.0}] $pin]
+      if {[llength $fields] != 5 || ![string is double -strict $early] || ![string is double -strict $late]} {
+        refuse "cannot read line $number of $arrivals_file"
+      }
+      set middle [list [expr {($early + $late) / 2.0}] $pin]
+      if {$kind eq "register"} {
+        dict lappend pins $level $middle
+      } else {
+        dict set entries $level $middle
+      }
     }
-    entry {
-      lassign $fields kind level pin early late
-      dict set entries $level [list [expr {($early + $late) / 2.0}] $pin]
+    pair {}
+    default {
+      if {$line ne "" && ![string match "#*" $line]} {
+        refuse "cannot read line $number of $arrivals_file"
+      }
     }
   }
 }

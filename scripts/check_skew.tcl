@@ -28,12 +28,17 @@ set pins {}
 set pairs {}
 set parasitics unknown
 set entries 0
+set number 0
 foreach line [split [read $channel] \n] {
+  incr number
   regexp {^# parasitics (\S+)} $line -> parasitics
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     register {
       lassign $fields kind level pin early late
+      if {[llength $fields] != 5 || ![string is double -strict $early] || ![string is double -strict $late]} {
+        refuse "cannot read line $number of $arrivals_file"
+      }
       dict lappend pins $level [list [expr {($early + $late) / 2.0}] $pin]
     }
     entry {
@@ -41,7 +46,15 @@ foreach line [split [read $channel] \n] {
     }
     pair {
       lassign $fields kind class launch capture skew
+      if {[llength $fields] != 5 || ![string is double -strict $skew]} {
+        refuse "cannot read line $number of $arrivals_file"
+      }
       dict set pairs $class [list $skew $launch $capture]
+    }
+    default {
+      if {$line ne "" && ![string match "#*" $line]} {
+        refuse "cannot read line $number of $arrivals_file"
+      }
     }
   }
 }
