@@ -36,6 +36,7 @@ cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --  
 6843244 first routed     top    global rte  -122.2    -872.0     +5.1       0         --   61,596  173,848 core, 73.8%  top_route.rst
 6843244 first routed     top    det. route  -182.9    -1,944.0   -46.0      --        0    61,596  --                   top_route.rst
 84beee3 hold ECO         top    final       -179.5    -1,768.3   +0.6       --        0    63,241  173,848 core         top_route.rst
+84beee3 flat timing      top    final       -124.5    -86,638.1  -25.6      --        --   --      --                   top_route.rst
 90315a8 frozen RTL       top    clock tree  +2.6      0          +9.3       --        --   60,897  173,848 core, 73.7%  top_route.rst
 90315a8 frozen RTL       top    global rte  -60.4     -123.7     -0.6       0         --   --      --                   top_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================

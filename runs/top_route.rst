@@ -108,7 +108,7 @@ electrical      192 pins over the slew limit at SS, worst 0.57 ns at a gated clo
 levels          the slice GDS beside this top was not judged by a slice run of its own in the same build
 ==============  ==========================================================================================
 
-The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 3.63%, the engine 8.28%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains after the renaming (the first final netlist could not be read by Verilator). Flat timing, core skew and insertion delay through the hierarchy were not run on the routed netlists, and the bad-input targets were not run again.
+The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 3.63%, the engine 8.28%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains after the renaming (the first final netlist could not be read by Verilator). Flat timing, core skew and insertion delay through the hierarchy were run later on the same top (section "Own checks on the first routed top").
 
 Frozen RTL through global route
 -------------------------------
@@ -124,3 +124,88 @@ hold at SS / FF (ps)               +29.8 / +9.4    +10.4 / +9.3    +11.1 / -0.6
 =================================  ==============  ==============  ==============
 
 Setup met after the tree for the first time at the top. The global route took 27 extra rounds again. This run has not been detail-routed.
+
+Own checks on the first routed top
+----------------------------------
+
+The flat timing, core skew and insertion delay checks were run on the first routed top (``6_final.v`` and ``6_final.spef`` of the top above, RTL before the freeze) with the sixth slice run's ``6_final.v`` and ``6_final.spef`` linked under every slice instance. The files were copied into the build folder of a worktree of commit 1668a9d, and the checks ran with the fixes described below. Every session read extracted parasitics of both levels. For the next top, you copy its ``6_final.v`` and ``6_final.spef`` and the slice's to ``build/moire_cqe/`` and ``build/cqe_slice/`` and run the same commands from the repository's root:
+
+=================================================  ===========  ==================================
+command                                            time         result
+=================================================  ===========  ==================================
+``make -j4 FLAT_THREADS=1 check-flat-timing``      490 s        ``CHECK flat-timing FAIL -124.5 ps``
+``make check-core-skew``                           0.7 s        ``CHECK core-skew FAIL 386.1 ps``
+``make check-insertion-delay``                     0.7 s        ``CHECK insertion-delay FAIL 1031.2 ps``
+``make check-flat-timing-bad``                     285 s        refused, as required
+``make check-core-skew-bad``                       0.9 s        refused, as required
+``make check-insertion-delay-bad``                 0.7 s        refused, as required
+=================================================  ===========  ==================================
+
+The first command joins the parasitics of both corners (about 3 minutes) and then runs the four sessions side by side at one thread each: 331 and 349 s for ``func``, 182 and 184 s for ``shift``, at most 5.5 GB each. The skew and insertion delay checks reuse the ``func`` session at SS. Run on their own, they start that session at four threads, which took 405 s with the join included. The flat-timing bad target runs the damaged slice's session at four threads.
+
+Flat timing
+~~~~~~~~~~~
+
+==========  ========================================  ======================
+session     setup                                     hold
+==========  ========================================  ======================
+func_ss     -124.5 ps, 5,048 endpoints, -86.6 ns TNS  -1.7 ps, 1 endpoint
+func_ff     +6.7 ps                                   -25.6 ps, 98 endpoints
+shift_ss    +6,363.3 ps                               -3.9 ps, 2 endpoints
+shift_ff    +6,485.0 ps                               -16.6 ps, 54 endpoints
+==========  ========================================  ======================
+
+The worst setup path is ``ntf_ready`` into ``u_notify.ready_seen``, as in sign-off (-152.5 ps there), and the frozen RTL removes it. Inside the slices setup fails by 85.4 ps in ``u_slice_4``, from a reorder stream's ``stored_head`` into a read address of its memory. The slice's own sign-off misses by 94.3 ps on other paths (its reset tree and the entry queue), and the two were not compared path by path. Paths through the slice ports fail setup by 17.4 ps at ``scan_out[26]`` at SS and hold by 9.0 ps at ``u_slice_6/u_reorder.credit_in`` at FF. The hold misses at FF are at the context and snoop input registers of the top::
+
+    u_broadcast.context_input[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  486.52  460.87  -25.65 (VIOLATED)
+    u_ingress.arriving[59]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  501.67  476.81  -24.86 (VIOLATED)
+
+Sign-off, which times the top with the slice's Liberty view, gave -7.2 ps at 19 context inputs. The difference was not traced.
+
+Skew and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================================  ==========  ======
+part (``func``, SS, midway between early and late)   figure      limit
+==================================================  ==========  ======
+spread over every core register                     386.1 ps    100 ps
+spread among the top's registers                    372.5 ps    40 ps
+spread among the registers of one slice             77.6 ps     40 ps
+slice mean against the top's mean (``u_slice_3``)   58.6 ps     20 ps
+top, ``core_clk`` pin to a slice's clock entry      468.5 ps    160 ps
+slice, clock entry to its registers                 308.2 ps    140 ps
+``core_clk`` pin to the slices' registers           776.7 ps    300 ps
+``core_clk`` pin to the top's registers             1,031.2 ps  300 ps
+==================================================  ==========  ======
+
+Every part misses the specification, and these are results of the design, not of the checks. The top's 15,339 registers arrive between 658.7 and 1,031.2 ps with a mean of 735.7 ps, and 99% of them by 836.9 ps. The 69 that arrive after 870 ps are in the gather's output stage (52) and the doorbell merge's queues (17). The doorbell merge also holds the worst slew pin of the pending list (0.57 ns at a gated clock net), which was not traced to these registers. The slice clocks enter at 415.8 to 468.5 ps, and each slice's registers follow 261.6 ps later on average, so the slices' means lie 4.6 to 58.6 ps ahead of the top's.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+The first session read the joined parasitics with 1,936 warnings of the SPEF reader, all of one kind::
+
+    Warning 1656: build/checks/flat/func_ss_top.spef line 2700384, pin u_slice_0/cw_credit not found.
+
+Each came from a coupling capacitor between a slice net that reaches a port and another port of the same slice. The join wrote that port as ``u_slice_0/cw_credit``, which the reader takes for a top port. The reader grounds coupling capacitors and kept the capacitance on the node that it found, so the slack did not change (-124.5 ps before and after). The same warning on a resistor would cut a net without failing the check, however. The join now writes such a port as the instance's pin (``u_slice_0:cw_credit``). The session counts the reader's warnings, and the verdict fails on any of them. The join itself fails on a line that it cannot place and on a net without ``*END``.
+
+The session counted 3,480 drivers without parasitics, and the verdict did not judge the count. All of them drive no load: 3,344 dummy clock loads (262 in each slice and 1,248 at the top), 104 unread inputs (bits of ``snp_data``, ``snp_addr`` and ``ctx_data``) and 32 unused memory outputs. The session now counts the drivers with loads among them and the partly annotated drivers, and the verdict fails on either (both are zero on this top). The verdict and the skew and insertion delay scripts also skipped any line that they could not read. They now fail on such a line and on a figure that is not a number, which was tried on copies of the reports with a misspelt line kind, a figure replaced by text, a stray summary line and a warning count of 3.
+
+The flat-timing bad target passed as long as setup failed anywhere inside the slices, which the real slices already do here, so it would have passed whatever the damage did. It now requires the worst failing setup path inside the slices to start at the damaged register. On this top it did (``-666.0 ps ... from u_slice_0/bt_credit$_SDFF_PP0_/QN``). That session also failed on 16 reader warnings, 480 drivers without parasitics and 8 partly annotated drivers, all from the damage: the register's clock pin has left its net, and the 60 buffers in each slice have no wires.
+
+The join ran inside every session, about 2 minutes each. It now runs once a corner, and the sessions no longer rerun when only the verdict script changes.
+
+===============================================  ==========================  ==========================
+figure                                           before                      after
+===============================================  ==========================  ==========================
+SPEF reader warnings in a session                1,936, not judged           0, judged
+drivers without parasitics, with loads           3,480 in all, not judged    0 of 3,480, judged
+flat setup at SS                                 -124.5 ps                   -124.5 ps
+bad target for flat timing                       passes on the real slices   needs the damaged register
+one session at SS, join included                 405 s at 4 threads          four sessions in 490 s
+===============================================  ==========================  ==========================
+
+Not checked
+~~~~~~~~~~~
+
+The typical corner was not timed, and the memories rest on their typical view, so every slack through them is an estimate. The top was laid out with the interim slice LEF, and the sessions link the sixth slice run's netlist and parasitics, as sign-off did. A run of all four sessions one after another at four threads was not timed. The refusals of unreadable lines were tried by hand on copies of the reports, and no make target repeats them.
