@@ -78,7 +78,7 @@ core        ``core_clk``  941 ps                                10 ns
 register    ``reg_clk``   4.0 ns, asynchronous to ``core_clk``  10 ns
 ==========  ============  ====================================  ===========
 
-Only the register port and the register side of ``cqe_cfg_bridge`` are on ``reg_clk``. The bridge crosses to the core domain with a toggle handshake whose data is held stable while the toggle crosses, and each toggle goes through ``cqe_sync``. The constraints bound every crossing path to one ``core_clk`` period and drop its hold check. In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz.
+Only the register port and the register side of ``cqe_cfg_bridge`` are on ``reg_clk``. The bridge crosses to the core domain with a four-phase request and acknowledge handshake on levels, whose access is held stable from the request's rise until its acknowledge has fallen. Each request carries a tag that toggles from one access to the next, and each level goes through ``cqe_sync``. The constraints bound every crossing path to one ``core_clk`` period and drop its hold check. In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz.
 
 Each reset pin goes to a ``cqe_sync`` on its own clock. The synchronizer flops have no asynchronous pins, because no ASAP7 scan flop has one, so assertion is synchronized as well as release. The core reset then runs as a synchronous reset through a pipeline of ``RESET_PIPE_STAGES`` (3) registers to every unit. The first two stages are in the top, the second of them beside each slice, and the third is the slice's own input register on ``core_rst_n``. Each top unit has its third stage beside it. A change on the pin therefore reaches the reset of every core unit five ``core_clk`` edges later (two synchronizer stages and three pipeline stages), on the same edge for all units. The top and the slices rely on this, because each side starts its credit counts from the initial value without a handshake. The register reset goes only to the register side of the bridge.
 
@@ -503,6 +503,8 @@ The tree builder treats memories and hardened blocks as macro sinks and balances
 
 * In the slice, nearly every register is behind a clock gate (41 of 4,455 are not), and the memories exchange data with gated registers. Each memory is hung on the nearest net that feeds clock gates, behind three buffers at its clock pins that stand in for the gate and the levels below it. The latest memory clock then arrives at 330 ps at SS, and the earliest register at 124 ps (run record "Slice clock tree and routing"), so the memories sit at the late end of the slice's tree.
 * At the top, each slice is hung on a tree buffer that is early by the slice's insertion delay, read from its Liberty as the midpoint of its shortest and longest clock tree path, with a chain of buffers at its pin that is trimmed one buffer at a time against the measured arrival (``flow/moire_cqe/cts.tcl``, run record "Top clock tree and global route trial").
+* The top's clock gates are clustered by the builder in groups of at most eight within 40 um. Its default of four within 340 um gave leaf wires across half the spine.
+* Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean arrival of all registers at every corner. The routed tree clocks the free input registers up to 75 ps early and some output registers behind long gated nets up to 87 ps late, so the top's ECO stage trims them on the extracted wires. Each early group on a leaf net gets a chain of ``BUFx4`` at its clock pins (about 20 ps each at SS), and the clock gate of each late group is sized up to ``ICGx3``. A late group with no gate within four levels is moved to a buffer above its leaf buffer, and a second round delays any group that this moved too far (``flow/moire_cqe/eco.tcl``).
 
 The skew budget through the hierarchy is 100 ps. The skew script measures it from flat timing.
 

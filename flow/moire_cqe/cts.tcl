@@ -1,5 +1,11 @@
 # Top level slice clocks
 
+# Cluster clock gates locally
+# The builder treats the clock gates as macro sinks and by default groups up to four of them within
+# 340 um, so one leaf wire crossed half the spine. Groups of eight within 40 um took the mean arrival
+# at the top's registers from 696 to 653 ps at SS and 169 delay buffers to 123 after the tree.
+set_cts_config -macro_clustering_max_diameter 40 -macro_clustering_size 8
+
 # Take the slice clock pins off before the tree is built
 # The tree builder balances a macro pin against the registers with the largest insertion delay in
 # its Liberty, about 60 ps more than the mean arrival at the slice's registers, and it puts the

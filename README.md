@@ -73,7 +73,8 @@ What is not met or not yet run, each with its record. The slice's failing sign-o
 - The top of record was built from the RTL before the freeze. The frozen RTL meets setup at the top after its tree and reaches -60.4 ps at global route, and has not been detail-routed.
 - The top's clock tree spreads its registers from about 380 to 870 ps at SS, with about 700 ps of mean insertion against the specification's 300 ps. The builder balances the clock gates as macros against the free registers with chains of delay buffers.
 - The slice misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables; a reset copy for each unit, as at the top, is the expected fix and is an RTL change after freeze. Its detailed route leaves 9 violations and 4 shorts in the queue state's read selects, the stretch where every run has failed, and 87 pins miss the slew limit after the ECO's reroute.
-- Flat timing, core skew and insertion delay through the hierarchy (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`) have not been run on the routed netlists, and the bad-input targets of the own checks were not run again this session.
+- Flat timing through the hierarchy, run on the top of record with the sixth slice run's netlist and SPEF, misses setup by 124.5 ps at SS (`ntf_ready`) and hold by 25.6 ps at FF at 98 context and snoop inputs; core skew is 386.1 ps against 100 ps and insertion delay 1,031.2 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input; runs/top_route.rst, "Own checks on the first routed top"). The hold miss is 18 ps worse than sign-off's at the top, and the difference has not been traced.
+- A register read whose acknowledge has risen when a core reset begins can return a mix of two responses (doc/interface.rst, resets). This was found by reading the bridge's RTL and has no test yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR estimate at the slices' pins was 2.4%, over the top's 1.5% share (an estimate on the 42.12 um spine, not a sign-off figure).
