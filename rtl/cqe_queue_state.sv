@@ -3,10 +3,12 @@
 module cqe_queue_state
   import cqe_pkg::*;
 #(
-  parameter int QUEUES = 32
+  parameter int QUEUES = 32,
+  parameter int RESET_GROUPS = 4
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic [RESET_GROUPS-1:0]     group_reset,
   input  logic                        scan_en,
 
   input  logic                        check_valid,
@@ -41,6 +43,8 @@ module cqe_queue_state
   input  logic [LOCAL_QUEUE_BITS-1:0] vector_queue,
   output logic [VECTOR_BITS-1:0]      vector
 );
+
+  localparam int GROUP_QUEUES = (QUEUES + RESET_GROUPS - 1) / RESET_GROUPS;
 
   logic                   enable [QUEUES];
   logic [SLOT_BITS-1:0]   last_slot [QUEUES];
@@ -122,16 +126,21 @@ module cqe_queue_state
 
   // Store configuration and state per queue
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    logic queue_reset;
+
+    // Take the reset of this queue's group
+    assign queue_reset = group_reset[queue / GROUP_QUEUES];
+
     cqe_clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (configured[queue] | reset),
+      .enable      (configured[queue] | queue_reset),
       .test_enable (scan_en),
       .gated_clk   (config_clk[queue])
     );
 
     cqe_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (selected[queue] | set_up[queue] | reset),
+      .enable      (selected[queue] | set_up[queue] | queue_reset),
       .test_enable (scan_en),
       .gated_clk   (state_clk[queue])
     );
@@ -146,7 +155,7 @@ module cqe_queue_state
 
     // A write with the enable bit set loads the last slot only while the queue is disabled.
     always_ff @(posedge config_clk[queue]) begin
-      if (reset) begin
+      if (queue_reset) begin
         stored_enable <= 1'b0;
         stored_last_slot <= '0;
         stored_threshold <= '0;
@@ -165,7 +174,7 @@ module cqe_queue_state
 
     // Reset and set-up load the same state. Set-up takes precedence over the check, which accepts entries only for an enabled queue.
     always_ff @(posedge state_clk[queue]) begin
-      if (reset | set_up[queue]) begin
+      if (queue_reset | set_up[queue]) begin
         stored_slot <= '0;
         stored_phase <= 1'b1;
         stored_count <= '0;

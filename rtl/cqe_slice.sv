@@ -41,8 +41,19 @@ module cqe_slice
 );
 
   localparam int PAYLOAD_BITS = LOCAL_QUEUE_BITS + 15 + 16 + 32;
+  localparam int QUEUES_PER_RESET = 6;
+  localparam int QUEUE_RESETS = (QUEUES_PER_SLICE + QUEUES_PER_RESET - 1) / QUEUES_PER_RESET;
 
-  logic                        reset;
+  // Every reset copy is marked keep, because synthesis would otherwise merge the copies into one
+  // register whose buffer tree reaches the clock gate enables too late.
+  (* keep *) logic             entry_reset;
+  (* keep *) logic             check_reset;
+  logic [QUEUE_RESETS-1:0]     queue_reset;
+  (* keep *) logic             context_reset;
+  (* keep *) logic             pipeline_reset;
+  (* keep *) logic             reorder_reset;
+  (* keep *) logic             doorbell_reset;
+  (* keep *) logic             config_reset;
 
   logic                        hold;
   logic                        context_hold;
@@ -104,9 +115,19 @@ module cqe_slice
   // Tie off the chains until scan insertion
   assign scan_out = '0;
 
-  // Register the core reset
-  always_ff @(posedge core_clk) begin
-    reset <= ~core_rst_n;
+  // Register the core reset beside each unit, and once per six queues of the queue state
+  always_ff @(posedge core_clk) entry_reset    <= ~core_rst_n;
+  always_ff @(posedge core_clk) check_reset    <= ~core_rst_n;
+  always_ff @(posedge core_clk) context_reset  <= ~core_rst_n;
+  always_ff @(posedge core_clk) pipeline_reset <= ~core_rst_n;
+  always_ff @(posedge core_clk) reorder_reset  <= ~core_rst_n;
+  always_ff @(posedge core_clk) doorbell_reset <= ~core_rst_n;
+  always_ff @(posedge core_clk) config_reset   <= ~core_rst_n;
+
+  for (genvar group = 0; group < QUEUE_RESETS; group++) begin : g_queue_reset
+    (* keep *) logic stage;
+    always_ff @(posedge core_clk) stage <= ~core_rst_n;
+    assign queue_reset[group] = stage;
   end
 
   // Hold the next entry for a context write or a stream flush
@@ -115,7 +136,7 @@ module cqe_slice
   // Queue the beats
   cqe_entry_queue u_entry_queue (
     .clk         (core_clk),
-    .reset       (reset),
+    .reset       (entry_reset),
     .scan_en     (scan_en),
     .bt_valid    (bt_valid),
     .bt_queue    (bt_queue),
@@ -136,10 +157,12 @@ module cqe_slice
 
   // Check slot and phase
   cqe_queue_state #(
-    .QUEUES (QUEUES_PER_SLICE)
+    .QUEUES       (QUEUES_PER_SLICE),
+    .RESET_GROUPS (QUEUE_RESETS)
   ) u_queue_state (
     .clk                (core_clk),
-    .reset              (reset),
+    .reset              (check_reset),
+    .group_reset        (queue_reset),
     .scan_en            (scan_en),
     .check_valid        (entry_valid),
     .check_queue        (entry_queue),
@@ -173,7 +196,7 @@ module cqe_slice
   // Look up the context
   cqe_context u_context (
     .clk            (core_clk),
-    .reset          (reset),
+    .reset          (context_reset),
     .scan_en        (scan_en),
     .cw_valid       (cw_valid),
     .cw_cid         (cw_cid),
@@ -194,7 +217,7 @@ module cqe_slice
   );
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (pipeline_reset) begin
       lookup_accept <= 1'b0;
       lookup_flush <= 1'b0;
     end else begin
@@ -217,7 +240,7 @@ module cqe_slice
   );
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (pipeline_reset) begin
       result_accept <= 1'b0;
       result_flush <= 1'b0;
     end else begin
@@ -237,7 +260,7 @@ module cqe_slice
   // Reorder and retire
   cqe_reorder u_reorder (
     .clk             (core_clk),
-    .reset           (reset),
+    .reset           (reorder_reset),
     .scan_en         (scan_en),
     .result_valid    (result_accept | result_flush),
     .result_flush    (result_flush),
@@ -264,7 +287,7 @@ module cqe_slice
     .QUEUES (QUEUES_PER_SLICE)
   ) u_doorbell (
     .clk           (core_clk),
-    .reset         (reset),
+    .reset         (doorbell_reset),
     .scan_en       (scan_en),
     .request       (doorbell_request),
     .request_queue (doorbell_queue),
@@ -283,7 +306,7 @@ module cqe_slice
     .QUEUES (QUEUES_PER_SLICE)
   ) u_slice_cfg (
     .clk                (core_clk),
-    .reset              (reset),
+    .reset              (config_reset),
     .scan_en            (scan_en),
     .rq_valid           (rq_valid),
     .rq_write           (rq_write),
