@@ -36,3 +36,24 @@ Second round
 The timing changes of the slice RTL (per-queue compares in the queue state, a new round robin in the doorbell unit) moved the draw, and the CI run of commit e279b63 reported five new survivors, all passing the bars: slice 4's cancel of queue 5's waiting doorbell, slice 7's phase select of queue 21, queue 20's doorbell head bit 5, queue 23's count select and queue 35's slot update enable. Commit ff59e3c adds an ``errors`` phase that uses every local queue once, in a slice that rotates with the queue number, at 64 slots and a threshold of 33 through a wrap, and a low queue of every slice in the doorbell set-up rounds. Each new check was seen to fail on a scratch copy of the RTL with its mutant applied by hand, and the unmutated design passes all twelve runs (37 s in all).
 
 The slice's mutant check after that commit passes with three survivors: the two of the first round that the interface puts out of reach, and queue 23's count select stuck on at bit 6, which leaks that bit into every queue's count. It shows only when queue 23 holds a count of 64 or more while other queues of its slice take entries; no run does that yet, so it is open. The top's mutant check on ff59e3c (in CI) passes with one survivor: slice 7's phase select of queue 21 stuck on. The hand-made copy of that mutant was caught only after a 20,000-cycle wait, so the sign-off tool's mutant, which is drawn at the gate level, escapes the new phase; it is open.
+
+Third round
+-----------
+
+The slice's reset registers (commit cf23b67) moved the draw again. On that commit the slice's mutant check caught 28 of 30 over all modules and 20 of 20 in control logic. Its two survivors were the clock inverted at entry 2 of the context write buffer, which the interface puts out of reach (above), and queue 23's count select stuck on at bit 6, which had been open since the second round. The top's check, on the bench with the first new phase below, caught all but one mutant in control logic: slice 2's group reset inverted at the state gate enable of queue 9, which leaves that queue's expected slot, phase and count at their power-up values through the reset.
+
+Two changes to the bench answer them, and the design was not changed:
+
+==========================================  ==================================================================
+survivor                                    answer
+==========================================  ==================================================================
+queue 23's count select stuck on at bit 6   ``doorbell`` run: one queue of each slice (local queue 23 in slice 0, six higher in each next slice) holds 70 entries under a threshold of 100, then its neighbour takes three entries under a threshold of 33 and is read back
+slice 2's queue 9 state not reset           ``registers`` run: every queue of every slice, not one in eight, reads its reset state
+==========================================  ==================================================================
+
+Each new check was seen to fail on a scratch copy of the RTL with its mutant applied by hand (the second in ``u_slice_2`` alone), and the unmutated design passes both runs::
+
+    BENCH FAIL: doorbell queue 192 head 1 not predicted (0 requested, 0 matched) (core cycle 8139)
+    BENCH FAIL: register  read 9094: 00000000, expected 00000100 (mask ffffffff) (core cycle 16456)
+
+The ``registers`` run grows from 38 us to 58 us of simulated time. With both changes the slice's check (``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants``) catches 29 of 30 and 20 of 20, and its only survivor is the one at the context write buffer. The top's check on the same bench (``signoff run signoff/moire_cqe.toml --only lock,design,bench,coverage,mutants``) catches 30 of 30 and 20 of 20. The lock check did not apply in these runs, because the worktree that they ran in has no lock folder beside it.

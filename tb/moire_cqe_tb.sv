@@ -1825,7 +1825,38 @@ module moire_cqe_tb;
     check_counters();
     for (int i = 0; i < 4; i++)
       check_queue(stalled[i]);
+    counts_over_63();
     doorbells_across_setup_and_reset();
+  endtask
+
+  // Every queue's count must stay its own, bit 6 included. A queue of each slice holds 70 entries under a
+  // threshold of 100, then its neighbour takes three under a threshold of 33 and must neither count from 64 nor
+  // request a doorbell.
+  task automatic counts_over_63();
+    int high[SLICES];
+    int neighbour[SLICES];
+
+    phase("a count of 70 on one queue of each slice, then three entries on its neighbour");
+    for (int s = 0; s < SLICES; s++) begin
+      high[s] = global_queue(s, (23 + 6 * s) % queues_per_slice);
+      neighbour[s] = global_queue(s, (24 + 6 * s) % queues_per_slice);
+      setup_queue(high[s], 127, 100, 4);
+      setup_queue(neighbour[s], 63, 33, 4);
+    end
+
+    for (int n = 0; n < 35; n++)
+      for (int s = 0; s < SLICES; s++)
+        post_entries(high[s], 2);
+    wait_quiet("counts of 70");
+
+    for (int s = 0; s < SLICES; s++)
+      post_entries(neighbour[s], 3);
+    wait_quiet("entries beside counts of 70");
+
+    for (int s = 0; s < SLICES; s++) begin
+      check_queue(high[s]);
+      check_queue(neighbour[s]);
+    end
   endtask
 
   // Fill the doorbell buffers from the first queue of each slice with db_ready low, then request a doorbell on every
@@ -2140,7 +2171,7 @@ module moire_cqe_tb;
       end
     wait_quiet("entries for disabled queues");
     for (int s = 0; s < SLICES; s++)
-      for (int local_queue = s; local_queue < queues_per_slice; local_queue += (s == 0 ? 1 : SLICES)) begin
+      for (int local_queue = 0; local_queue < queues_per_slice; local_queue++) begin
         queue_read_check(qcfg_address(global_queue(s, local_queue)));
         queue_read_check(qstate_address(global_queue(s, local_queue)));
       end
