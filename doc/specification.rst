@@ -80,9 +80,24 @@ register    ``reg_clk``   4.0 ns, asynchronous to ``core_clk``  10 ns
 
 Only the register port and the register side of ``cqe_cfg_bridge`` are on ``reg_clk``. The bridge crosses to the core domain with a toggle handshake whose data is held stable while the toggle crosses, and each toggle goes through ``cqe_sync``. The constraints bound every crossing path to one ``core_clk`` period and drop its hold check. In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz.
 
-Each reset pin goes to a ``cqe_sync`` on its own clock. The synchronizer flops have no asynchronous pins, because no ASAP7 scan flop has one, so assertion is synchronized as well as release. The core reset then runs as a synchronous reset through a pipeline of ``RESET_PIPE_STAGES`` (3) registers to every unit. The first two stages are in the top, the second of them beside each slice, and the third is the slice's own input register on ``core_rst_n``. Each top unit has its third stage beside it. A change on the pin therefore reaches the reset of every core unit five ``core_clk`` edges later (two synchronizer stages and three pipeline stages), on the same edge for all units. The top and the slices rely on this, because each side starts its credit counts from the initial value without a handshake. The register reset goes only to the register side of the bridge.
+Each reset pin goes to a ``cqe_sync`` on its own clock. The synchronizer flops have no asynchronous pins, because no ASAP7 scan flop has one, so assertion is synchronized as well as release. The core reset then runs as a synchronous reset through a pipeline of ``RESET_PIPE_STAGES`` (3) registers to every unit. The first two stages are in the top, the second of them beside each slice, and the third is a set of input registers on ``core_rst_n`` in the slice (below). Each top unit has its third stage beside it. A change on the pin therefore reaches the reset of every core unit five ``core_clk`` edges later (two synchronizer stages and three pipeline stages), on the same edge for all units. The top and the slices rely on this, because each side starts its credit counts from the initial value without a handshake. The register reset goes only to the register side of the bridge.
 
 A register group that holds a reset value has its clock gate enabled by the reset as well, because a synchronous reset behind a closed gate never reaches its flops.
+
+The slice loads ``core_rst_n`` into 14 registers on the same edge, one beside each unit and one for every six queues of the queue state. A single register would drive the whole slice through a deep buffer tree, and its latest loads are the enables of the queue state's clock gates, which are clocked ahead of the registers. Every copy is marked ``keep``, so that synthesis does not merge them, and each is an ordinary scan flop.
+
+============================  ===============================================================================
+register                      resets
+============================  ===============================================================================
+``entry_reset``               slice input register, entry queue and ``bt_credit``
+``check_reset``               queue state's error flags and doorbell request
+``g_queue_reset[g].stage``    configuration and state of queues 6g to 6g + 5 (g = 0 to 6), and their gates
+``context_reset``             context input register, write buffer, ``cw_credit`` and read valid
+``pipeline_reset``            lookup and result stage registers
+``reorder_reset``             reorder positions, retire arbiter, completion credits and ``cp_valid``
+``doorbell_reset``            waiting flags, doorbell arbiter, doorbell credits and ``dr_valid``
+``config_reset``              register request, error counters, stream flush and ``rs_valid``
+============================  ===============================================================================
 
 A reset of one domain alone has the following effect. The port view, cycle by cycle, is in the interface document, section Resets.
 
@@ -602,7 +617,9 @@ A short script in CI also holds the placed design and the flow's settings to the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 90315a8. Its last two changes are at the top: the notification output stage with its credits, and the register of the lane report beside the notification counters (see Notification choice). The slice RTL has not changed since commit b89953d. At freeze the testbench passes 16 of 16 runs at the top with 100% of lines and 99.1% of branches covered, and the slice reaches 100% of lines and 97.7% of branches (run record "Code coverage"). A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL is frozen at commit 90315a8. Its last two changes are at the top: the notification output stage with its credits, and the register of the lane report beside the notification counters (see Notification choice). At freeze the slice RTL had not changed since commit b89953d, the testbench passed 16 of 16 runs at the top with 100% of lines and 99.1% of branches covered, and the slice reached 100% of lines and 97.7% of branches (run record "Code coverage"). A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+The slice RTL has changed once since the freeze, at commit cf23b67. The sixth slice run ended at -94.3 ps setup at SS (674 endpoints, -12.79 ns in all), and its worst path ran from the slice's one reset register through a five-level buffer tree into the enables of the queue state's clock gates (run record "Slice clock tree and routing", section "Sixth run, ECO with slew repair"). The slice now has 14 reset registers (see Clocks, modes and resets), each loaded from ``core_rst_n`` on the same edge as the one register before. Every copy therefore holds the old register's value in every cycle, and a lockstep simulation of the slice before and after the change found no difference at its ports (run record "Slice clock tree and routing", section "Seventh run: per-unit reset registers"). On that commit the slice's bench passes 15 of 15 items, and coverage stays at 100% of lines and 97.7% of branches (``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants``). The mutant check caught 28 of 30 over all modules and 20 of 20 in control logic, and two new bench phases at commit b77af77 raise that to 29 of 30 at the slice and 30 of 30 at the top (run record "Mutants", section "Third round").
 
 The outline is fixed at freeze from the placed slice. At 53% utilization the slice is 170 um by 86.4 um, so the outline is 738.944 um wide and 235.98 um high, 174,376 um2.
 
