@@ -38,6 +38,11 @@ cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --  
 84beee3 hold ECO         top    final       -179.5    -1,768.3   +0.6       --        0    63,241  173,848 core         top_route.rst
 90315a8 frozen RTL       top    clock tree  +2.6      0          +9.3       --        --   60,897  173,848 core, 73.7%  top_route.rst
 90315a8 frozen RTL       top    global rte  -60.4     -123.7     -0.6       0         --   --      --                   top_route.rst
+cf23b67 reset copies     slice  placement   +40.2     0          +10.2      --        --   23,849  14,138 core, 53.4%   slice_route.rst
+cf23b67 reset copies     slice  clock tree  +9.7      0          +10.0      --        --   25,758  14,138 core, 55.4%   slice_route.rst
+cf23b67 reset copies     slice  global rte  -30.7     -477.6     +9.7       0         --   26,576  14,138 core, 55.9%   slice_route.rst
+cf23b67 reset copies     slice  det. route  -119.6    -14,018.7  +5.1       --        130  --      --                   slice_route.rst
+cf23b67 reset copies     slice  final       -77.9     -8,641.7   -1.5       --        197  26,668  14,138 core          slice_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
@@ -51,4 +56,5 @@ lane seeds, bbd3e79    60 of 60 workload seeds at 2.000 (29 of 60 before)     la
 mutants, 926daf8       both levels within the bars, 11 survivors              mutants.rst
 coverage, 6a4a5c8      lines 100% both, branches 97.7% slice, 99.1% top       coverage.rst
 scan shift, a1c6e20    40 of 40 chains, slice after its tree and placed top   scan_shift.rst
+mutants, b77af77       slice 29 of 30 and 20 of 20, top 30 of 30, 20 of 20    mutants.rst
 =====================  =====================================================  ============================================

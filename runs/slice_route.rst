@@ -163,3 +163,55 @@ lvs             4 shorts on M2, the same leftovers
 ==============  ==========================================================================================
 
 The DRC deck passed on the 36 windows that it ran. Port-register skew was 24.1 ps at SS against 47.05 ps, static IR drop 0.44% on VDD and 0.73% on VSS (ideal supplies at the M5 pins), and power 63.15 mW at TT on the workload test. The worst setup path now starts at the slice's reset register (``reset``), whose buffer tree of BUFx5 and BUFx6f cells with 60 to 90 loads each reaches the enables of the queue state's clock gates at slews of 130 to 170 ps. The usual remedy is a reset register for each unit, marked keep as the top's reset copies are, which is an RTL change to the slice after freeze that this report gives the reason for. The slew misses are nets whose detailed wires came out longer than the global routes on which the ECO's ``repair_design`` judged them. The router leftovers are in the same stretch as in every earlier run, which lower density there (padding on the select cells or a partial placement blockage) is still expected to clear.
+
+Seventh run: per-unit reset registers
+-------------------------------------
+
+The sixth run's worst setup path started at the slice's one reset register and reached the enables of the queue state's clock gates through five levels of buffers with 60 to 90 loads each. Those gates are clocked about 160 ps ahead of the registers, so that path had the least time in the slice. Commit cf23b67 gives every unit its own reset register and the queue state one for every six queues (14 in all, listed in the specification under resets). Each copy is loaded from ``core_rst_n`` on the same edge as before and marked ``keep``. The synthesized netlist holds all 14 as separate flops, the scan swap and stitch took them like any other flop (4,468 scan flops in four chains of 1,117), and the slice grew from 23,078 to 23,193 cells at synthesis.
+
+A lockstep simulation of the slice before and after the change ran both with the same random traffic, register accesses and core resets of four to eight cycles, and compared every output at every edge. It was run outside the repository and is not kept. Six runs of 200,000 cycles (three seeds, flops starting at all zeros and at all ones) with about 100 core resets each found no difference. A copy with ``config_reset`` one cycle late differed from the old slice within 7,000 cycles, so the comparison does see a late reset.
+
+The slice was then built from synthesis by ``make slice-final slice-abstract slice-gds`` on that commit, with the flow unchanged, in about two and a half hours on four threads. The stages reported:
+
+    Timing at ss: setup worst 40.2 ps, total 0.0 ps; hold worst 29.0 ps, total 0.0 ps
+    Timing at ss: setup worst -30.7 ps, total -477.6 ps; hold worst 22.0 ps, total 0.0 ps
+    ECO before at ss: setup worst -119.6 ps, total -14018.7 ps; hold worst 16.7 ps, total 0.0 ps
+    ECO after at ss: setup worst -77.9 ps, total -8641.7 ps; hold worst 22.1 ps, total 0.0 ps
+    ECO after at ff: setup worst 167.5 ps, total 0.0 ps; hold worst -1.5 ps, total -1.5 ps
+
+The figures before the change are the fifth run's up to the detailed route and the sixth run's after its ECO, which used the same flow settings.
+
+=============================  ====================  ====================
+figure                         before (runs 5, 6)    seventh run
+=============================  ====================  ====================
+setup at SS, placement (ps)    +42.1                 +40.2
+setup at SS, clock tree (ps)   +9.9                  +9.7
+setup at SS, global route      -32.9, TNS -177.5     -30.7, TNS -477.6
+setup at SS, detailed route    -87.2, TNS -27,517.5  -119.6, TNS -14,018.7
+setup at SS, after the ECO     -94.3, TNS -12,794.7  -77.9, TNS -8,641.7
+endpoints missing setup        674                   452
+hold at FF, after the ECO      +4.3                  -1.5 (one endpoint)
+router violations, route/ECO   20 / 9                130 / 197
+cells, placement               23,525                23,849
+cells, routed                  26,001                26,668
+=============================  ====================  ====================
+
+The reset paths are gone from the failing set. An OpenSTA session on the final database with its SPEF, outside the flow, put the worst setup path from any reset copy at +125.2 ps at SS (``g_queue_reset[6].stage`` into the enable of queue 39's configuration gate, three buffers deep), and the other copies between +132.6 ps and +681.7 ps. The worst path is now the slot and phase loop, from ``u_entry_queue.head_present`` into the queue state's counts and expected slots (264 and 128 of the failing endpoints), which the sixth run already listed behind the reset path. The register decode follows, from ``config_queue`` into the configuration gate enables at -32.4 ps on 7 endpoints, then the completion and register read data. The detailed route came out 32 ps worse than in the fifth run, with its worst endpoint on the register read data (``rs_rdata[0]``), and the ECO stage's repair took most of that back.
+
+``signoff run signoff/cqe_slice.toml --out build/so_slice`` on this slice ended SIGNOFF FAIL with 20 checks passed. Equivalence with the synthesized netlist and with the RTL (4,468 registers' next states, clocks and resets proved), the bench, gate-level simulation, coverage (100% of lines, 97.7% of branches), mutants (29 of 30, control 20 of 20), power (63.27 mW at TT on the workload test) and static IR drop (0.54% on VDD, 0.73% on VSS, ideal supplies at the M5 pins) passed. Port-register skew passed at 45.5 ps at SS against 47.05 ps, up from 24.1 ps. ``scripts/check_scan_shift.py --levels cqe_slice`` on the final netlist passed on all four chains.
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+slack           setup -77.9 ps at SS, 452 of 9,718 endpoints, -8.63 ns in all; hold -1.5 ps at FF at one context bank 1 write data pin (``u_context.buffer[76]`` to ``wd_in[2]``)
+electrical      80 pins over the 0.32 ns slew limit at SS (worst 0.365 ns at the scan enable of queue 4's state gate); the capacitance miss of the sixth run is gone
+clocks          clock slew 71.3 ps at TT at 20 register clock pins (``flush_valid`` worst), over 60 ps
+routing         197 router violations, 52 shorts, nearly all at x = 52 to 60 um, y = 18 to 30 um
+lvs             35 shorts, the same leftovers
+drc             17 markers in five rules (M4 spacing and bends, M5 and V4 spacing) in the same stretch, on the 36 of 153 windows that the deck ran
+record          wire length 313,517 um against the sixth run's 295,220 um in ``runs/signoff.csv`` (5,900 um allowed), since this run was not recorded
+==============  ==========================================================================================
+
+The routing leftovers moved about 30 um to the west, and there are many more of them. The new stretch holds the select cells that sat around x = 87 um in the earlier runs (95 OA222x2 and 41 OA22x2 among its 401 cells), so the queue state's read selects were placed there this time and still defeat the router. The cure proposed before (padding on the select cells or a partial placement blockage) has not been tried. The hold miss is on a memory input, whose timing view is typical only, so it is an estimate.
+
+Not run or open: the run was not recorded (``--record``), and ``signoff/pending`` still describes the sixth run. Its routing, LVS, clock slew and slew rows no longer describe this slice, the hold miss has no row, and the capacitance row has nothing under it. The lock check did not apply in the worktree that built this slice, because it has no lock folder beside it. The top was not rebuilt with this slice. The group reset registers keep a wire each (``g_queue_reset[g].stage``) that synthesis drives from an inverter with no load, because the flops have an inverted output only and every load takes that output directly. These seven inverters serve nothing, and the ECO stage warns about them (RSZ-0104). Keeping the attribute on the cells and dropping it from the wires after synthesis would remove them, which is a change to the synthesis script.
