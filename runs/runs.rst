@@ -39,6 +39,11 @@ cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --  
 84beee3 flat timing      top    final       -124.5    -86,638.1  -25.6      --        --   --      --                   top_route.rst
 90315a8 frozen RTL       top    clock tree  +2.6      0          +9.3       --        --   60,897  173,848 core, 73.7%  top_route.rst
 90315a8 frozen RTL       top    global rte  -60.4     -123.7     -0.6       0         --   --      --                   top_route.rst
+cf23b67 reset copies     slice  placement   +40.2     0          +10.2      --        --   23,849  14,138 core, 53.4%   slice_route.rst
+cf23b67 reset copies     slice  clock tree  +9.7      0          +10.0      --        --   25,758  14,138 core, 55.4%   slice_route.rst
+cf23b67 reset copies     slice  global rte  -30.7     -477.6     +9.7       0         --   26,576  14,138 core, 55.9%   slice_route.rst
+cf23b67 reset copies     slice  det. route  -119.6    -14,018.7  +5.1       --        130  --      --                   slice_route.rst
+cf23b67 reset copies     slice  final       -77.9     -8,641.7   -1.5       --        197  26,668  14,138 core          slice_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
@@ -53,4 +58,5 @@ mutants, 926daf8       both levels within the bars, 11 survivors              mu
 coverage, 6a4a5c8      lines 100% both, branches 97.7% slice, 99.1% top       coverage.rst
 scan shift, a1c6e20    40 of 40 chains, slice after its tree and placed top   scan_shift.rst
 top gatesim, 90315a8   12 of 12 runs from every start (0 of 12 before)        top_gatesim.rst
+mutants, b77af77       slice 29 of 30 and 20 of 20, top 30 of 30, 20 of 20    mutants.rst
 =====================  =====================================================  ============================================
