@@ -170,10 +170,18 @@ proc tree_buffers {} {
   return $found
 }
 
+set slice_chain_buffer BUFx4_ASAP7_75t_L
+set slice_chain_repeater_distance 80
+
 # Build or rebuild a slice's clock chain: one buffer beside the tree buffer that feeds it, and
 # stages buffers beside the slice pin, the last of which drives the pin
+# The stages between the two ends only add delay. They are small buffers of the tree's family, so that
+# they track it across corners, and they are spread over several rows into the spine: a chain of 13
+# BUFx12 in one row beside the pin of the first routed top gave 6.3% of VSS drop there. A source far
+# from the pin drives it through BUFx12 repeaters along the way, since one 239 um wire left two
+# slices 40 to 60 ps late.
 proc build_chain {name iterm source stages} {
-  global block clock_root_buffer
+  global block clock_root_buffer slice_chain_buffer
   foreach inst [$block getInsts] {
     if {[string match slice_clock_${name}_* [$inst getName]]} {
       odb::dbInst_destroy $inst
@@ -184,17 +192,34 @@ proc build_chain {name iterm source stages} {
       odb::dbNet_destroy $net
     }
   }
-  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set end_master [[ord::get_db] findMaster $clock_root_buffer]
+  set delay_master [[ord::get_db] findMaster $slice_chain_buffer]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set die [$block getDieArea]
+  set inward [expr {2 * $pin_y > [$die yMin] + [$die yMax] ? -1 : 1}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [$source getLocation] source_x source_y
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {(abs($pin_x - $source_x) + abs($pin_y - $source_y)) / double($dbu)}]
+  set repeaters [expr {int($distance / $::slice_chain_repeater_distance)}]
+  incr stages $repeaters
   set net [[$source findITerm Y] getNet]
   for {set stage 0} {$stage <= $stages} {incr stage} {
+    set master [expr {$stage == 0 || $stage == $stages || $stage <= $repeaters ? $end_master : $delay_master}]
     set buffer [odb::dbInst_create $block $master slice_clock_${name}_$stage]
     if {$stage == 0} {
-      $buffer setLocation {*}[$source getLocation]
-    } else {
+      $buffer setLocation $source_x $source_y
+    } elseif {$stage <= $repeaters} {
+      set fraction [expr {double($stage) / ($repeaters + 1)}]
+      $buffer setLocation [expr {round($source_x + $fraction * ($pin_x - $source_x))}] [expr {round($source_y + $fraction * ($pin_y - $source_y))}]
+    } elseif {$stage == $stages} {
       $buffer setLocation $pin_x $pin_y
+    } else {
+      set row [expr {2 + 3 * ($stage % 4)}]
+      set column [expr {$stage / 4 - $stages / 8}]
+      $buffer setLocation [expr {$pin_x + $column * 3 * $row_height}] [expr {$pin_y + $inward * $row * $row_height}]
     }
     $buffer setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block slice_clock_${name}_${stage}_net]
@@ -230,28 +255,40 @@ proc hang_slices {args} {
 
   # Choose the source, trading distance against chain length at about 2 ps per um
   set candidates [tree_buffers]
-  set stage_delay 25.0
+  set stage_delay 20.0
   set chains [dict create]
   foreach iterm $slice_clock_pins {
     set name [[$iterm getInst] getName]
     set box [$iterm getBBox]
     set best ""
     set best_cost inf
+    set earliest ""
+    set earliest_arrival inf
     foreach candidate $candidates {
       lassign $candidate inst arrival x y
       set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
-      if {$arrival + 2 * $stage_delay + 0.3 * $distance > $target} continue
+      set repeaters [expr {int($distance / $::slice_chain_repeater_distance)}]
+      set shortest [expr {$arrival + (2 + $repeaters) * $stage_delay + 0.3 * $distance}]
+      if {$shortest < $earliest_arrival} {
+        set earliest [list $inst $arrival $distance]
+        set earliest_arrival $shortest
+      }
+      if {$shortest > $target} continue
       set cost [expr {$distance + 0.5 * ($target - $arrival)}]
       if {$cost < $best_cost} {
         set best [list $inst $arrival $distance]
         set best_cost $cost
       }
     }
+
+    # Take the earliest source where none is early enough
     if {$best eq ""} {
-      error "no tree buffer is early enough to clock $name at $target ps"
+      puts [format "Slice clocks: no tree buffer is early enough for %s, the earliest reaches its pin at about %.1f ps" $name $earliest_arrival]
+      set best $earliest
     }
     lassign $best inst arrival distance
-    set stages [expr {max(1, round(($target - $arrival - 0.3 * $distance) / $stage_delay) - 1)}]
+    set repeaters [expr {int($distance / $::slice_chain_repeater_distance)}]
+    set stages [expr {max(1, round(($target - $arrival - 0.3 * $distance) / $stage_delay) - 1 - $repeaters)}]
     dict set chains $name [list $iterm $inst $arrival $distance $stages]
     build_chain $name $iterm $inst $stages
   }

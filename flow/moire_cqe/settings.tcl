@@ -13,7 +13,7 @@ set sdc_files(shift) constraints/moire_cqe.shift.sdc
 
 # Slice views from the slice's own routed run
 set hard_blocks {cqe_slice}
-set hard_block_parameters(cqe_slice) {PAYLOAD_BITS QUEUES_PER_SLICE}
+set hard_block_parameters(cqe_slice) {PAYLOAD_BITS QUEUES_PER_SLICE QUEUES_PER_RESET QUEUE_RESETS group}
 lappend macro_lefs build/cqe_slice/cqe_slice.lef
 lappend libraries(ss) build/cqe_slice/cqe_slice_ss.lib
 lappend libraries(ff) build/cqe_slice/cqe_slice_ff.lib

@@ -72,7 +72,7 @@ What is not met or not yet run, each with its record. The slice's failing sign-o
 - Gate-level simulation of the top's synthesized netlist failed every run at a slice assertion before the core reset had reached the slices. The testbench now keeps assertions off until then, and the frozen RTL's netlist passes all 12 runs from every start. The top's final netlist has not been simulated, since the frozen RTL has not been routed (runs/top_gatesim.rst).
 - The top of record was built from the RTL before the freeze. The frozen RTL meets setup at the top after its tree and reaches -60.4 ps at global route, and has not been detail-routed.
 - The top's clock tree spreads its registers from about 380 to 870 ps at SS, with about 700 ps of mean insertion against the specification's 300 ps. The builder balances the clock gates as macros against the free registers with chains of delay buffers.
-- The slice misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables; a reset copy for each unit, as at the top, is the expected fix and is an RTL change after freeze. Its detailed route leaves 9 violations and 4 shorts in the queue state's read selects, the stretch where every run has failed, and 87 pins miss the slew limit after the ECO's reroute.
+- The slice of record (sixth run, under the top that is built on it) misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables. The RTL now gives each unit, and each six queues of the queue state, a reset register of its own (commit cf23b67, an RTL change after the freeze with that report as its reason). The seventh slice run, on that RTL, takes the reset paths to +125.2 ps or better and setup at SS to -77.9 ps (452 endpoints), with the slot and phase loop now worst, but its detailed route leaves 197 violations, 52 shorts, in the queue state's read selects, one memory write-data input misses hold by 1.5 ps at FF, and its sign-off ends SIGNOFF FAIL with 20 checks passed (runs/slice_route.rst, "Seventh run"). Every run has failed in that stretch of read selects; cell padding or a partial placement blockage there has not been tried. The sixth run's detailed route left 9 violations and 4 shorts there, and 87 pins miss the slew limit after its ECO's reroute.
 - Flat timing through the hierarchy, run on the top of record with the sixth slice run's netlist and SPEF, misses setup by 124.5 ps at SS (`ntf_ready`) and hold by 25.6 ps at FF at 98 context and snoop inputs; core skew is 386.1 ps against 100 ps and insertion delay 1,031.2 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input; runs/top_route.rst, "Own checks on the first routed top"). The hold miss is 18 ps worse than sign-off's at the top, and the difference has not been traced.
 - A register read whose acknowledge has risen when a core reset begins can return a mix of two responses (doc/interface.rst, resets). This was found by reading the bridge's RTL and has no test yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
