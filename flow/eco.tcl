@@ -10,12 +10,6 @@ load_checkpoint $out/6_2_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
-
-# Pad cells for legalization where the level asks for it
-if {[file exists flow/$level/padding.tcl]} {
-  source flow/$level/padding.tcl
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -8,11 +8,6 @@ set_dont_use $dont_use
 # Place globally, driven by timing and by the congestion estimate
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Run the level's own placement steps, where it has them
-if {[file exists flow/$level/gplace.tcl]} {
-  source flow/$level/gplace.tcl
-}
-
 # Stitch the chains along the placed flops
 source flow/scan_stitch.tcl
 

@@ -44,6 +44,9 @@ cf23b67 reset copies     slice  clock tree  +9.7      0          +10.0      --  
 cf23b67 reset copies     slice  global rte  -30.7     -477.6     +9.7       0         --   26,576  14,138 core, 55.9%   slice_route.rst
 cf23b67 reset copies     slice  det. route  -119.6    -14,018.7  +5.1       --        130  --      --                   slice_route.rst
 cf23b67 reset copies     slice  final       -77.9     -8,641.7   -1.5       --        197  26,668  14,138 core          slice_route.rst
+6649cf5 select spread    slice  placement   +43.4     0          +10.3      --        --   23,933  14,138 core, 53.4%   slice_route.rst
+6649cf5 select spread    slice  clock tree  +3.0      0          +10.1      --        --   25,987  14,138 core, 55.5%   slice_route.rst
+6649cf5 select spread    slice  global rte  -164.6    -6,493.2   -1.2       0         --   26,849  14,138 core, 56.0%   slice_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:

@@ -215,3 +215,72 @@ record          wire length 313,517 um against the sixth run's 295,220 um in ``r
 The routing leftovers moved about 30 um to the west, and there are many more of them. The new stretch holds the select cells that sat around x = 87 um in the earlier runs (95 OA222x2 and 41 OA22x2 among its 401 cells), so the queue state's read selects were placed there this time and still defeat the router. The cure proposed before (padding on the select cells or a partial placement blockage) has not been tried. The hold miss is on a memory input, whose timing view is typical only, so it is an estimate.
 
 Not run or open: the run was not recorded (``--record``), and ``signoff/pending`` still describes the sixth run. Its routing, LVS, clock slew and slew rows no longer describe this slice, the hold miss has no row, and the capacitance row has nothing under it. The lock check did not apply in the worktree that built this slice, because it has no lock folder beside it. The top was not rebuilt with this slice. The group reset registers keep a wire each (``g_queue_reset[g].stage``) that synthesis drives from an inverter with no load, because the flops have an inverted output only and every load takes that output directly. These seven inverters serve nothing, and the ECO stage warns about them (RSZ-0104). Keeping the attribute on the cells and dropping it from the wires after synthesis would remove them, which is a change to the synthesis script.
+
+Read-select hotspot
+-------------------
+
+The queue state reads one queue's configuration and state out of 42 in two places, for the slot and phase check and for the register port. The first level of those selects is a set of OA222x2 and OA22x2 cells, each taking two or three register outputs. Every detailed route of this floorplan has left its violations among them. In the seventh run they sat at x = 52 to 60 um, y = 18 to 30 um, and 126 of the detailed route's 130 violations lie there:
+
+    Lef58EolKeepOut M2 36, Short M2 25, Lef58SpacingEndOfLine M2 8, Metal Spacing M2 5
+    M3 22, M4 19, M5 4, cuts on V2 to V4 7
+
+The other four are M4 shorts at a write data pin of context bank 0 (x = 17.7 um, y = 74.8 um), which is a separate fault.
+
+Cause
+~~~~~
+
+The seventh run's global-route database and its route guides were read in OpenROAD and Python sessions outside the flow. The scripts are not kept. The guides were binned into the router's 0.57 um GCells. The congestion heatmap could not be used, because it is empty in a session without the GUI (GUI-0072). An M2 edge is counted as full at 9 wires, an M3 edge at 13 and an M4 edge at 10, which is the most that any edge of that layer carries in the cell rows. The router's own capacities were not read. The window is the GCell-aligned stretch at x = 51.3 to 59.3 um, y = 18.2 to 30.2 um, and the slice column gives cell area and pins over the core without the memories, and wiring over the cell rows below y = 40 um.
+
+===============================================  ====================  =========================
+figure (seventh run, global route)                window                slice                    
+===============================================  ====================  =========================
+cells                                            319                   --
+cell area over free area                         0.45                  0.38
+pins per um2                                     16.2                  9.4
+nets with a pin, per GCell                       4.97                  3.69
+M2 edges full                                    65%                   11%
+M4 edges full                                    30%                   9%
+M3 edges full                                    14%                   2%
+===============================================  ====================  =========================
+
+The window's cells are not packed. Bins of 4.32 um elsewhere reach 0.75 of cell area and 17 to 18 pins per um2 and still route clean. The window holds 86 OA222x2, 37 OA22x2, 36 AND4x1 and 20 OR4x1 cells, and 187 of its 319 cells take inputs straight from queue state registers (145 from the expected slots). The 336 expected slot registers are spread from x = 17 um to 102 um, and both selects that read them were placed in this one spot, so their input nets converge on it from both sides. Most of the M2 there is taken by nets with a pin in the window (2,904 GCell edges, against 368 for nets that pass through). M2 and M4 are the only horizontal layers, and the detailed router also needs M2 to reach the cells' M1 pins. The global route reports no overflow, since no edge goes beyond its capacity, but two thirds of the M2 edges there are at it.
+
+Of all 8 x 12 um windows of the slice, searched in steps of two GCells, this one has the most full M2 edges. That figure is used below to judge a placement at global route.
+
+Spreading trial
+~~~~~~~~~~~~~~~
+
+Commit 6649cf5 spread the read selects. It found them by query as every combinational cell with two or more inputs driven straight from a queue state register (1,087 cells after global placement: 698 OA222x2, 309 OA22x2, 64 OA33x2 and 16 others). After global placement, each 4.32 um bin in which they filled 15% or more of the area got a partial placement blockage at 60%, and the placer ran again from the placed state. Three rounds capped 12, 7 and 1 bins, and the blockages were then removed. At every legalization (placement, clock tree, global route and ECO stages) the selects were padded by one site on each side.
+
+Three findings shaped the trial:
+
+- The global placer does not see padding on single cells or masters. With padding on the OA222x2 master, its movable area stayed at 3,776.6 um2 (GPL-0018), while ``-pad_left 1 -pad_right 1`` raised it to 4,513.5 um2. Partial blockages do count (GPL-0017).
+- A second placement with the default starting density penalty collapsed and diverged (GPL-0324) and went back to a snapshot at an overflow of 0.248. That run was stopped in its placement stage.
+- On a scratch copy of the seventh run's placement, a low starting penalty gathered the selects afresh at x = 39 to 47 um, with 0.28 of a bin's area. A starting penalty of 5 kept each round local, and each round took 3 to 6 iterations.
+
+``make slice-groute`` then ran from global placement on 4 threads, in about 40 minutes:
+
+=============================================  ==========================  ==========================
+figure                                         seventh run                 spreading trial
+=============================================  ==========================  ==========================
+select share of the fullest bin, placement     0.30                        0.18
+setup at SS, placement (ps)                    +40.2                       +43.4
+setup at SS, clock tree (ps)                   +9.7                        +3.0
+setup at SS, global route (ps)                 -30.7, TNS -477.6           -164.6, TNS -6,493.2
+hold at FF, global route (ps)                  +9.7                        -1.2
+global route wire length (um)                  370,432                     400,965
+overflow                                       0                           0
+M2 edges full, worst window                    65%                         62%
+M2 edges full, cell rows below y = 40 um       11%                         15%
+M4 edges full, worst window                    45%                         65% (x = 57 to 65, y = 0 to 12)
+nets with a pin per GCell, M2 window           4.97                        3.48
+cells, global route                            26,576                      26,849
+utilization, global route                      55.9%                       56.0%
+router violations                              130                         not run
+=============================================  ==========================  ==========================
+
+The selects moved apart, so the pins in the hotspot fell below the slice's average, but M2 there stayed as full as before (62% of the edges). The same nets still run horizontally across it (2,832 M2 edges by nets with a pin there, 505 by nets passing through). Spreading the cells lengthened those wires instead. The total wire length rose by 8%, and a new M4 hotspot formed at the south edge, where the ports are. Setup at SS got much worse. Repair at global route ended at -53.9 ps on the slot and phase loop (``u_entry_queue.head_present`` into ``u_queue_state.count[94]``), against -7.2 ps before. The stage then reported port paths as worst, ``bt_entry[150]`` at -164.6 ps through five hold buffers and its input buffer, at slews up to 160 ps, and ``cw_credit`` at -157.5 ps through an INVx1 at 430 ps. Hold at FF missed by 1.2 ps.
+
+A detailed route was to follow only with the hotspot clear at global route and setup no worse than the seventh run's there. The trial meets neither, so none was run. The next commit takes the scripts out again, and the slice flow is that of commit 5f8be01. The hotspot is set by the wiring of the selects, not by the density of their cells. A fix must therefore shorten the nets into the selects. One way is to keep each field's registers of all 42 queues near the select that reads them, for example with a placement region. Another is to build the select as a tree whose first level stands among its registers. Neither has been tried.
+
+Not run or open: the trial's detailed route, ECO, sign-off and DRC were not run. The padding step in the ECO stage was never executed. No cell padding alone, global-route region adjustment, layer change or synthesis option was tried, and the context bank 0 short is not traced.
