@@ -39,6 +39,9 @@ cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --  
 84beee3 flat timing      top    final       -124.5    -86,638.1  -25.6      --        --   --      --                   top_route.rst
 90315a8 frozen RTL       top    clock tree  +2.6      0          +9.3       --        --   60,897  173,848 core, 73.7%  top_route.rst
 90315a8 frozen RTL       top    global rte  -60.4     -123.7     -0.6       0         --   --      --                   top_route.rst
+e9640d6 frozen RTL make  top    clock tree  +6.8      0          +9.6       --        --   --      --                   top_route.rst
+e9640d6 frozen RTL make  top    global rte  -42.6     -74.3      +8.0       0         --   --      --                   top_route.rst
+e9640d6 frozen RTL make  top    final       -158.5    -16,783.4  -2.0       --        0    62,661  173,848 core         top_route.rst
 cf23b67 reset copies     slice  placement   +40.2     0          +10.2      --        --   23,849  14,138 core, 53.4%   slice_route.rst
 cf23b67 reset copies     slice  clock tree  +9.7      0          +10.0      --        --   25,758  14,138 core, 55.4%   slice_route.rst
 cf23b67 reset copies     slice  global rte  -30.7     -477.6     +9.7       0         --   26,576  14,138 core, 55.9%   slice_route.rst

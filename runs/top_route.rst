@@ -209,3 +209,57 @@ Not checked
 ~~~~~~~~~~~
 
 The typical corner was not timed, and the memories rest on their typical view, so every slack through them is an estimate. The top was laid out with the interim slice LEF, and the sessions link the sixth slice run's netlist and parasitics, as sign-off did. A run of all four sessions one after another at four threads was not timed. The refusals of unreadable lines were tried by hand on copies of the reports, and no make target repeats them.
+
+Frozen RTL top through make
+---------------------------
+
+The top was built with ``make top-final top-gds`` in the main build folder, from the frozen RTL's synthesis, on the sixth slice run's LEF, Liberty and GDS, with the scripts of commit e9640d6. Two changes from the first routed top came with it. The tree stage clusters the clock gates in groups of at most eight within 40 um (the builder's default is four within 340 um). On the placed top, tried beside the default in the same session setup, that took the mean arrival at the top's registers from 696.2 to 652.5 ps at SS, the delay buffers from 169 to 123, and setup after the tree from +2.2 to +6.8 ps. The ECO stage trims the clock arrivals of the port registers on the extracted wires and runs ``repair_design`` before its hold repair.
+
+====================  ============  ============  ============  ==============  ============
+figure                placement     clock tree    global route  detailed route  final
+====================  ============  ============  ============  ==============  ============
+WNS at SS (ps)        +40.4         +6.8          -42.6         -68.4           -158.5
+TNS at SS (ps)        0             0             -74.3         -2,289.3        -16,783.4
+hold at SS / FF (ps)  +28.9 / +9.4  +15.2 / +9.6  +11.7 / +8.0  -18.0 / -29.3   +7.3 / -2.0
+router violations     --            --            0 overflow    0               0
+cells                 54,302        --            --            --              62,661
+run time              9 min         6 min         39 min        46 min          44 min (ECO)
+====================  ============  ============  ============  ==============  ============
+
+The global route converged in 15 extra rounds, against 27 for the first routed top, and its repair added 1,273 hold buffers. The detailed-route figures are on the extracted wires, read by the ECO stage before its changes. The ECO stage added 1,497 cells (1,480 hold buffers, 13 slew buffers and the trim buffers) and routed every net again on the kept guides without violations.
+
+Port register trim
+~~~~~~~~~~~~~~~~~~
+
+On the extracted wires, 6 of 625 port registers were more than 47.05 ps from the mean arrival of all registers (worst +70.3 ps at SS, +62.4 ps at FF), against 105 on the first routed top with the default clustering. The trim sized up one clock gate and moved 26 late registers to new buffers above their leaf buffers, and its own estimate then put every port register within 34 ps. Once routed, the same 6 registers were over again, by up to 74.4 ps, and the moved ones gave the worst setup path of the run: ``u_gather.g_output[1].ready_seen`` now launches 110 ps later, through the new buffer's 81 ps of wire to its register, into ``cpl1_data`` (-158.5 ps, 222 endpoints, -16.78 ns in all). The new nets had no parasitics when the trim judged them, so the move looked free. The move of late registers has been taken out of the ECO stage; only the delay chains for early groups and the resizing of clock gates remain. The stage was run again that way on the same detailed route, in a separate worktree with copies of this build's databases and the same slice views:
+
+=============================  ==================  ==================
+after the ECO stage            with the move       without it
+=============================  ==================  ==================
+WNS / TNS at SS                -158.5 / -16,783.4  -79.1 / -2,432.1
+hold at SS / FF (ps)           +7.3 / -2.0         +10.6 / -0.3
+port registers over 47.05 ps   6 (74.4 ps)         6 (71.2 ps)
+router violations              0                   0
+=============================  ==================  ==================
+
+Without the move, the gate resize changed nothing that the stage could measure, and the six late port registers stay. They are on the free branch of the tree. The final stage, GDS and sign-off of the second ECO had not finished when this was written, so the database of record is the first.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/moire_cqe.toml -j 10 --record`` on the database of record took 43 minutes and ended SIGNOFF FAIL with 21 checks passed, among them structure and crossings (with the new [[allow]] and [[crossing]] entries), gate-level simulation of the synthesized and final netlists, equivalence, LVS and DRC (3 of 3 items, 2,593 s). Macros and gate-level simulation failed only because their pending rows no longer had anything under them, and those rows are gone.
+
+==========  ====================================================================================
+check       result
+==========  ====================================================================================
+ir          VSS 6.79% at the clock chain of ``u_slice_1`` (13 BUFx12 in one row), VDD 2.15%
+routing     8 VSS rail shorts on M2 with the slice obstructions at each slice's spine edge
+slack       setup -158.5 ps at SS (222 endpoints), hold -2.0 ps at FF (2 scan inputs)
+clocks      port-register skew 74.4 ps at SS (6 of 631), clock slew 252.7 ps at TT (6 pins)
+electrical  79 pins over the slew limit at SS, 11 at TT, 12 at FF
+levels      the slice's own sign-off report predates its RTL change (reset registers)
+==========  ====================================================================================
+
+The rail shorts stayed with the top laid out on the same slice LEF that it was signed off with, so they do not come from the change of obstruction height seen on the first routed top. They have not been traced. The clock slew is at the bridge's echo registers, which one clock gate drives without a buffer, since the tree builder skips a gated net with one sink (CTS-0041).
+
+The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 2.91%, the engine 8.13%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains once the check's clock gate models covered the ``ICGx3`` that the ECO stage put in (it had refused to run without one). ``make check-scan-shift-bad`` still refuses its damaged slice. Flat timing, core skew and insertion delay on this top were started as this was written.

@@ -159,7 +159,9 @@ def build_cell_models(work, liberty_files):
 
 # Give cells without pins (taps, fill) empty modules, and refuse any other unknown cell
 def write_stubs(work, level, netlists, cell_modules):
-    defined = set(cell_modules) | {"fakeram_256x64", "fakeregfile_128x64", "ICGx1_ASAP7_75t_R"}
+    with open(CLOCK_GATE_MODEL) as handle:
+        gate_modules = {found.group(1) for found in map(MODULE.match, handle) if found}
+    defined = set(cell_modules) | gate_modules | {"fakeram_256x64", "fakeregfile_128x64"}
     for netlist in netlists:
         defined |= set(netlist["modules"])
     stubs = set()

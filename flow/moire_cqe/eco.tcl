@@ -40,8 +40,8 @@ timing_line before
 # Sign-off holds every register on a port path within 5% of the period (47 ps) of the mean arrival of
 # all registers, at every corner. The routed tree clocks the free input registers of the ingress and
 # the broadcast up to 75 ps early and the notification outputs up to 87 ps late. Each early group on a
-# leaf net gets a chain of delay buffers at its clock pins, and each late group is moved to a buffer on
-# the net above its leaf buffer.
+# leaf net gets a chain of delay buffers at its clock pins, and the clock gate of each late group is
+# sized up.
 proc port_register_instances {} {
   set data_inputs {}
   foreach port [all_inputs] {
@@ -168,42 +168,29 @@ proc trim_port_registers {allow_late} {
     incr index
   }
 
-  # Speed up the late groups at their clock gate, or else move them above their leaf buffer
+  # Speed up the late groups at their clock gate
   # A late port register sits behind a gate whose output drives a long net, so the gate is sized up
-  # where there is one. Each resized gate is left unlocked for legalization.
+  # where there is one within four levels. Each resized gate is left unlocked for legalization. Moving
+  # a late group above its leaf buffer was tried on this top and made it later once routed, since the
+  # new buffer's wire to the group had no parasitics when the move was judged.
   dict for {net_name iterms} [clock_pin_groups $late] {
     set net [$::block findNet $net_name]
-    set gate ""
-    for {set level 0} {$level < 4 && $gate eq ""} {incr level} {
+    for {set level 0} {$level < 4} {incr level} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
       if {$driver eq ""} break
       if {[string match ICG* [[$driver getMaster] getName]]} {
-        set gate $driver
-      } elseif {[$driver findITerm A] ne "NULL"} {
-        set net [[$driver findITerm A] getNet]
-      } else {
+        if {[[$driver getMaster] getName] ne $::port_trim_gate && [$driver getName] ni $::port_trim_resized} {
+          $driver swapMaster [[ord::get_db] findMaster $::port_trim_gate]
+          lappend ::port_trim_resized [$driver getName]
+        }
         break
       }
+      if {[$driver findITerm A] eq "NULL"} break
+      set net [[$driver findITerm A] getNet]
     }
-    if {$gate ne ""} {
-      if {[[$gate getMaster] getName] ne $::port_trim_gate && [$gate getName] ni $::port_trim_resized} {
-        $gate swapMaster [[ord::get_db] findMaster $::port_trim_gate]
-        lappend ::port_trim_resized [$gate getName]
-      }
-      continue
-    }
-    set net [$::block findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-    add_clock_buffer port_trim_${::port_trim_round}_$index [[$driver findITerm A] getNet] $iterms
-    incr added
-    incr index
   }
   puts "Port registers: clock gates resized to $::port_trim_gate: [llength $::port_trim_resized]"
   puts "Port registers: [llength $early] early and [llength $late] late, $added clock buffers added"
@@ -237,10 +224,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trim the port registers' clock arrivals on the opened global route
-# A second round delays the groups that the first one moved too far up.
 global_route -start_incremental
 set port_registers [trim_port_registers 1]
-trim_port_registers 0
 report_port_offsets trimmed [port_register_offsets $port_registers]
 
 # Repair slew and load on the extracted wires
