@@ -262,4 +262,17 @@ levels      the slice's own sign-off report predates its RTL change (reset regis
 
 The rail shorts stayed with the top laid out on the same slice LEF that it was signed off with, so they do not come from the change of obstruction height seen on the first routed top. They have not been traced. The clock slew is at the bridge's echo registers, which one clock gate drives without a buffer, since the tree builder skips a gated net with one sink (CTS-0041).
 
-The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 2.91%, the engine 8.13%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains once the check's clock gate models covered the ``ICGx3`` that the ECO stage put in (it had refused to run without one). ``make check-scan-shift-bad`` still refuses its damaged slice. Flat timing, core skew and insertion delay on this top were started as this was written.
+The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 2.91%, the engine 8.13%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains once the check's clock gate models covered the ``ICGx3`` that the ECO stage put in (it had refused to run without one). ``make check-scan-shift-bad`` still refuses its damaged slice. Flat timing, core skew and insertion delay through the hierarchy ran on this top with the sixth slice run's netlist and SPEF (``make -j4 FLAT_THREADS=1 check-flat-timing``, 9 minutes, then ``make check-core-skew`` and ``make check-insertion-delay``):
+
+==============================================  ==============  ===================
+figure (SS unless noted)                        first top       frozen RTL top
+==============================================  ==============  ===================
+flat setup, worst and endpoints                 -124.5, 5,048   -158.5, 5,182
+flat hold at FF, worst and endpoints            -25.6, 98       -17.7, 101
+spread over every core register                 386.1 ps        195.5 ps
+slice mean against the top's mean, worst        58.6 ps         61.9 ps (u_slice_1)
+top, ``core_clk`` pin to a slice's clock entry  468.5 ps        419.8 ps
+``core_clk`` pin to the top's registers         1,031.2 ps      779.8 ps
+==============================================  ==============  ===================
+
+The worst flat setup path is the one that sign-off reports. The flat hold misses at FF are at the snoop input registers (``u_ingress.arriving``), where sign-off, which times the slices by their Liberty views, finds hold met. The skew and insertion delay still miss the specification's 100 ps and 300 ps by far.

@@ -22,12 +22,12 @@ The design is **not signed off**. Both levels have been routed to GDS. The slice
 | slice utilization | 53% | 53.08% placed (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
 | SLVT share | at most 28% | slice 9.70%, top 2.91%, the engine 8.13% (`make check-slvt-share` on both final databases, PASS) | runs/top_route.rst |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths` on the routed top, PASS) | runs/top_route.rst |
-| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top 40 of 40 on the routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
-| skew through the hierarchy | 100 ps | 386.1 ps flat on the first routed top (`make check-core-skew`); not yet run on the frozen RTL's top; top port-register skew 74.4 ps against 47.05 ps (sign-off, 6 of 631); slice 24.1 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 1,031.2 ps flat on the first routed top (`make check-insertion-delay`); the frozen RTL's top registers at 652.5 ps mean after the tree (placement parasitics) | runs/top_route.rst |
+| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top 40 of 40 on the frozen RTL's routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
+| skew through the hierarchy | 100 ps | 195.5 ps flat over every core register of the frozen RTL's top (`make check-core-skew`; 386.1 ps on the first routed top); top port-register skew 74.4 ps against 47.05 ps (sign-off, 6 of 631); slice 24.1 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 779.8 ps to the top's registers, 419.8 ps to a slice's clock entry and 307.8 ps inside a slice, flat on the frozen RTL's top (`make check-insertion-delay`) | runs/top_route.rst |
 | static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top 2.15% VDD, 6.79% VSS at a slice clock chain (sign-off), not met | runs/slice_route.rst, runs/top_route.rst |
 | power | none set | slice 63.15 mW at TT on the workload test (sign-off) | same |
-| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects; top: zero router violations, LVS PASS, 8 VSS rail shorts with the slice obstructions, DRC not finished when this was written | runs/slice_route.rst, runs/top_route.rst |
+| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects; top: zero router violations, LVS PASS, 8 VSS rail shorts with the slice obstructions, DRC PASS (3 of 3 items) | runs/slice_route.rst, runs/top_route.rst |
 
 ## Tools
 
@@ -71,7 +71,7 @@ What is not met or not yet run, each with its record. The slice's failing sign-o
 - The top of record (frozen RTL, commit e9640d6) ends `signoff run` with 22 checks passed. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, present with the same slice LEF under the top, so a LEF change is not their cause; not traced). Setup misses by 158.5 ps at SS on paths from port registers that the ECO stage's clock trim moved above their leaf buffers; that move has been taken out of the stage. Port-register skew is 74.4 ps against 47.05 ps at 6 registers, 6 clock pins of the bridge's echo registers have 252.7 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 79 pins miss the slew limit at SS (runs/top_route.rst).
 - The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage.
 - The slice of record (sixth run, under the top that is built on it) misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables. The RTL now gives each unit, and each six queues of the queue state, a reset register of its own (commit cf23b67, an RTL change after the freeze with that report as its reason). The seventh slice run, on that RTL, takes the reset paths to +125.2 ps or better and setup at SS to -77.9 ps (452 endpoints), with the slot and phase loop now worst, but its detailed route leaves 197 violations, 52 shorts, in the queue state's read selects, one memory write-data input misses hold by 1.5 ps at FF, and its sign-off ends SIGNOFF FAIL with 20 checks passed (runs/slice_route.rst, "Seventh run"). Every run has failed in that stretch of read selects; cell padding or a partial placement blockage there has not been tried. The sixth run's detailed route left 9 violations and 4 shorts there, and 87 pins miss the slew limit after its ECO's reroute.
-- Flat timing through the hierarchy, run on the first routed top (RTL before the freeze) with the sixth slice run's netlist and SPEF, misses setup by 124.5 ps at SS (`ntf_ready`) and hold by 25.6 ps at FF at 98 context and snoop inputs; core skew is 386.1 ps against 100 ps and insertion delay 1,031.2 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input; runs/top_route.rst, "Own checks on the first routed top"). The hold miss is 18 ps worse than sign-off's at the top, and the difference has not been traced.
+- Flat timing through the hierarchy on the frozen RTL's top, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
 - A register read whose acknowledge has risen when a core reset begins can return a mix of two responses (doc/interface.rst, resets). This was found by reading the bridge's RTL and has no test yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
