@@ -517,7 +517,7 @@ Clocking
 The tree builder treats memories and hardened blocks as macro sinks and balances them against their Liberty's longest clock tree path, on the same early tree as the clock gates. Neither suits this design, so the flow takes those clock pins off before the tree is built and hangs them on the finished tree:
 
 * In the slice, nearly every register is behind a clock gate (41 of 4,455 are not), and the memories exchange data with gated registers. Each memory is hung on the nearest net that feeds clock gates, behind three buffers at its clock pins that stand in for the gate and the levels below it. The latest memory clock then arrives at 330 ps at SS, and the earliest register at 124 ps (run record "Slice clock tree and routing"), so the memories sit at the late end of the slice's tree.
-* At the top, each slice is hung on a tree buffer that is early by the slice's insertion delay, read from its Liberty as the midpoint of its shortest and longest clock tree path, with a chain of buffers at its pin that is trimmed one buffer at a time against the measured arrival (``flow/moire_cqe/cts.tcl``, run record "Top clock tree and global route trial").
+* At the top, each slice is hung on a tree buffer that is early by the slice's insertion delay, read from its Liberty as the midpoint of its shortest and longest clock tree path, with a chain of buffers at its pin that is trimmed one buffer at a time against the measured arrival (``flow/moire_cqe/cts.tcl``, run record "Top clock tree and global route trial"). The chain's inner stages are ``BUFx4`` spread over several rows into the spine, with ``BUFx12`` only at its ends and as repeaters every 80 um from a far source, since 13 ``BUFx12`` in one row beside a slice pin gave 6.8% of VSS drop there. Where no tree buffer is early enough, the earliest is taken and the slice is clocked late.
 * The top's clock gates are clustered by the builder in groups of at most eight within 40 um. Its default of four within 340 um gave leaf wires across half the spine.
 * Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean arrival of all registers at every corner. The routed tree clocks the free input registers up to 75 ps early and some output registers behind long gated nets up to 87 ps late, so the top's ECO stage trims them on the extracted wires. Each early group on a leaf net gets a chain of ``BUFx4`` at its clock pins (about 20 ps each at SS), and the clock gate of each late group is sized up to ``ICGx3``. A late group with no gate within four levels is left as it is: moving it above its leaf buffer made it later once routed (run record "Frozen RTL top through make") (``flow/moire_cqe/eco.tcl``).
 
