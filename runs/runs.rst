@@ -42,6 +42,7 @@ cbf71c7 slew repair      slice  final       -94.3     -12,794.7  +4.3       --  
 e9640d6 frozen RTL make  top    clock tree  +6.8      0          +9.6       --        --   --      --                   top_route.rst
 e9640d6 frozen RTL make  top    global rte  -42.6     -74.3      +8.0       0         --   --      --                   top_route.rst
 e9640d6 frozen RTL make  top    final       -158.5    -16,783.4  -2.0       --        0    62,661  173,848 core         top_route.rst
+a8fecc7 second ECO       top    final       -79.1     -2,432.1   -0.3       --        0    62,644  173,848 core         top_route.rst
 cf23b67 reset copies     slice  placement   +40.2     0          +10.2      --        --   23,849  14,138 core, 53.4%   slice_route.rst
 cf23b67 reset copies     slice  clock tree  +9.7      0          +10.0      --        --   25,758  14,138 core, 55.4%   slice_route.rst
 cf23b67 reset copies     slice  global rte  -30.7     -477.6     +9.7       0         --   26,576  14,138 core, 55.9%   slice_route.rst

@@ -15,16 +15,16 @@ cqe_slice,timed_endpoints,19774
 cqe_slice,wire_length_um,295223
 moire_cqe,bench_completions_per_cycle,2
 moire_cqe,bench_latency_cycles,12
-moire_cqe,cell_area_um2,10528.1
+moire_cqe,cell_area_um2,10526.7
 moire_cqe,core_area_um2,173848
 moire_cqe,die_area_um2,174376
 moire_cqe,excepted_endpoints,376
 moire_cqe,exceptions,18
-moire_cqe,hold_slack_ns,-0.002016
+moire_cqe,hold_slack_ns,-0.000259
 moire_cqe,max_delays_ns,14.941
 moire_cqe,period_ns,0.941
 moire_cqe,power_mw,517.193
-moire_cqe,setup_slack_ns,-0.158506
+moire_cqe,setup_slack_ns,-0.079097
 moire_cqe,synth_cells,48074
 moire_cqe,timed_endpoints,67684
-moire_cqe,wire_length_um,1.22345e+06
+moire_cqe,wire_length_um,1.22348e+06

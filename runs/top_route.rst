@@ -242,7 +242,7 @@ port registers over 47.05 ps   6 (74.4 ps)         6 (71.2 ps)
 router violations              0                   0
 =============================  ==================  ==================
 
-Without the move, the gate resize changed nothing that the stage could measure, and the six late port registers stay. They are on the free branch of the tree. The final stage, GDS and sign-off of the second ECO had not finished when this was written, so the database of record is the first.
+Without the move, the gate resize changed nothing that the stage could measure, and the six late port registers stay. They are on the free branch of the tree. The second ECO's database went through the final stage, GDS and sign-off in that worktree, and it is the top of record (its databases were then copied into the main build). The sign-off figures below are from the first ECO, and the second's follow them.
 
 Sign-off
 ~~~~~~~~
@@ -262,7 +262,7 @@ levels      the slice's own sign-off report predates its RTL change (reset regis
 
 The rail shorts stayed with the top laid out on the same slice LEF that it was signed off with, so they do not come from the change of obstruction height seen on the first routed top. They have not been traced. The clock slew is at the bridge's echo registers, which one clock gate drives without a buffer, since the tree builder skips a gated net with one sink (CTS-0041).
 
-The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 2.91%, the engine 8.13%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains once the check's clock gate models covered the ``ICGx3`` that the ECO stage put in (it had refused to run without one). ``make check-scan-shift-bad`` still refuses its damaged slice. Flat timing, core skew and insertion delay through the hierarchy ran on this top with the sixth slice run's netlist and SPEF (``make -j4 FLAT_THREADS=1 check-flat-timing``, 9 minutes, then ``make check-core-skew`` and ``make check-insertion-delay``):
+The own checks on this top: ``make check-slvt-share`` PASS (slice 9.70%, top 2.91%, the engine 8.13%), ``make check-channel-widths`` PASS (11.872 um), and ``make check-scan-shift`` PASS on all 40 chains once the check's clock gate models covered the ``ICGx3`` that the ECO stage put in (it had refused to run without one). ``make check-scan-shift-bad`` still refuses its damaged slice. Flat timing, core skew and insertion delay through the hierarchy ran on the first ECO's top with the sixth slice run's netlist and SPEF (``make -j4 FLAT_THREADS=1 check-flat-timing``, 9 minutes, then ``make check-core-skew`` and ``make check-insertion-delay``):
 
 ==============================================  ==============  ===================
 figure (SS unless noted)                        first top       frozen RTL top
@@ -276,3 +276,23 @@ top, ``core_clk`` pin to a slice's clock entry  468.5 ps        419.8 ps
 ==============================================  ==============  ===================
 
 The worst flat setup path is the one that sign-off reports. The flat hold misses at FF are at the snoop input registers (``u_ingress.arriving``), where sign-off, which times the slices by their Liberty views, finds hold met. The skew and insertion delay still miss the specification's 100 ps and 300 ps by far.
+
+Sign-off of the second ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/moire_cqe.toml -j 10 --record`` on the second ECO's database took 34 minutes and ended SIGNOFF FAIL with 20 checks passed. That worktree was at commit 6b9699a, whose pending list still held the macros and gate-level rows, so those two checks failed only on their rows, and the lock check was not applicable there (no locked limits beside it). DRC passed again (3 of 3 items, 2,001 s).
+
+=============================  ======================  =======================
+check                          first ECO               second ECO
+=============================  ======================  =======================
+setup at SS                    -158.5 ps, 222 ends     -79.1 ps, 151 ends, -2.45 ns
+hold at FF                     -2.0 ps, 2 ends         -0.26 ps, 2 ends
+port-register skew at SS       74.4 ps, 6 of 631       71.2 ps, 6 of 631
+clock slew at TT               252.7 ps, 6 pins        250.6 ps, 6 pins
+slew pins at SS / TT / FF      79 / 11 / 12            88 / 25 / 29
+IR drop VSS / VDD              6.79% / 2.15%           6.79% / 2.15%
+routing                        8 rail shorts           8 rail shorts
+=============================  ======================  =======================
+
+The worst setup path of the second ECO is in the register bridge, from ``request_slice[0]`` into ``u_cfg_bridge.echo_rdata``, and the two hold misses are slice outputs into the gather's entries (``u_slice_0/cp_data[72]``). Flat timing was not run on the second ECO's top.
+

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The slice of record (its sixth run) ends `signoff run` with SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record is now the frozen RTL's, built by `make top-final top-gds` on that slice (commit e9640d6): zero router violations, and its `signoff run` passes 22 checks, including structure, crossings, macros, gate-level simulation and LVS, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). The RTL has since taken reset registers for each unit of the slice, whose own trial run is recorded but not yet under the top. The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice of record (its sixth run) ends `signoff run` with SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record is now the frozen RTL's, built by `make top-final top-gds` on that slice (commit e9640d6) with its ECO stage run again as committed in a8fecc7: zero router violations, and its `signoff run` passes structure, crossings, equivalence, gate-level simulation, LVS and DRC among 20 checks, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). The RTL has since taken reset registers for each unit of the slice, whose own trial run is recorded but not yet under the top. The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -12,18 +12,18 @@ The design is **not signed off**. Both levels have been routed to GDS. The slice
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -94.3 ps, 674 endpoints (sign-off, sixth run), -77.9 ps, 452 endpoints (seventh run, reset registers for each unit); top -158.5 ps, 222 endpoints, -16.78 ns in all (sign-off), from port registers that the ECO's clock trim moved; -42.6 ps at its global route | slice: runs/slice_route.rst; top: commit e9640d6 (runs/top_route.rst) |
-| hold at FF, 8 ps uncertainty | met | slice +4.3 ps (sign-off, sixth run); top -2.0 ps at 2 scan inputs (sign-off) | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -94.3 ps, 674 endpoints (sign-off, sixth run), -77.9 ps, 452 endpoints (seventh run, reset registers for each unit); top -79.1 ps, 151 endpoints, -2.45 ns in all (sign-off), worst in the register bridge; -42.6 ps at its global route | slice: runs/slice_route.rst; top: commits e9640d6 and a8fecc7 (runs/top_route.rst) |
+| hold at FF, 8 ps uncertainty | met | slice +4.3 ps (sign-off, sixth run); top -0.26 ps at 2 slice outputs into the gather (sign-off) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | `signoff run signoff/moire_cqe.toml --only bench`, commit bbd3e79 (runs/lane_balance.rst) |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | slice sign-off run above; top 6a4a5c8 (runs/coverage.rst) |
 | mutants | the locked bars | slice 90% (27 of 30), control 100% | slice sign-off run above |
-| cells | slice about 22,000, top about 17,000 | slice 23,078 at synthesis, 26,001 routed (23,193 and 26,668 with the reset registers); top 48,074 at synthesis of the frozen RTL, 62,661 routed | runs/slice_route.rst, runs/top_route.rst |
+| cells | slice about 22,000, top about 17,000 | slice 23,078 at synthesis, 26,001 routed (23,193 and 26,668 with the reset registers); top 48,074 at synthesis of the frozen RTL, 62,644 routed | runs/slice_route.rst, runs/top_route.rst |
 | slice utilization | 53% | 53.08% placed (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
 | SLVT share | at most 28% | slice 9.70%, top 2.91%, the engine 8.13% (`make check-slvt-share` on both final databases, PASS) | runs/top_route.rst |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths` on the routed top, PASS) | runs/top_route.rst |
 | scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top 40 of 40 on the frozen RTL's routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
-| skew through the hierarchy | 100 ps | 195.5 ps flat over every core register of the frozen RTL's top (`make check-core-skew`; 386.1 ps on the first routed top); top port-register skew 74.4 ps against 47.05 ps (sign-off, 6 of 631); slice 24.1 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
+| skew through the hierarchy | 100 ps | 195.5 ps flat over every core register of the frozen RTL's top (`make check-core-skew`; 386.1 ps on the first routed top); top port-register skew 71.2 ps against 47.05 ps (sign-off, 6 of 631); slice 24.1 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
 | insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 779.8 ps to the top's registers, 419.8 ps to a slice's clock entry and 307.8 ps inside a slice, flat on the frozen RTL's top (`make check-insertion-delay`) | runs/top_route.rst |
 | static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top 2.15% VDD, 6.79% VSS at a slice clock chain (sign-off), not met | runs/slice_route.rst, runs/top_route.rst |
 | power | none set | slice 63.15 mW at TT on the workload test (sign-off) | same |
@@ -68,10 +68,10 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
-- The top of record (frozen RTL, commit e9640d6) ends `signoff run` with 22 checks passed. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, present with the same slice LEF under the top, so a LEF change is not their cause; not traced). Setup misses by 158.5 ps at SS on paths from port registers that the ECO stage's clock trim moved above their leaf buffers; that move has been taken out of the stage. Port-register skew is 74.4 ps against 47.05 ps at 6 registers, 6 clock pins of the bridge's echo registers have 252.7 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 79 pins miss the slew limit at SS (runs/top_route.rst).
+- The top of record (frozen RTL, commits e9640d6 and a8fecc7) ends `signoff run` with SIGNOFF FAIL. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, present with the same slice LEF under the top, so a LEF change is not their cause; not traced). Setup misses by 79.1 ps at SS in the register bridge, hold by 0.26 ps at FF at two slice outputs, port-register skew is 71.2 ps against 47.05 ps at 6 registers on the tree's free branch, 6 clock pins of the bridge's echo registers have 250.6 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 88 pins miss the slew limit at SS. The first run of its ECO stage also moved late port registers above their leaf buffers, which cost 158.5 ps of setup once routed; that move is out of the stage (runs/top_route.rst).
 - The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage.
 - The slice of record (sixth run, under the top that is built on it) misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables. The RTL now gives each unit, and each six queues of the queue state, a reset register of its own (commit cf23b67, an RTL change after the freeze with that report as its reason). The seventh slice run, on that RTL, takes the reset paths to +125.2 ps or better and setup at SS to -77.9 ps (452 endpoints), with the slot and phase loop now worst, but its detailed route leaves 197 violations, 52 shorts, in the queue state's read selects, one memory write-data input misses hold by 1.5 ps at FF, and its sign-off ends SIGNOFF FAIL with 20 checks passed (runs/slice_route.rst, "Seventh run"). Every run has failed in that stretch of read selects; cell padding or a partial placement blockage there has not been tried. The sixth run's detailed route left 9 violations and 4 shorts there, and 87 pins miss the slew limit after its ECO's reroute.
-- Flat timing through the hierarchy on the frozen RTL's top, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
+- Flat timing through the hierarchy on the frozen RTL's top after its first ECO, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
 - A register read whose acknowledge has risen when a core reset begins can return a mix of two responses (doc/interface.rst, resets). This was found by reading the bridge's RTL and has no test yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
