@@ -72,7 +72,7 @@ set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# The register bridge crosses by a toggle handshake with its data held stable. Each
+# The register bridge crosses by a four-phase level handshake with its access held stable. Each
 # crossing must settle within one core_clk period, so the synchronizers add the only
 # uncertainty, and it has no hold check between unrelated clocks.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
