@@ -5,6 +5,11 @@ load_checkpoint $out/4_place.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
+# Pad cells for legalization where the level asks for it
+if {[file exists flow/$level/padding.tcl]} {
+  source flow/$level/padding.tcl
+}
+
 # Take the memories' clock pins off the clock before the tree is built
 # The tree builder puts macros on a tree of their own, which clocks them well before the registers.
 set memory_clock_pins {}

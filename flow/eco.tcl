@@ -15,6 +15,16 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Lower the capacity of a level's crowded regions, where it asks for it
+if {[file exists flow/$level/route_regions.tcl]} {
+  source flow/$level/route_regions.tcl
+}
+
+# Pad cells for legalization where the level asks for it
+if {[file exists flow/$level/padding.tcl]} {
+  source flow/$level/padding.tcl
+}
+
 # Take the fillers out, route every net globally and open the global route for changes, so that repair
 # can estimate the nets it changes from global routes. Without an incremental global route open, repair
 # crashed in the router's callback on its first cell swap (addDirtyNet), with or without a global route

@@ -14,6 +14,16 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Lower the capacity of a level's crowded regions, where it asks for it
+if {[file exists flow/$level/route_regions.tcl]} {
+  source flow/$level/route_regions.tcl
+}
+
+# Pad cells for legalization where the level asks for it
+if {[file exists flow/$level/padding.tcl]} {
+  source flow/$level/padding.tcl
+}
+
 # Route, and stop on overflow with the failed database and the congestion report beside it
 proc route_or_stop {args} {
   if {[catch {global_route -congestion_iterations 50 -verbose {*}$args} message]} {

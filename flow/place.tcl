@@ -5,6 +5,11 @@ load_checkpoint $out/3_gplace.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
+# Pad cells for legalization where the level asks for it
+if {[file exists flow/$level/padding.tcl]} {
+  source flow/$level/padding.tcl
+}
+
 # Leave the scan enable free so that repair also sees the shift paths
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

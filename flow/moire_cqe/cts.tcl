@@ -112,6 +112,16 @@ proc split_clock_gates {span_um} {
       $clone setPlacementStatus PLACED
       incr added
     }
+
+    # The gate itself moves to the centre of the cluster that it keeps
+    # Left where placement put it, between its enable and all of its registers, the gate drove its own
+    # cluster over a long wire: on the second ECO's top, the bridge's echo gate gave its registers
+    # 250.6 ps of clock slew at TT, since the tree builder had not buffered that net.
+    set kept [lindex $clusters $nearest]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]] / double([llength $kept]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 2}]] / double([llength $kept]))}]
+    $gate setLocation $cx $cy
+    $gate setPlacementStatus PLACED
     puts [format "Clock gate %s split into %d, its registers spanning more than %.0f um" [$gate getName] [llength $clusters] $span_um]
   }
   puts "Added $added clock gate copies"
@@ -314,10 +324,66 @@ proc hang_slices {args} {
     if {!$changed} break
   }
 
+  delay_gated_clocks
   # Connect the new buffers' supplies and estimate again
   # Repair refuses to start on parasitics that a later netlist change has invalidated.
   global_connect
   estimate_parasitics -placement
+}
+
+# Clock the registers behind named clock gates later, through buffers beside them
+# Each output net of a gate that matches a pattern of clock_gate_delays, copies included, gets a chain
+# of that many BUFx4 stages at the centre of its registers, the last of them a BUFx12 that drives them.
+# The bridge's echo registers capture a slice's register response, whose path from request_slice runs
+# out to the slice and back and missed setup at SS by 79.1 ps on the second ECO's top. They launch only
+# into reg_clk, on paths whose limit ignores clock latency, so their late clock costs no other path.
+# The chain's last stage also ends the long wire on which the gate drove them straight (250.6 ps of
+# clock slew at TT there).
+proc delay_gated_clocks {} {
+  global block clock_root_buffer slice_chain_buffer
+  foreach {pattern stages} $::clock_gate_delays {
+    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {![llength $gates]} {
+      error "clock_gate_delays: no instance matches $pattern"
+    }
+    foreach name $gates {
+      set gate [$block findInst $name]
+      set output [[$gate findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      set sinks {}
+      set xs {}
+      set ys {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $sinks]} continue
+      set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      regsub -all {[^A-Za-z0-9_]} $name _ base
+      set net $output
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set master [expr {$stage == $stages - 1 ? $clock_root_buffer : $slice_chain_buffer}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${base}_delay_$stage]
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${base}_delay_${stage}_net]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set net $next
+      }
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts "Clock gate $name: [llength $sinks] registers behind $stages delay buffers"
+    }
+  }
 }
 
 # Hang the slices as soon as the tree builder returns

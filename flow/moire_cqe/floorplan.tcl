@@ -51,6 +51,48 @@ foreach inst $slices {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+# Cut the spine's first row beside each slice
+# Its outer rail is centred on the slice's edge, so half of it lay in the slice's obstruction on M1 and
+# M2 (8 shorts with VSS at sign-off). The row is cut over the slice and its halo, as tapcell does in x.
+set halo [to_dbu $macro_halo]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach inst $slices {
+    set slice [$inst getBBox]
+    if {[$box yMin] != [$slice yMax] && [$box yMax] != [$slice yMin]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$left < [$slice xMin] - $halo} {
+        lappend kept [list $left [expr {min($right, [$slice xMin] - $halo)}]]
+      }
+      if {$right > [$slice xMax] + $halo} {
+        lappend kept [list [expr {max($left, [$slice xMax] + $halo)}] $right]
+      }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set offset [expr {($left - [$box xMin]) % [$site getWidth]}]
+    if {$offset} {
+      set left [expr {$left + [$site getWidth] - $offset}]
+    }
+    set sites [expr {($right - $left) / [$site getWidth]}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_cut_[incr index] $site $left $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+  puts "floorplan: row $name cut beside the slices into [llength $pieces] pieces"
+}
+
 # Keep global placement out of the rows beside the slices
 # The spine holds all top logic. The blockages are soft, so that the legalizer can still reach the
 # taps' rows and place a repair buffer there, and the north and south edge channels stay open for

@@ -115,3 +115,8 @@ set cts_setup_margin 10
 # cut (945 after three rounds of global route, against 103 with it at the west end).
 set clock_gate_span 80
 set clock_gate_split_exclude {}
+
+# Clock gates whose registers are clocked later, through this many buffers (flow/moire_cqe/cts.tcl)
+# A glob on the instance name, whose ? stands for the dot of the hierarchy or the underscore that a
+# split copy has in its place.
+set clock_gate_delays {u_cfg_bridge?u_echo_gate?u_icg* 4}
