@@ -147,6 +147,7 @@ module moire_cqe_tb;
   longint        core_reset_fall = 1;
   longint        core_reset_rise = 0;
   bit            core_reset_low = 1'b1;
+  bit            core_reset_pending = 1'b1;
   longint        credits_since_reset = 0;
   bit            lane_valid_before[2] = '{0, 0};
   bit            lane_taken_before[2] = '{0, 0};
@@ -298,12 +299,15 @@ module moire_cqe_tb;
     if (!core_rst_n && !core_reset_low) begin
       core_reset_low = 1'b1;
       core_reset_fall = edge_count;
+      core_reset_pending = 1'b1;
     end else if (core_rst_n && core_reset_low) begin
       core_reset_low = 1'b0;
       core_reset_rise = edge_count;
       credits_since_reset = 0;
     end
-    if (core_reset_low && edge_count == core_reset_fall + CORE_RESET_EDGES + 1) begin
+    // A pin held low for the documented minimum of four cycles has risen again before its reset arrives
+    if (core_reset_pending && edge_count == core_reset_fall + CORE_RESET_EDGES + 1) begin
+      core_reset_pending = 1'b0;
       $asserton;
       model.reset_core();
       snoop_credits = 0;
@@ -415,6 +419,7 @@ module moire_cqe_tb;
   longint      reg_reset_fall = 0;
   bit          reg_reset_low = 1'b1;
   bit          cfg_ack_before = 1'b0;
+  bit          core_reset_window_before = 1'b0;
   logic        cfg_req_before = 1'b0;
   logic        reg_rst_before = 1'b0;
   bit          cfg_ack_may_be_high = 1'b0;
@@ -434,7 +439,8 @@ module moire_cqe_tb;
     end
     if (monitor_armed && reg_reset_low && reg_edge_count >= reg_reset_fall + 4 && cfg_ack !== 1'b0)
       fail("cfg_ack high during register reset");
-    if (monitor_armed && in_core_reset_window() && cfg_ack === 1'b1 && !cfg_ack_before)
+    // A rise seen here was made by the previous reg_clk edge, so it is judged against the reset window at that edge
+    if (monitor_armed && core_reset_window_before && cfg_ack === 1'b1 && !cfg_ack_before)
       fail("cfg_ack rose during core reset");
     if (monitor_armed && !reg_reset_low && cfg_ack === 1'b1 && !cfg_req && !cfg_ack_may_be_high)
       fail("cfg_ack high without a request");
@@ -442,6 +448,7 @@ module moire_cqe_tb;
       $display("[reg cycle %0d] reset %b req %b write %b addr %h ack %b rdata %h error %b", reg_edge_count, reg_rst_n, cfg_req,
                cfg_write, cfg_addr, cfg_ack, cfg_rdata, cfg_error);
     cfg_ack_before = cfg_ack === 1'b1;
+    core_reset_window_before = in_core_reset_window();
     cfg_req_before = cfg_req;
     reg_rst_before = reg_rst_n;
   end
@@ -2440,6 +2447,177 @@ module moire_cqe_tb;
     foreach (traffic_queues[i])
       if (i % 4 == 0)
         check_queue(traffic_queues[i]);
+
+    reads_across_core_reset();
+  endtask
+
+  // Reads that meet a core reset
+
+  bit     read_reset_done = 1'b0;
+  longint read_request_edge = 0;
+  longint read_acknowledge_edge = 0;
+  longint read_finish_edge = 0;
+
+  // Pull core_rst_n low a set number of core cycles after cfg_req rises
+  task automatic core_reset_after_request(int delay, int hold);
+    @(posedge cfg_req);
+    repeat (delay)
+      @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (hold)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (CORE_RESET_EDGES + 2)
+      @(negedge core_clk);
+    read_reset_done = 1'b1;
+  endtask
+
+  // Record the edges of one handshake
+  task automatic time_handshake();
+    @(posedge cfg_req);
+    read_request_edge = edge_count;
+    @(posedge cfg_ack);
+    read_acknowledge_edge = edge_count;
+    @(negedge cfg_ack);
+    read_finish_edge = edge_count;
+  endtask
+
+  // Time a read that no reset meets
+  task automatic time_plain_read(logic [15:0] address, output int acknowledge, output int finish_cycles);
+    fork
+      time_handshake();
+    join_none
+    cfg_push(CFG_ACCESS, 1'b0, address, '0, 0, CHECK_READ, model.reg_read(address));
+    cfg_sync();
+    acknowledge = int'(read_acknowledge_edge - read_request_edge);
+    finish_cycles = int'(read_finish_edge - read_request_edge);
+  endtask
+
+  // Outcomes of a read met by a core reset
+  localparam int READ_BEFORE_RESET = 0;
+  localparam int READ_FIRST_VALUE = 1;
+  localparam int READ_FIRST_REPEAT = 2;
+  localparam int READ_AFTER_VALUE = 3;
+  localparam int READ_AFTER_REPEAT = 4;
+
+  // Three reg_clk cycles, the longest that an acknowledge takes from the core side to cfg_ack
+  localparam int ACK_CROSSING_CYCLES = 13;
+
+  // Read once with a core reset at a set point, then read ID, which a stale response would not match. The read must
+  // return the value written before the reset or the reset value 0, whole and without cfg_error. A cfg_ack that rises
+  // after the reset has reached the bridge, but within one acknowledge crossing, comes from the core side's
+  // acknowledge from before the reset.
+  task automatic read_across_core_reset(logic [15:0] address, logic [31:0] value, int delay, int hold,
+                                        ref int outcomes[5]);
+    string where;
+    string what;
+    int    after_fall;
+    int    outcome;
+
+    where = $sformatf("read of %h, core_rst_n low %0d cycles after cfg_req for %0d", address, delay, hold);
+    queue_write_check(address, value);
+    cfg_sync();
+    $display("[cycle %0d] %s", edge_count, where);
+
+    read_reset_done = 1'b0;
+    fork
+      core_reset_after_request(delay, hold);
+      time_handshake();
+    join_none
+    cfg_push(CFG_ACCESS, 1'b0, address, '0, 0, CHECK_NONE, '{error: 1'b0, data: '0, mask: '0});
+    cfg_sync();
+    while (!read_reset_done)
+      @(negedge core_clk);
+
+    // Classify by where cfg_ack rose against the pin's fall
+    after_fall = int'(read_acknowledge_edge - core_reset_fall);
+    if (cfg_last_error !== 1'b0 || (cfg_last_data !== value && cfg_last_data !== 32'h0)) begin
+      fail($sformatf("%s: %h with cfg_error %b, cfg_ack %0d cycles after the pin fell; neither the value %h nor the reset value 0",
+                     where, cfg_last_data, cfg_last_error, after_fall, value));
+      return;
+    end
+    if (after_fall <= CORE_RESET_EDGES)
+      outcome = READ_BEFORE_RESET;
+    else if (after_fall <= CORE_RESET_EDGES + ACK_CROSSING_CYCLES)
+      outcome = cfg_last_data === value ? READ_FIRST_VALUE : READ_FIRST_REPEAT;
+    else
+      outcome = cfg_last_data === value ? READ_AFTER_VALUE : READ_AFTER_REPEAT;
+    if (outcome == READ_BEFORE_RESET && cfg_last_data !== value)
+      fail($sformatf("%s: %h, acknowledged before the reset reached the bridge, expected %h", where, cfg_last_data, value));
+    outcomes[outcome]++;
+    case (outcome)
+      READ_BEFORE_RESET: what = "acknowledged before the reset arrived";
+      READ_FIRST_VALUE:  what = "first acknowledge, value from before the reset";
+      READ_FIRST_REPEAT: what = "first acknowledge, data of the repeated read";
+      READ_AFTER_VALUE:  what = "acknowledged after the reset, value from before it";
+      default:           what = "acknowledged after the reset, reset value";
+    endcase
+    $display("[cycle %0d]   %h, cfg_ack %0d cycles after the pin fell, %s", edge_count, cfg_last_data, after_fall, what);
+
+    cfg_read_check(16'h0000);
+  endtask
+
+  // Sweep the reset over the handshake, one cycle apart where it reaches the bridge around the core side's
+  // acknowledge and four apart elsewhere
+  task automatic sweep_read_reset(logic [15:0] address, logic [31:0] value, int hold);
+    int plain;
+    int finish_cycles;
+    int first;
+    int last;
+    int delays[$];
+    int outcomes[5];
+
+    time_plain_read(address, plain, finish_cycles);
+    first = plain - CORE_RESET_EDGES - ACK_CROSSING_CYCLES;
+    last = plain - 1;
+    for (int delay = 0; delay < first; delay += 4)
+      delays.push_back(delay);
+    for (int delay = first < 0 ? 0 : first; delay <= last; delay++)
+      delays.push_back(delay);
+    for (int delay = last + 4; delay <= finish_cycles; delay += 4)
+      delays.push_back(delay);
+    phase($sformatf("reads of %h across a %0d-cycle core reset; without one, cfg_ack rises %0d cycles after cfg_req and falls after %0d",
+                    address, hold, plain, finish_cycles));
+    outcomes = '{0, 0, 0, 0, 0};
+    foreach (delays[i])
+      read_across_core_reset(address, value, delays[i], hold, outcomes);
+    phase($sformatf("%h, %0d-cycle reset: %0d acknowledged before it arrived; first acknowledge %0d with the value and %0d with the repeat's data; after it %0d with the value and %0d with the reset value",
+                    address, hold, outcomes[READ_BEFORE_RESET], outcomes[READ_FIRST_VALUE], outcomes[READ_FIRST_REPEAT],
+                    outcomes[READ_AFTER_VALUE], outcomes[READ_AFTER_REPEAT]));
+    if (outcomes[READ_FIRST_VALUE] + outcomes[READ_FIRST_REPEAT] == 0)
+      fail($sformatf("no read of %h took an acknowledge that rose before the reset", address));
+  endtask
+
+  // Read a top and a slice register across resets of 4, 6 and 16 cycles
+  task automatic reads_across_core_reset();
+    logic [15:0] queue_address;
+    int          waited;
+
+    phase("register reads that meet a core reset");
+    queue_address = qcfg_address(global_queue(7, 3));
+    sweep_read_reset(16'h0014, 32'hFFFF_FFFF, 4);
+    sweep_read_reset(queue_address, 32'h1FFE_FF01, 4);
+    sweep_read_reset(16'h0014, 32'hFFFF_FFFF, 6);
+    sweep_read_reset(queue_address, 32'h1FFE_FF01, 6);
+    sweep_read_reset(16'h0014, 32'hFFFF_FFFF, 16);
+    sweep_read_reset(queue_address, 32'h1FFE_FF01, 16);
+
+    phase("register port and snoop credits after the reads");
+    waited = 0;
+    while (credits_since_reset < SNOOP_CREDITS && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (credits_since_reset != SNOOP_CREDITS || snoop_credits != SNOOP_CREDITS)
+      fail($sformatf("%0d snoop credits returned after the last core reset, expected %0d", credits_since_reset,
+                     SNOOP_CREDITS));
+    cfg_read_check(16'h0014);
+    cfg_read_check(queue_address);
+    set_window();
+    cfg_read_check(16'h0010);
+    cfg_read_check(16'h0014);
+    cfg_write_check(16'h0100 + 4 * 9, 32'h8155_00AA);
+    cfg_read_check(16'h0100 + 4 * 9);
   endtask
 
   // Run selection
