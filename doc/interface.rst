@@ -211,7 +211,7 @@ Due vectors are sent in round-robin order. The notification carries the count at
 Resets
 ~~~~~~
 
-A core reset alone returns every core-domain register to its reset value: all queues disabled, window base 0, notification vectors disabled, counters 0, all buffers empty. Completions, doorbells and notifications not yet taken are lost. During the reset ``snp_credit``, ``ctx_ready``, the lane valids, ``db_valid``, ``ntf_valid`` and ``cfg_ack`` are low, so no port takes or offers a transfer. A register request held during a core reset waits, and is performed on the reset state once the reset ends. A write whose acknowledge had already risen when the core reset began can be performed a second time, on the reset state. A read whose acknowledge had already risen when the core reset began returns either the response from before the reset or that of the read repeated on the reset state. When the acknowledge lasted one to six ``core_clk`` cycles and the reset four to six, the register side can take the repeated read's data less than one ``core_clk`` period after the core side loaded it. The constraints allow that crossing 941 ps, so on silicon ``cfg_rdata`` and ``cfg_error`` can hold a bitwise mix of the two responses. The ``resets`` run of the testbench moves a core reset over reads of ``WINDOW_HI`` and of a ``QCFG`` register, one cycle apart around the acknowledge. In that simulation, which has no delays, every response was whole, the repeated read's data was taken as little as 9 ps after it was loaded, and the next read returned its own value. Treat the data of a read that meets a core reset as undefined. The same run finds that such a read can raise ``cfg_ack`` 6 to 13 ``core_clk`` cycles after ``core_rst_n`` falls, when the core domain is already in reset, which the rule above does not allow. This is an open item of the sign-off. Software sets the engine up again after a core reset in any case.
+A core reset alone returns every core-domain register to its reset value: all queues disabled, window base 0, notification vectors disabled, counters 0, all buffers empty. Completions, doorbells and notifications not yet taken are lost. During the reset ``snp_credit``, ``ctx_ready``, the lane valids, ``db_valid`` and ``ntf_valid`` are low, so no port takes or offers a transfer. A register request held during a core reset waits, and is performed on the reset state once the reset ends. An access that the core side has already acknowledged when the reset reaches it is not performed again. Its acknowledge stands until the request falls, and its response is the one from before the reset. ``cfg_ack`` can therefore still rise for that access up to three ``reg_clk`` cycles after the reset has reached the core domain (five ``core_clk`` edges after ``core_rst_n`` falls), and it stays low from then until the reset ends. The ``resets`` run of the testbench moves a core reset over reads of ``WINDOW_HI`` and of a ``QCFG`` register, one cycle apart around the acknowledge, and checks that every response is whole, that ``cfg_ack`` keeps to that rule, and that the next read returns its own value.
 
 A register reset alone returns the register side of the bridge to idle and lowers ``cfg_ack``. The core domain and its configuration are untouched. Before it takes the next request, the bridge completes a clear handshake with the core side: a request that performs no access, with the next tag. It lets an access still under way there finish and discards its acknowledge. An acknowledge whose tag does not match is retired by lowering the request until the acknowledge falls, and the request is then raised again. The register side discards an acknowledge that arrives while it holds no request. A request raised in the first cycle after the register reset ends therefore waits for the clear handshake, and then receives its own response.
 

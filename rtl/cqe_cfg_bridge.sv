@@ -351,8 +351,11 @@ module cqe_cfg_bridge
     end
   end
 
+  // A core reset leaves an acknowledged access standing until its request falls
+  // Dropping that acknowledge let the core side perform the access again and reload the echo registers
+  // while the register side could still take them on the old acknowledge.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && !(core_state == CORE_ACK && request_synced)) begin
       core_state        <= CORE_IDLE;
       acknowledge_level <= 1'b0;
     end else begin
@@ -400,6 +403,13 @@ module cqe_cfg_bridge
     echo_tag   <= core_tag;
     echo_rdata <= finish_rdata;
     echo_error <= finish_error;
+  end
+
+  // Check that the echo registers load only while the register side sees no acknowledge
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!finish || !acknowledge_seen);
+    end
   end
 
   // Window base registers

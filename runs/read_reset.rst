@@ -80,3 +80,21 @@ Not checked
 -----------
 
 The coverage and mutant checks of the top need every run to pass, and both stop with an error while the ``resets`` run fails. They have not run on this testbench. Neither has the gate-level check, for which the worktree has no netlist. The gap figures come from a scratch copy of the bench that reads the bridge's registers, which the bench itself must not do. A mix on silicon would depend on the routed paths of the crossing, and no timing of those paths was examined. The sweep takes 6.4 s of simulation when it runs to its end, against 3.9 s for the ``resets`` run before it, and 3.5 s as committed, since the run stops at the first failure.
+
+Fix
+---
+
+Both findings come from the core side dropping its acknowledge at the reset while the request was still high. It then performed the access again once the reset ended and reloaded the echo registers, while the register side could still take them on the old acknowledge. The bridge now leaves an acknowledged access standing through a core reset: ``core_state`` and ``acknowledge_level`` keep ``CORE_ACK`` until the request falls, and only then take their reset values (``rtl/cqe_cfg_bridge.sv``, an RTL change after the freeze with this record as its reason). Such an access is not performed again, and its response is the one from before the reset.
+
+``cfg_ack`` can still rise for it after the reset has reached the core domain, since the acknowledge may already be in the register side's synchronizer. The interface now allows that for up to three ``reg_clk`` cycles from the reset's arrival (``ACK_SETTLE_REG_EDGES`` in the testbench), and has ``cfg_ack`` low from then until the reset ends. The check of the ``resets`` run follows that rule.
+
+The mix itself cannot show in a simulation without delays, so the bridge also holds an assertion that the echo registers load only while the register side sees no acknowledge (``finish`` never high with ``acknowledge_seen``). ``signoff run signoff/moire_cqe.toml -j 4 --only bench`` gave:
+
+=================================================  ========================================================
+bridge                                             ``resets`` run
+=================================================  ========================================================
+as at commit 4adda30, with the assertion added     fails: ``cqe_cfg_bridge.sv:411: Assertion failed``
+with the standing acknowledge                      passes, 16 of 16 items of the bench (104 s)
+=================================================  ========================================================
+
+Coverage, mutants, gate-level simulation and the routed timing of the crossing were not run on the fixed bridge when this section was written.

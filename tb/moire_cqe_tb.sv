@@ -12,6 +12,7 @@ module moire_cqe_tb;
   localparam int LATENCY_BOUND = 13;
   localparam int CFG_TIMEOUT = 400;
   localparam int CORE_RESET_EDGES = 5;
+  localparam int ACK_SETTLE_REG_EDGES = 3;
   localparam logic [63:0] WINDOW_BASE = 64'h0000_5A3C_81E0_0000;
 
   // Ports
@@ -423,6 +424,7 @@ module moire_cqe_tb;
   logic        cfg_req_before = 1'b0;
   logic        reg_rst_before = 1'b0;
   bit          cfg_ack_may_be_high = 1'b0;
+  int          core_reset_reg_edges = 0;
   cfg_op_t     cfg_ops[$];
   longint      cfg_ops_queued = 0;
   longint      cfg_ops_done = 0;
@@ -440,7 +442,10 @@ module moire_cqe_tb;
     if (monitor_armed && reg_reset_low && reg_edge_count >= reg_reset_fall + 4 && cfg_ack !== 1'b0)
       fail("cfg_ack high during register reset");
     // A rise seen here was made by the previous reg_clk edge, so it is judged against the reset window at that edge
-    if (monitor_armed && core_reset_window_before && cfg_ack === 1'b1 && !cfg_ack_before)
+    // An access acknowledged just before the reset may still raise cfg_ack through the acknowledge synchronizer
+    // and cfg_ack's own register, which takes up to ACK_SETTLE_REG_EDGES edges once the reset has arrived.
+    core_reset_reg_edges = core_reset_window_before ? core_reset_reg_edges + 1 : 0;
+    if (monitor_armed && core_reset_reg_edges > ACK_SETTLE_REG_EDGES && cfg_ack === 1'b1 && !cfg_ack_before)
       fail("cfg_ack rose during core reset");
     if (monitor_armed && !reg_reset_low && cfg_ack === 1'b1 && !cfg_req && !cfg_ack_may_be_high)
       fail("cfg_ack high without a request");

@@ -72,7 +72,7 @@ What is not met or not yet run, each with its record. The slice's failing sign-o
 - The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage.
 - The slice of record (sixth run, under the top that is built on it) misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables. The RTL now gives each unit, and each six queues of the queue state, a reset register of its own (commit cf23b67, an RTL change after the freeze with that report as its reason). The seventh slice run, on that RTL, takes the reset paths to +125.2 ps or better and setup at SS to -77.9 ps (452 endpoints), with the slot and phase loop now worst, but its detailed route leaves 197 violations, 52 shorts, in the queue state's read selects, one memory write-data input misses hold by 1.5 ps at FF, and its sign-off ends SIGNOFF FAIL with 20 checks passed (runs/slice_route.rst, "Seventh run"). Every run has failed in that stretch of read selects; cell padding or a partial placement blockage there has not been tried. The sixth run's detailed route left 9 violations and 4 shorts there, and 87 pins miss the slew limit after its ECO's reroute.
 - Flat timing through the hierarchy on the frozen RTL's top after its first ECO, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
-- A register read whose acknowledge has risen when a core reset begins can return a mix of two responses on silicon (doc/interface.rst, resets). The bench's `resets` run now moves a core reset over such reads: every response is whole in simulation, but the run fails because such a read can raise `cfg_ack` while the core domain is already in reset, 6 to 13 core cycles after the pin falls. Until this is fixed, the top's coverage and mutant checks cannot run, because each needs every run to pass, so the top's function step of `make ci` fails (runs/read_reset.rst).
+- A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. Coverage, mutants and gate-level simulation have not run on the fixed bridge yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR estimate at the slices' pins was 2.4%, over the top's 1.5% share (an estimate on the 42.12 um spine, not a sign-off figure).
