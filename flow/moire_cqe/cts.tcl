@@ -113,15 +113,15 @@ proc split_clock_gates {span_um} {
       incr added
     }
 
-    # The gate itself moves to the centre of the cluster that it keeps
+    # Move the gate to the cluster that it keeps
     # Left where placement put it, between its enable and all of its registers, the gate drove its own
-    # cluster over a long wire: on the second ECO's top, the bridge's echo gate gave its registers
-    # 250.6 ps of clock slew at TT, since the tree builder had not buffered that net.
-    set kept [lindex $clusters $nearest]
-    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]] / double([llength $kept]))}]
-    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 2}]] / double([llength $kept]))}]
-    $gate setLocation $cx $cy
-    $gate setPlacementStatus PLACED
+    # cluster over a long wire. A gate that the floorplan fixed stays.
+    if {[$gate getPlacementStatus] eq "PLACED"} {
+      set kept [lindex $clusters $nearest]
+      set cx [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]] / double([llength $kept]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 2}]] / double([llength $kept]))}]
+      $gate setLocation $cx $cy
+    }
     puts [format "Clock gate %s split into %d, its registers spanning more than %.0f um" [$gate getName] [llength $clusters] $span_um]
   }
   puts "Added $added clock gate copies"
