@@ -13,9 +13,6 @@ set clock_layers M4-$max_routing_layer
 # (M2 at 52% of its capacity), and one with 0.35 on M2 did not converge within 18 rounds.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1}
 
-# M2 adjustment over the bins that the queue state's read selects crowd (flow/cqe_slice/route_regions.tcl)
-set select_m2_adjustment 0.5
-
 set route_setup_margin 0
 
 # Stop detailed routing at its best iteration so far, numbered from 0 as the router does
