@@ -101,7 +101,7 @@ register                      resets
 
 A reset of one domain alone has the following effect. The port view, cycle by cycle, is in the interface document, section Resets.
 
-- A core reset returns every core register to its reset value, the configuration included. Entries, results, completions, doorbells and notifications in flight are lost. While it lasts, no port takes or offers a transfer. After it, the top returns the sender's ``SNOOP_CREDITS`` (8) credits, and every credit loop inside the engine starts full. The register side is untouched, and a register request held during the reset is performed on the reset state afterwards.
+- A core reset returns every core register to its reset value, the configuration included. Entries, results, completions, doorbells and notifications in flight are lost. While it lasts, no port takes or offers a transfer. After it, the top returns the sender's ``SNOOP_CREDITS`` (8) credits, and every credit loop inside the engine starts full. The register side is untouched, and a register request held during the reset is performed on the reset state afterwards. An access that the core side has already acknowledged keeps its acknowledge through the reset until its request falls, so it is not performed a second time while the register side can still take the echo registers.
 - A register reset returns the register side of the bridge to idle and leaves the core domain and its configuration untouched. Before the bridge takes the next request, it completes a clear handshake with the core side, which lets an access still under way there finish and discards its acknowledge.
 
 Pipeline
@@ -353,6 +353,8 @@ Outline
 
 The outline is about 739 um by 236 um. Four slice columns, numbered 0 to 3 from west to east, sit between five plain channels of at most 12 um (4 x 170 + 5 x 12 = 740 um). The columns are 181.872 um apart, the slice and a channel rounded down to the 0.432 um step that the sites and the M5 tracks share, so the channels are 11.87 um between columns and 11.66 um at the west and east edges, and the width is 738.944 um. The north row is placed at R0 and the south row at MX, so every slice faces the spine with its pin edge. The height is two rows and the spine, with a narrow channel at the north and south edges: 5.13 + 86.4 + 52.92 + 86.4 + 5.13 = 235.98 um. The width follows the slice, which was widened from 160 um after its placement (see Slice below), and the spine was raised from 42.12 um after the first global routes of the top (see Spine height below), so the outline is 738.944 x 235.98 um (174,376 um2), 3.1 to 1. This outline is fixed at RTL freeze (see RTL freeze below).
 
+The rows of the spine and of the edge channels that abut a slice are cut over the slice and its 0.54 um halo. A row that abuts a slice has its outer rail on the slice's edge, so half of that rail would lie in the slice's M1 and M2 obstruction. The grid generator draws no rail where no row is, so the cut also removes the rail.
+
 Slice
 ~~~~~
 
@@ -374,6 +376,8 @@ A slice of 160 um by 86.4 um (320 rows, 13,824 um2) would hold this at 53.0%. Ut
 The placed slice at 42 queues, after its timing fixes, came to 56.3% at 160 um (run record "Slice placement"). Because the cells and the macros both keep their area, 53% needs 160 x 56.3 / 53 = 170 um. The slice is therefore 170 um by 86.4 um, and it places at 52.9% (same record). The slice RTL did not change after that, and the placed slice of the frozen RTL came to 53.08% (``make check-slice-utilization``, run record "Slice clock tree and routing").
 
 The eight macros sit against the far edge in four facing pairs. Each pair turns its pin edges into one shared channel (``MY`` on the west, ``R0`` on the east). The two context pairs are at the west end, nearest the lookup logic, and the two reorder pairs at the east end. The channel widths are shared out by the pins that face each channel, and soft blockages keep placement out of them for the hold buffers. The logic fills the band between the macros and the spine edge, about 43 um deep under the context banks and 51 um under the reorder macros.
+
+The queue state reads one queue's configuration and state out of 42 in two places, and the first level of those selects is a set of OA222 and OA22 cells with five to seven M1 pins each. Placed side by side, they leave the detailed router too few M2 tracks to reach every pin, and every slice run up to the seventh left its router violations among them. Each of these cells is therefore padded by one site on each side at every legalization, though not in global placement, so that they stay where their wiring puts them (run record "Slice clock tree and routing", section "Eighth run").
 
 All slice signal pins are on M5 on the spine edge and avoid the M5 straps. Inputs take the west half in data-flow order (context writes, beats, register requests, returned credits), outputs the east half (issued credits, register responses, doorbells, completions). The clock pin is on the M5 track nearest the middle of the edge, with the reset and scan pins beside it. The slice has 304 input pins and 195 output pins besides the clock.
 
@@ -518,6 +522,7 @@ The tree builder treats memories and hardened blocks as macro sinks and balances
 
 * In the slice, nearly every register is behind a clock gate (41 of 4,455 are not), and the memories exchange data with gated registers. Each memory is hung on the nearest net that feeds clock gates, behind three buffers at its clock pins that stand in for the gate and the levels below it. The latest memory clock then arrives at 330 ps at SS, and the earliest register at 124 ps (run record "Slice clock tree and routing"), so the memories sit at the late end of the slice's tree.
 * At the top, each slice is hung on a tree buffer that is early by the slice's insertion delay, read from its Liberty as the midpoint of its shortest and longest clock tree path, with a chain of buffers at its pin that is trimmed one buffer at a time against the measured arrival (``flow/moire_cqe/cts.tcl``, run record "Top clock tree and global route trial"). The chain's inner stages are ``BUFx4`` spread over several rows into the spine, with ``BUFx12`` only at its ends and as repeaters every 80 um from a far source, since 13 ``BUFx12`` in one row beside a slice pin gave 6.8% of VSS drop there. Where no tree buffer is early enough, the earliest is taken and the slice is clocked late.
+* The bridge's echo registers are clocked through four more buffers at the centre of their registers (``clock_gate_delays`` in the top's settings). They capture a slice's register response, whose path runs from ``request_slice`` out to the slice and back, and they launch only into ``reg_clk`` on paths whose limit ignores clock latency, so their late clock costs no other path. A split clock gate also moves to the centre of the cluster that it keeps, unless the floorplan has fixed it.
 * The top's clock gates are clustered by the builder in groups of at most eight within 40 um. Its default of four within 340 um gave leaf wires across half the spine.
 * Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean arrival of all registers at every corner. The routed tree clocks the free input registers up to 75 ps early and some output registers behind long gated nets up to 87 ps late, so the top's ECO stage trims them on the extracted wires. Each early group on a leaf net gets a chain of ``BUFx4`` at its clock pins (about 20 ps each at SS), and the clock gate of each late group is sized up to ``ICGx3``. A late group with no gate within four levels is left as it is: moving it above its leaf buffer made it later once routed (run record "Frozen RTL top through make") (``flow/moire_cqe/eco.tcl``).
 
@@ -622,6 +627,8 @@ RTL freeze
 The RTL is frozen at commit 90315a8. Its last two changes are at the top: the notification output stage with its credits, and the register of the lane report beside the notification counters (see Notification choice). At freeze the slice RTL had not changed since commit b89953d, the testbench passed 16 of 16 runs at the top with 100% of lines and 99.1% of branches covered, and the slice reached 100% of lines and 97.7% of branches (run record "Code coverage"). A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
 The slice RTL has changed once since the freeze, at commit cf23b67. The sixth slice run ended at -94.3 ps setup at SS (674 endpoints, -12.79 ns in all), and its worst path ran from the slice's one reset register through a five-level buffer tree into the enables of the queue state's clock gates (run record "Slice clock tree and routing", section "Sixth run, ECO with slew repair"). The slice now has 14 reset registers (see Clocks, modes and resets), each loaded from ``core_rst_n`` on the same edge as the one register before. Every copy therefore holds the old register's value in every cycle, and a lockstep simulation of the slice before and after the change found no difference at its ports (run record "Slice clock tree and routing", section "Seventh run: per-unit reset registers"). On that commit the slice's bench passes 15 of 15 items, and coverage stays at 100% of lines and 97.7% of branches (``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants``). The mutant check caught 28 of 30 over all modules and 20 of 20 in control logic, and two new bench phases at commit b77af77 raise that to 29 of 30 at the slice and 30 of 30 at the top (run record "Mutants", section "Third round").
+
+The top RTL has changed once since the freeze, in the register bridge at commit f45758d. A read whose acknowledge had risen when a core reset began was performed again after the reset, and the echo registers were reloaded while the register side could still take them on the old acknowledge, so on silicon the response could mix two values (run record "Register reads across a core reset"). The core side now leaves an acknowledged access standing through a core reset. On that commit the top's bench passes 16 of 16 items, and its coverage and mutant checks pass (``signoff run signoff/moire_cqe.toml --only bench`` and ``--only coverage,mutants``).
 
 The outline is fixed at freeze from the placed slice. At 53% utilization the slice is 170 um by 86.4 um, so the outline is 738.944 um wide and 235.98 um high, 174,376 um2.
 

@@ -51,6 +51,15 @@ cf23b67 reset copies     slice  final       -77.9     -8,641.7   -1.5       --  
 6649cf5 select spread    slice  placement   +43.4     0          +10.3      --        --   23,933  14,138 core, 53.4%   slice_route.rst
 6649cf5 select spread    slice  clock tree  +3.0      0          +10.1      --        --   25,987  14,138 core, 55.5%   slice_route.rst
 6649cf5 select spread    slice  global rte  -164.6    -6,493.2   -1.2       0         --   26,849  14,138 core, 56.0%   slice_route.rst
+8c4c86a padded selects   slice  placement   +40.5     0          +10.2      --        --   23,849  14,138 core, 53.4%   slice_route.rst
+8c4c86a padded selects   slice  clock tree  +9.0      0          +10.0      --        --   25,758  14,138 core, 55.4%   slice_route.rst
+0c845a3 eighth run       slice  global rte  -55.7     -1,350.8   +3.1       0         --   26,815  14,138 core, 56.0%   slice_route.rst
+0c845a3 eighth run       slice  det. route  --        --         --         --        0    --      --                   slice_route.rst
+0c845a3 eighth run       slice  final       -65.7     -3,790.7   -4.6       --        3    26,970  14,138 core          slice_route.rst
+8c4c86a rows cut         top    placement   +42.6     0          +9.5       --        --   54,252  173,848 core, 73.2%  top_route.rst
+8c4c86a rows cut         top    clock tree  -19.4     -19.4      +9.7       --        --   59,994  173,848 core, 73.7%  top_route.rst
+f45758d bridge fix       top    placement   -67.2     -284.2     +9.2       --        --   55,888  173,848 core, 73.5%  top_route.rst
+f45758d bridge fix       top    clock tree  -190.5    -36,040.8  +9.7       --        --   63,138  173,848 core, 74.1%  top_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
@@ -67,4 +76,5 @@ scan shift, a1c6e20    40 of 40 chains, slice after its tree and placed top   sc
 top gatesim, 90315a8   12 of 12 runs from every start (0 of 12 before)        top_gatesim.rst
 mutants, b77af77       slice 29 of 30 and 20 of 20, top 30 of 30, 20 of 20    mutants.rst
 read reset, 4adda30    137 of 137 reads whole, cfg_ack rises in 33 resets     read_reset.rst
+read reset, f45758d    resets run passes, echo assertion fails on old bridge  read_reset.rst
 =====================  =====================================================  ============================================

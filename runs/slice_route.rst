@@ -284,3 +284,54 @@ The selects moved apart, so the pins in the hotspot fell below the slice's avera
 A detailed route was to follow only with the hotspot clear at global route and setup no worse than the seventh run's there. The trial meets neither, so none was run. The next commit takes the scripts out again, and the slice flow is that of commit 5f8be01. The hotspot is set by the wiring of the selects, not by the density of their cells. A fix must therefore shorten the nets into the selects. One way is to keep each field's registers of all 42 queues near the select that reads them, for example with a placement region. Another is to build the select as a tree whose first level stands among its registers. Neither has been tried.
 
 Not run or open: the trial's detailed route, ECO, sign-off and DRC were not run. The padding step in the ECO stage was never executed. No cell padding alone, global-route region adjustment, layer change or synthesis option was tried, and the context bank 0 short is not traced.
+
+Eighth run: padded read selects
+-------------------------------
+
+The eighth run pads each read select by one site on each side at every legalization, in the placement, clock tree, global route and ECO stages (``flow/cqe_slice/padding.tcl``, the same query of 1,087 cells as the spreading trial). Global placement does not see the padding, so the selects stay where the wiring puts them, and only their neighbours move apart by a site or two. The RTL is that of commit cf23b67 with the reset copies, and the stages ran one by one in a worktree of commit 8c4c86a on 4 threads (8 for detailed routing). Placement and the clock tree were run once through make in the main build, and the global route variants started from that clock tree database.
+
+Global route
+~~~~~~~~~~~~
+
+The first global route took 11 to 17 extra rounds in every variant and then converged without overflow, but hold repair stopped three times inside its incremental route on the congestion check (GRT-0232): with the padding and 0.5 or 0.4 of M2 given up over the 11 bins that the selects fill to 15% or more, and with the padding alone. The one congestion report written in the first case names a single M2 overflow of one track at x = 56.4, y = 21.1 um, inside those bins. The stage now runs the router with ``-allow_congestion``, so that repair can pass through a congested step, and stops as before when the report of any of its three routes names an overflow (``flow/groute.tcl``). The bin adjustment was left out, since its bins were where the overflow came.
+
+=======================================  ====================  ======================
+figure, global route stage               seventh run           eighth run
+=======================================  ====================  ======================
+extra rounds of the first route          11                    15
+setup at SS before repair (ps)           -90.0, 654 endpoints  -98.0, 785 endpoints
+setup at SS after setup repair (ps)      -7.2                  -25.9
+hold at FF before hold repair (ps)       -21.6                 -33.5, 651 endpoints
+hold buffers                             22                    7
+setup at SS, end of stage (ps)           -30.7, TNS -477.6     -55.7, TNS -1,350.8
+hold at FF, end of stage (ps)            +9.7                  +3.1
+wire length (um)                         361,682               372,801
+cells                                    26,576                26,815
+utilization                              55.9%                 56.0%
+=======================================  ====================  ======================
+
+The seventh run's column was run again on this machine from its placement (worktree, flow of commit 5f8be01 without the padding) and gave the same figures as before at every stage up to the global route. In the eighth run, hold repair ended after 7 buffers at +3.1 ps at FF, short of its 10 ps margin (RSZ-0064). Why it stopped there with 651 endpoints missing at its start was not traced. The worst setup paths at the end of the stage are the slot and phase loop, ``u_entry_queue.head_present`` into ``u_queue_state.count[38]`` (-55.7 ps) and the other queues' counts.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route converged to zero violations in its 13th iteration (21,163 after the first, 88 after the ninth, 13 after the eleventh and twelfth, 2 and then 0), in 30 minutes on 8 threads. The seventh run's stood at 130 at its 16th, 126 of them among the read selects. A padded select keeps one free site on each side, so the router reaches each of its M1 pins from M2 beside it. That was the cause at the detailed route, while the global route's figures for the hotspot barely moved.
+
+ECO and final stage
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``) repaired setup, slew and hold on the extracted wires, added 155 cells, and routed all 26,360 signal nets again from a fresh global route. That detailed route ended at its 14th iteration with 3 violations (21,503 after the first, 238 after the seventh, 12 after the eleventh), all at the pins of the context bank 2 memory on M4 (x = 64.6 um, y = 47.4 and 49.1 um): two shorts of ``read_data[14]`` and ``read_data[20]`` with the memory's obstruction and one spacing to VDD. None is among the read selects.
+
+=======================================  ====================  ======================
+figure                                   seventh run           eighth run
+=======================================  ====================  ======================
+setup at SS, detailed route (ps)         -119.6                -93.9 (ECO's extraction)
+setup at SS, final (ps)                  -77.9, 452 endpoints  -65.7, 263 endpoints, -4.02 ns
+hold at FF, final (ps)                   -1.5                  -4.6, 5 endpoints
+router violations, detailed route        130                   0
+router violations, ECO                   197 (52 shorts)       3 (2 shorts)
+cells, final                             26,668                26,970
+SLVT share of cells                      --                    11.3%
+=======================================  ====================  ======================
+
+The worst setup path is still the slot and phase loop (``u_entry_queue.head_present`` into ``u_queue_state.count[38]``). The hold misses are memory read data into the result registers (``lookup_payload[42]`` into ``result_payload[42]``, -4.6 ps), where the ECO's repair had left +0.9 ps before the reroute. The LEF written from the final database blocks every layer up to 86.027 um from the pin edge, against 85.343 um in the view written from the clock tree database, because routed wires now reach higher.

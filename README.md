@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The slice of record (its sixth run) ends `signoff run` with SIGNOFF OPEN: 23 checks pass and every failing item stands in `signoff/pending` with its cause (runs/slice_route.rst). The top of record is now the frozen RTL's, built by `make top-final top-gds` on that slice (commit e9640d6) with its ECO stage run again as committed in a8fecc7: zero router violations, and its `signoff run` passes structure, crossings, equivalence, gate-level simulation, LVS and DRC among 20 checks, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). The RTL has since taken reset registers for each unit of the slice, whose own trial run is recorded but not yet under the top. The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice of record is now its eighth run, on the RTL with a reset register for each unit and with the queue state's read selects padded at every legalization. Its placement and tree were run by make, and its later stages one by one in a worktree on the flow of commit 0c845a3. Its detailed route converged to zero violations, and its `signoff run` ends with SIGNOFF FAIL: 22 checks pass, LVS and DRC among them, and setup, hold, clocks, slew and 3 router violations at one memory's pins stand in `signoff/pending` with their causes (runs/slice_route.rst, "Eighth run"). The LVS item fails only because a pending row for the old shorts was still listed when it ran, and that row is gone. The top of record is now the frozen RTL's, built by `make top-final top-gds` on the sixth slice run (commit e9640d6) with its ECO stage run again as committed in a8fecc7: zero router violations, and its `signoff run` passes structure, crossings, equivalence, gate-level simulation, LVS and DRC among 20 checks, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). A top on the eighth slice and on the bridge fix below has been taken through its clock tree and into global route, outside make, with early slice views (runs/top_route.rst, "Rails at the slices' edges, and the top on the bridge fix"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -12,22 +12,22 @@ The design is **not signed off**. Both levels have been routed to GDS. The slice
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -94.3 ps, 674 endpoints (sign-off, sixth run), -77.9 ps, 452 endpoints (seventh run, reset registers for each unit); top -79.1 ps, 151 endpoints, -2.45 ns in all (sign-off), worst in the register bridge; -42.6 ps at its global route | slice: runs/slice_route.rst; top: commits e9640d6 and a8fecc7 (runs/top_route.rst) |
-| hold at FF, 8 ps uncertainty | met | slice +4.3 ps (sign-off, sixth run); top -0.26 ps at 2 slice outputs into the gather (sign-off) | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice -65.7 ps, 263 endpoints, -4.02 ns in all (sign-off, eighth run; -94.3 ps in the sixth); top -79.1 ps, 151 endpoints, -2.45 ns in all (sign-off), worst in the register bridge; -42.6 ps at its global route | slice: runs/slice_route.rst; top: commits e9640d6 and a8fecc7 (runs/top_route.rst) |
+| hold at FF, 8 ps uncertainty | met | slice -4.6 ps at 5 endpoints, memory read data into the result registers (sign-off, eighth run); top -0.26 ps at 2 slice outputs into the gather (sign-off) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | `signoff run signoff/moire_cqe.toml --only bench`, commit bbd3e79 (runs/lane_balance.rst) |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
-| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | slice sign-off run above; top 6a4a5c8 (runs/coverage.rst) |
-| mutants | the locked bars | slice 90% (27 of 30), control 100% | slice sign-off run above |
-| cells | slice about 22,000, top about 17,000 | slice 23,078 at synthesis, 26,001 routed (23,193 and 26,668 with the reset registers); top 48,074 at synthesis of the frozen RTL, 62,644 routed | runs/slice_route.rst, runs/top_route.rst |
-| slice utilization | 53% | 53.08% placed (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
-| SLVT share | at most 28% | slice 9.70%, top 2.91%, the engine 8.13% (`make check-slvt-share` on both final databases, PASS) | runs/top_route.rst |
+| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | slice sign-off, eighth run; top `--only coverage,mutants` on f45758d (runs/read_reset.rst) |
+| mutants | the locked bars | slice 96.7% (29 of 30), control 100%; top 100% and 100% | slice sign-off, eighth run; top on f45758d |
+| cells | slice about 22,000, top about 17,000 | slice 23,193 at synthesis and 26,970 routed (eighth run; 23,078 and 26,001 in the sixth); top 48,074 at synthesis of the frozen RTL, 62,644 routed | runs/slice_route.rst, runs/top_route.rst |
+| slice utilization | 53% | 53.37% placed, eighth run (`make check-slice-utilization`, PASS) | runs/slice_route.rst |
+| SLVT share | at most 28% | slice 9.70%, top 2.91%, the engine 8.13% (`make check-slvt-share` on both final databases, PASS); the eighth slice run's final stage reports 11.3% | runs/top_route.rst |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths` on the routed top, PASS) | runs/top_route.rst |
-| scan shift through every chain | every chain | slice 4 of 4 on its final netlist; top 40 of 40 on the frozen RTL's routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
-| skew through the hierarchy | 100 ps | 195.5 ps flat over every core register of the frozen RTL's top (`make check-core-skew`; 386.1 ps on the first routed top); top port-register skew 71.2 ps against 47.05 ps (sign-off, 6 of 631); slice 24.1 ps (sign-off) | runs/top_route.rst, runs/slice_route.rst |
+| scan shift through every chain | every chain | slice 4 of 4 on the eighth run's final netlist (`scripts/check_scan_shift.py --levels cqe_slice`); top 40 of 40 on the frozen RTL's routed netlist (`make check-scan-shift`, PASS) | runs/top_route.rst, runs/scan_shift.rst |
+| skew through the hierarchy | 100 ps | 195.5 ps flat over every core register of the frozen RTL's top (`make check-core-skew`; 386.1 ps on the first routed top); top port-register skew 71.2 ps against 47.05 ps (sign-off, 6 of 631); slice port-register skew 52.3 ps at one register and clock skew 132.1 ps (sign-off, eighth run) | runs/top_route.rst, runs/slice_route.rst |
 | insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 779.8 ps to the top's registers, 419.8 ps to a slice's clock entry and 307.8 ps inside a slice, flat on the frozen RTL's top (`make check-insertion-delay`) | runs/top_route.rst |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.44% VDD, 0.73% VSS (sign-off, supplies ideal at its M5 pins); top 2.15% VDD, 6.79% VSS at a slice clock chain (sign-off), not met | runs/slice_route.rst, runs/top_route.rst |
-| power | none set | slice 63.15 mW at TT on the workload test (sign-off) | same |
-| routing, DRC, LVS | clean | slice: 9 router violations and 4 shorts in one stretch of the queue state's selects; top: zero router violations, LVS PASS, 8 VSS rail shorts with the slice obstructions, DRC PASS (3 of 3 items) | runs/slice_route.rst, runs/top_route.rst |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.73% (sign-off, eighth run, supplies ideal at its M5 pins); top 2.15% VDD, 6.79% VSS at a slice clock chain (sign-off), not met | runs/slice_route.rst, runs/top_route.rst |
+| power | none set | slice 63.28 mW at TT on the workload test (sign-off, eighth run) | same |
+| routing, DRC, LVS | clean | slice: 3 router violations at the pins of one memory, LVS clean, DRC PASS (3 of 3 items; eighth run); top: zero router violations, LVS PASS, 8 VSS rail shorts with the slice obstructions (traced to the rows that abut the slices, which the floorplan now cuts; not yet through a routed top), DRC PASS (3 of 3 items) | runs/slice_route.rst, runs/top_route.rst |
 
 ## Tools
 
@@ -68,9 +68,9 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
-- The top of record (frozen RTL, commits e9640d6 and a8fecc7) ends `signoff run` with SIGNOFF FAIL. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, present with the same slice LEF under the top, so a LEF change is not their cause; not traced). Setup misses by 79.1 ps at SS in the register bridge, hold by 0.26 ps at FF at two slice outputs, port-register skew is 71.2 ps against 47.05 ps at 6 registers on the tree's free branch, 6 clock pins of the bridge's echo registers have 250.6 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 88 pins miss the slew limit at SS. The first run of its ECO stage also moved late port registers above their leaf buffers, which cost 158.5 ps of setup once routed; that move is out of the stage (runs/top_route.rst).
+- The top of record (frozen RTL, commits e9640d6 and a8fecc7) ends `signoff run` with SIGNOFF FAIL. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, the outer rails of the spine's first rows, which were centred on the slices' pin edges; the floorplan now cuts those rows over the slices, and on its grid no rail overlaps a slice). Setup misses by 79.1 ps at SS in the register bridge, hold by 0.26 ps at FF at two slice outputs, port-register skew is 71.2 ps against 47.05 ps at 6 registers on the tree's free branch, 6 clock pins of the bridge's echo registers have 250.6 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 88 pins miss the slew limit at SS. The first run of its ECO stage also moved late port registers above their leaf buffers, which cost 158.5 ps of setup once routed; that move is out of the stage (runs/top_route.rst).
 - The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage.
-- The slice of record (sixth run, under the top that is built on it) misses setup at SS by 94.3 ps, worst from its single reset register into the queue state's clock gate enables. The RTL now gives each unit, and each six queues of the queue state, a reset register of its own (commit cf23b67, an RTL change after the freeze with that report as its reason). The seventh slice run, on that RTL, takes the reset paths to +125.2 ps or better and setup at SS to -77.9 ps (452 endpoints), with the slot and phase loop now worst, but its detailed route leaves 197 violations, 52 shorts, in the queue state's read selects, one memory write-data input misses hold by 1.5 ps at FF, and its sign-off ends SIGNOFF FAIL with 20 checks passed (runs/slice_route.rst, "Seventh run"). Every run has failed in that stretch of read selects; cell padding or a partial placement blockage there has not been tried. The sixth run's detailed route left 9 violations and 4 shorts there, and 87 pins miss the slew limit after its ECO's reroute.
+- The slice of record (eighth run) misses setup at SS by 65.7 ps on the slot and phase loop (263 endpoints, -4.02 ns in all), hold at FF by 4.6 ps at 5 memory read-data paths that the ECO stage's reroute left, port-register skew by 5.3 ps at one register, clock slew at TT by 5.1 ps at 3 pins, and the slew limit at 60 pins at SS. Its ECO stage's route left 3 violations at the pins of the context bank 2 memory on M4 (runs/slice_route.rst, "Eighth run"). Padding the read selects took the detailed route there from 130 violations (seventh run) to none, but it needed the global route stage to pass through congestion inside hold repair, and setup at SS at global route fell from -30.7 to -55.7 ps. The top of record still holds the sixth slice run.
 - Flat timing through the hierarchy on the frozen RTL's top after its first ECO, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. Coverage, mutants and gate-level simulation have not run on the fixed bridge yet.
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
