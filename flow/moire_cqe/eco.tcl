@@ -208,6 +208,73 @@ set port_trim_gate ICGx3_ASAP7_75t_R
 set port_trim_round 0
 set port_trim_resized {}
 
+# Shorten or lengthen each slice's clock chain to the insertion delay of the slice's final view
+# The tree stage hangs the slices by the view that stood when it ran. A view written before the slice
+# was routed gave an insertion delay 59 ps under the routed slice's, which would clock every slice
+# register that much after the top's. Each inner BUFx4 stage of a chain is worth about 20 ps at SS.
+# A chain that is already too short is left as it is.
+proc slice_insertion_delay {} {
+  set file [lsearch -inline -glob $::libraries([lindex $::corner_names 0]) "*/${::slice_master}_*.lib"]
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$file has no $type on its clock pin"
+    }
+    lappend delays $value
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc rehang_slices {} {
+  set corner [lindex $::corner_names 0]
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $::clock_port] {
+    lappend values [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set insertion [slice_insertion_delay]
+  set target [expr {$register_mean - $insertion}]
+  puts [format "Slice clocks: top registers at %.1f ps mean, slice insertion %.1f ps, slice pins wanted at %.1f ps" \
+    $register_mean $insertion $target]
+  set delay_master [[ord::get_db] findMaster $::slice_chain_stage]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::slice_master} continue
+    set name [$inst getName]
+    set vertex [lindex [[get_pins $name/$::clock_port] vertices] 0]
+    set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $::clock_port $corner] * 1e12}]
+    set change [expr {round(($arrival - $target) / $::slice_chain_stage_delay)}]
+    set stages {}
+    foreach buffer [$::block getInsts] {
+      if {[string match slice_clock_${name}_* [$buffer getName]] && [$buffer getMaster] eq $delay_master} {
+        lappend stages $buffer
+      }
+    }
+    set removed 0
+    if {$change > 0} {
+      foreach buffer [lrange $stages 0 [expr {min($change, [llength $stages]) - 1}]] {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+    puts [format "Slice clocks: %s pin at %.1f ps, %d inner stages, %d removed" $name $arrival [llength $stages] $removed]
+  }
+}
+set slice_chain_stage BUFx4_ASAP7_75t_L
+set slice_chain_stage_delay 20.0
+
 # Remember each net's pins, so that the split nets can be found afterwards
 proc net_pins {} {
   set found [dict create]
@@ -225,6 +292,7 @@ foreach inst [$block getInsts] {
 
 # Trim the port registers' clock arrivals on the opened global route
 global_route -start_incremental
+rehang_slices
 set port_registers [trim_port_registers 1]
 report_port_offsets trimmed [port_register_offsets $port_registers]
 
@@ -265,6 +333,61 @@ foreach net [$block getNets] {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets changed"
 
+# Block what the slice's current LEF obstructs beyond the obstructions stored in the database
+# The database keeps the slice master from the LEF that the top was placed with. A LEF written from
+# the routed slice can block its layers further from the pin edge (86.027 um against 85.343 um from
+# the view written after the slice's tree), so the difference is blocked for this route and freed again.
+proc lef_obstructions {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set found {}
+  set layer ""
+  set inside 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+    if {!$inside} continue
+    if {[regexp {^\s*END\s*$} $line]} break
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x1 y1 x2 y2]} {
+      lappend found [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $found
+}
+
+set slice_strips {}
+set dbu [$block getDbUnitsPerMicron]
+set slice_lef [lsearch -inline -glob $macro_lefs "*/${slice_master}.lef"]
+set stored [dict create]
+foreach box [[[ord::get_db] findMaster $slice_master] getObstructions] {
+  if {[$box getTechLayer] eq "NULL"} continue
+  dict set stored [[$box getTechLayer] getName] [$box yMax]
+}
+foreach obstruction [lef_obstructions $slice_lef] {
+  lassign $obstruction layer_name x1 y1 x2 y2
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || ![dict exists $stored $layer_name]} continue
+  set low [dict get $stored $layer_name]
+  set high [expr {round($y2 * $dbu)}]
+  if {$high <= $low} continue
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] + round($x1 * $dbu)}]
+    set right [expr {[$box xMin] + round($x2 * $dbu)}]
+    if {[$inst getOrient] eq "MX"} {
+      set bottom [expr {[$box yMax] - $high}]
+      set top [expr {[$box yMax] - $low}]
+    } else {
+      set bottom [expr {[$box yMin] + $low}]
+      set top [expr {[$box yMin] + $high}]
+    }
+    lappend slice_strips [odb::dbObstruction_create $block $layer $left $bottom $right $top]
+  }
+}
+puts "ECO: [llength $slice_strips] strips blocked where the slice LEF obstructs more than the stored slice"
+
 # Route every signal net again on the global routes
 # Destroying the wires of the changed nets alone left the router rerouting every net over the old
 # wires (3.4 million violations after its first iteration), as on the slice, so every wire goes.
@@ -278,6 +401,9 @@ foreach net [$block getNets] {
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $out/6_3_eco.drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
+foreach strip $slice_strips {
+  odb::dbObstruction_destroy $strip
+}
 
 # Fill the rows again
 filler_placement $fill_cells
