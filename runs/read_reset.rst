@@ -97,4 +97,4 @@ as at commit 4adda30, with the assertion added     fails: ``cqe_cfg_bridge.sv:41
 with the standing acknowledge                      passes, 16 of 16 items of the bench (104 s)
 =================================================  ========================================================
 
-Coverage, mutants, gate-level simulation and the routed timing of the crossing were not run on the fixed bridge when this section was written.
+On the fixed bridge, ``signoff run signoff/moire_cqe.toml -j 4 --only coverage,mutants`` passed: 100% of lines and 99.1% of branches, and 100% of the mutants over all modules and in control logic (712 s for the mutants). Gate-level simulation and the routed timing of the crossing were not run on it.

@@ -335,3 +335,21 @@ SLVT share of cells                      --                    11.3%
 =======================================  ====================  ======================
 
 The worst setup path is still the slot and phase loop (``u_entry_queue.head_present`` into ``u_queue_state.count[38]``). The hold misses are memory read data into the result registers (``lookup_payload[42]`` into ``result_payload[42]``, -4.6 ps), where the ECO's repair had left +0.9 ps before the reroute. The LEF written from the final database blocks every layer up to 86.027 um from the pin edge, against 85.343 um in the view written from the clock tree database, because routed wires now reach higher.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cqe_slice.toml -j 8 --record`` on the eighth run's database, in the main checkout, took 15 minutes and ended SIGNOFF FAIL with 22 checks passed, among them equivalence, gate-level simulation, bench, coverage, mutants (29 of 30), crossings, IR (0.73%), power (63.28 mW at TT) and DRC (3 of 3 items on 36 windows). LVS traced every net clean and failed only on the pending row of the sixth run's shorts, which was still listed and is now gone, as is the row of a capacitance miss that no longer occurs. The misses:
+
+=====================  =================================================================================
+check                  result
+=====================  =================================================================================
+slack                  setup -65.7 ps at SS, 263 endpoints, -4.02 ns; hold -4.6 ps at FF, 5 endpoints
+clocks                 port-register skew 52.3 ps at ``u_context.read_bank[0]`` (47.05 ps allowed); clock slew 65.1 ps at TT at 3 pins
+electrical             slew over 0.32 ns at 60 pins at SS, 14 at TT and 17 at FF, worst 0.478 ns
+routing                3 violations at the context bank 2 memory's pins on M4
+=====================  =================================================================================
+
+``make check-slice-utilization`` gives 53.37% on the placed slice (PASS, 52.5 to 53.5%). The scan shift script, run on the slice alone (``scripts/check_scan_shift.py --levels cqe_slice`` on ``6_final.v``), passed all 4 chains of 1,117 flops. The flat checks and the SLVT share of the engine need a top on this slice and were not run.
+
+Not run or open: the hold misses, the port-register skew, the clock slew and the slew misses come from the ECO stage's reroute and were not traced. The three router violations at the memory's pins were not traced either. The slot and phase loop is still the worst setup path.
