@@ -353,3 +353,5 @@ routing                3 violations at the context bank 2 memory's pins on M4
 ``make check-slice-utilization`` gives 53.37% on the placed slice (PASS, 52.5 to 53.5%). The scan shift script, run on the slice alone (``scripts/check_scan_shift.py --levels cqe_slice`` on ``6_final.v``), passed all 4 chains of 1,117 flops. The flat checks and the SLVT share of the engine need a top on this slice and were not run.
 
 Not run or open: the hold misses, the port-register skew, the clock slew and the slew misses come from the ECO stage's reroute and were not traced. The three router violations at the memory's pins were not traced either. The slot and phase loop is still the worst setup path.
+
+The committed flow differs from the one that ran only in dropping the M2 adjustment step, which the run had set to the layer's own 0.25 and so left every capacity as it was. ``make slice-final`` on a clean checkout has not been run to confirm that it gives the same database.

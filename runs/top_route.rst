@@ -296,3 +296,26 @@ routing                        8 rail shorts           8 rail shorts
 
 The worst setup path of the second ECO is in the register bridge, from ``request_slice[0]`` into ``u_cfg_bridge.echo_rdata``, and the two hold misses are slice outputs into the gather's entries (``u_slice_0/cp_data[72]``). Flat timing was not run on the second ECO's top.
 
+
+Rails at the slices' edges, and the top on the bridge fix
+---------------------------------------------------------
+
+The eight VSS shorts of the second ECO's sign-off were traced on a new floorplan of the top. The spine's first row on each side started exactly at the slices' pin edges (y = 91.53 and 144.45 um), so the grid generator drew that row's outer M1 and M2 rails centred on the edge, 9 nm into each slice's obstruction over its whole width. The marker of each short is the middle of that overlap, which is why they stood at the middle of each slice (x = 96.66 um and so on). An instance halo on the slices did not move the rails. The floorplan now cuts every row that abuts a slice over the slice and its 0.54 um halo, as tapcell already did in x, and the grid generator then draws no rail there (``flow/moire_cqe/floorplan.tcl``, commit 8c4c86a). On that floorplan's grid, no M1, M2 or M3 shape of the top overlaps a slice's obstruction, and both supplies are connected (``check_power_grid``). The rows cut are 338 and 533 beside the spine and 17 and 854 at the outer edges.
+
+The top was run from synthesis in worktrees of the repository, stage by stage, on slice views written by a scratch script (not in the repository) from the eighth slice run's clock tree database, one corner a session and from the SDC without driving cells, as in earlier sessions. Those views give a slice insertion delay of 270.1 ps at SS, and the routed slice's final views 329.3 ps, so every slice was hung on the top's tree 59 ps later than the final views want. The top's ECO stage now corrects that on the routed top: it reads the final view's insertion delay and takes inner ``BUFx4`` stages out of each slice's chain (``rehang_slices`` in ``flow/moire_cqe/eco.tcl``). Tried on the tree stage's database with the final views and placement estimates, it brought slices 0, 2 and 3 from 410 to 438 ps to 336 to 340 ps against a target of 356.3 ps. Slices 1 and 4 to 7 hang on chains with no inner stage and stay 70 to 86 ps late, since no tree buffer near them is early enough. The same stage also blocks, for its route, the strip that the final slice LEF obstructs beyond the stored slice (86.027 against 85.343 um from the pin edge), since the database keeps the slice master that the top was placed with.
+
+=================================  ======================  ======================
+figure (SS unless stated)          frozen RTL, rows cut    bridge fix (f45758d)
+=================================  ======================  ======================
+placement setup (ps)               +42.6                   -67.2, TNS -284.2
+placement hold at FF (ps)          +9.5                    +9.2
+cells after placement              54,252                  55,888
+clock tree setup (ps)              -19.4 (1 endpoint)      -190.5, TNS -36,040.8
+top registers' mean arrival (ps)   633.7                   703.6
+clock gate copies                  43                      249
+cells after the tree               59,994                  63,138
+=================================  ======================  ======================
+
+The bridge fix changes a handful of cells, but synthesis mapped the top differently (48,015 cells and 4.7% SLVT, against 48,074 and 5.0%), and global placement came out differently too. The tree stage split the clock gates into 249 copies, against 43 on the earlier placement, so more gates stand at their registers and away from their enable logic. Its worst placement paths are the scan outputs of slices 6 and 7, which cross the spine to their pins through seven buffers. After the tree, the worst paths run from the gather's count registers of slice 1 into the lane merge stage of half 0 (``u_gather.g_slice[1].count[2]`` into the enable of a copy of the lane 1 merge gate, -190.5 ps). The launching register is clocked at 790 ps and the capturing gate at 513 ps, and a gated register behind it at 599 ps. The free registers' mean (699.5 ps over 906) and the gated registers' mean (703.9 ps over 14,461) agree, so the builder's 7 delay buffers above the free registers' tree balance the means, and the misses come from the spread within each tree. Two tree-stage variants were tried on the same placement and stopped at the tree: gates split to 40 um in place of 80 um (771 copies, mean 698.6 ps, abandoned) and the split gates left where placement put them (-192.1 ps). Neither changed the worst path, so the stage keeps 80 um and moves a split gate to its cluster, as committed.
+
+The bridge's echo registers were clocked through their four delay buffers as planned: each of the six copies of the echo gate drives one buffer of the tree, and the chain stands between the two. No path into or out of the echo registers is among the worst at the tree stage, and their crossing paths into ``cfg_rdata`` keep 321.7 ps or more.
