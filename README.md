@@ -69,11 +69,11 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 What is not met or not yet run, each with its record. The slice's failing sign-off items are listed in `signoff/pending` with the same causes.
 
 - The top of record (frozen RTL, commits e9640d6 and a8fecc7) ends `signoff run` with SIGNOFF FAIL. It fails IR drop (VSS 6.79% at the clock chain of `u_slice_1`, 13 BUFx12 in one row; VDD 2.15%) and routing (8 shorts of VSS rails on M2 with the slice obstructions at the slices' spine edges, the outer rails of the spine's first rows, which were centred on the slices' pin edges; the floorplan now cuts those rows over the slices, and on its grid no rail overlaps a slice). Setup misses by 79.1 ps at SS in the register bridge, hold by 0.26 ps at FF at two slice outputs, port-register skew is 71.2 ps against 47.05 ps at 6 registers on the tree's free branch, 6 clock pins of the bridge's echo registers have 250.6 ps of slew at TT behind a clock gate that the tree builder left unbuffered, and 88 pins miss the slew limit at SS. The first run of its ECO stage also moved late port registers above their leaf buffers, which cost 158.5 ps of setup once routed; that move is out of the stage (runs/top_route.rst).
-- The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage.
+- The top's clock tree clocks its registers at about 650 ps mean at SS after the tree, against the specification's 300 ps for the whole path, and the slices nearest the clock pin need chains of 12 to 13 buffers to wait for it. The tree stage now builds those chains of spread BUFx4 stages with repeaters from far sources (commit 5b1e151), which has only been tried through the tree stage. On the top built this session for the bridge fix, the tree left -190.5 ps at SS (the gather's count registers, clocked at 790 ps, into the lane merge stage's gates and registers at 513 to 599 ps), and five of the eight slices hang late on chains with no inner stage, 70 to 86 ps after the target that the routed slice's view gives. That top's global route was still in its extra rounds when this was written (runs/top_route.rst, "Rails at the slices' edges, and the top on the bridge fix").
 - The slice of record (eighth run) misses setup at SS by 65.7 ps on the slot and phase loop (263 endpoints, -4.02 ns in all), hold at FF by 4.6 ps at 5 memory read-data paths that the ECO stage's reroute left, port-register skew by 5.3 ps at one register, clock slew at TT by 5.1 ps at 3 pins, and the slew limit at 60 pins at SS. Its ECO stage's route left 3 violations at the pins of the context bank 2 memory on M4 (runs/slice_route.rst, "Eighth run"). Padding the read selects took the detailed route there from 130 violations (seventh run) to none, but it needed the global route stage to pass through congestion inside hold repair, and setup at SS at global route fell from -30.7 to -55.7 ps. The top of record still holds the sixth slice run.
 - Flat timing through the hierarchy on the frozen RTL's top after its first ECO, with the sixth slice run's netlist and SPEF, misses setup by 158.5 ps at SS on the paths that sign-off reports and hold by 17.7 ps at FF at 101 snoop input registers, where sign-off finds hold met; that difference has not been traced. Core skew is 195.5 ps against 100 ps and insertion delay 779.8 ps against 300 ps (`make check-flat-timing`, `check-core-skew`, `check-insertion-delay`, each also refusing its bad input on the first routed top; runs/top_route.rst).
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation has not run on it.
-- RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). The top that was routed to GDS in this pass was built from the RTL before both changes, and the frozen RTL has been taken through the top's global route only (runs/top_route.rst).
+- RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). Since the freeze the RTL has changed twice, each time with a report or a failing test as its reason: a reset register for each unit of the slice (commit cf23b67) and the bridge's standing acknowledge across a core reset (commit f45758d).
 - The top synthesizes to 48,074 cells (47,884 before the two changes above) against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR estimate at the slices' pins was 2.4%, over the top's 1.5% share (an estimate on the 42.12 um spine, not a sign-off figure).
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
