@@ -354,4 +354,17 @@ routing                3 violations at the context bank 2 memory's pins on M4
 
 Not run or open: the hold misses, the port-register skew, the clock slew and the slew misses come from the ECO stage's reroute and were not traced. The three router violations at the memory's pins were not traced either. The slot and phase loop is still the worst setup path.
 
-The committed flow differs from the one that ran only in dropping the M2 adjustment step, which the run had set to the layer's own 0.25 and so left every capacity as it was. ``make slice-final`` on a clean checkout has not been run to confirm that it gives the same database.
+The committed flow differs from the one that ran in dropping the M2 adjustment step, which the run had set to the layer's own 0.25 over the 11 crowded bins. That was expected to leave every capacity as it was, but it did not. ``make slice-final`` on a clean checkout of commit a76330c (worktree, same thread counts) reproduced the placement (+40.5 ps) and the tree (+9.0 ps) and then gave a different global route:
+
+===============================  =======================  =======================
+figure, global route stage       eighth run               make, commit a76330c
+===============================  =======================  =======================
+extra rounds of the first route  15                       8
+hold at FF before hold repair    -33.5 ps, 651 endpoints  -20.0 ps, 376 endpoints
+hold buffers                     7                        684
+setup at SS, end of stage (ps)   -55.7, TNS -1,350.8      -26.8, TNS -815.6
+hold at FF, end of stage (ps)    +3.1                     +9.3
+wire length (um)                 372,801                  366,730
+===============================  =======================  =======================
+
+So the region step with an unchanged value still changed the router's capacities, and the eighth run's global route, its short hold repair and its setup at global route owe something to it. The make run was continuing into its detailed route when this was written.
