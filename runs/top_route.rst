@@ -319,3 +319,7 @@ cells after the tree               59,994                  63,138
 The bridge fix changes a handful of cells, but synthesis mapped the top differently (48,015 cells and 4.7% SLVT, against 48,074 and 5.0%), and global placement came out differently too. The tree stage split the clock gates into 249 copies, against 43 on the earlier placement, so more gates stand at their registers and away from their enable logic. Its worst placement paths are the scan outputs of slices 6 and 7, which cross the spine to their pins through seven buffers. After the tree, the worst paths run from the gather's count registers of slice 1 into the lane merge stage of half 0 (``u_gather.g_slice[1].count[2]`` into the enable of a copy of the lane 1 merge gate, -190.5 ps). The launching register is clocked at 790 ps and the capturing gate at 513 ps, and a gated register behind it at 599 ps. The free registers' mean (699.5 ps over 906) and the gated registers' mean (703.9 ps over 14,461) agree, so the builder's 7 delay buffers above the free registers' tree balance the means, and the misses come from the spread within each tree. Two tree-stage variants were tried on the same placement and stopped at the tree: gates split to 40 um in place of 80 um (771 copies, mean 698.6 ps, abandoned) and the split gates left where placement put them (-192.1 ps). Neither changed the worst path, so the stage keeps 80 um and moves a split gate to its cluster, as committed.
 
 The bridge's echo registers were clocked through their four delay buffers as planned: each of the six copies of the echo gate drives one buffer of the tree, and the chain stands between the two. No path into or out of the echo registers is among the worst at the tree stage, and their crossing paths into ``cfg_rdata`` keep 321.7 ps or more.
+
+The global route stage (``flow/groute.tcl``, 4 threads) was started on the bridge-fix top's tree at 22:52. Its first route was still in its extra rounds 2 hours 35 minutes later, at its 26th of at most 50, when this record was landed, and the router prints no overflow between rounds, so its progress cannot be judged from the log. The earlier top on the frozen RTL and the cut rows, whose tree had met setup within 20 ps, was given the same stage beside it from 00:48, and had reached its 23rd round 40 minutes later; its first try, stopped to free the cores for the bridge fix, had reached its 21st in 33 minutes. The bridge-fix top carries 3,144 more cells after its tree than that one (63,138 against 59,994), most of them repair buffers on the misses above.
+
+Not run or open: the global route of either top to its end, and the detailed route, ECO (with its new slice chain trim and strip blockages), final stage, GDS, sign-off and own checks of a top on the eighth slice. The top of record is still the one built on the sixth slice run, and the rail fix has been checked on the new floorplan's grid only.
