@@ -288,7 +288,7 @@ Not run or open: the trial's detailed route, ECO, sign-off and DRC were not run.
 Eighth run: padded read selects
 -------------------------------
 
-The eighth run pads each read select by one site on each side at every legalization, in the placement, clock tree, global route and ECO stages (``flow/cqe_slice/padding.tcl``, the same query of 1,087 cells as the spreading trial). Global placement does not see the padding, so the selects stay where the wiring puts them, and only their neighbours move apart by a site or two. The RTL is that of commit cf23b67 with the reset copies, and the stages ran one by one in a worktree of commit 8c4c86a on 4 threads (8 for detailed routing). Placement and the clock tree were run once through make in the main build, and the global route variants started from that clock tree database.
+The eighth run pads each read select by one site on each side at every legalization, in the placement, clock tree, global route and ECO stages (``flow/cqe_slice/padding.tcl``, the same query of 1,087 cells as the spreading trial). Global placement does not see the padding, so the selects stay where the wiring puts them, and only their neighbours move apart by a site or two. The RTL is that of commit cf23b67 with the reset copies, and the later stages ran one by one in a worktree of commit 8c4c86a, with its M2 bin adjustment set to the layer's own 0.25 and the global route change of commit 0c845a3, on 4 threads (8 for detailed routing). Placement and the clock tree were run once through make in the main build, and the global route variants started from that clock tree database.
 
 Global route
 ~~~~~~~~~~~~
