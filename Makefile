@@ -65,7 +65,7 @@ $$($(1)_out)/5_cts.hash: FORCE $$($(1)_out)/4_place.hash $$($(1)_session) flow/c
 $$($(1)_out)/5_cts.odb: $$($(1)_out)/5_cts.hash | $$($(1)_out)/4_place.odb
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/cts.tcl 2>&1 | tee $$($(1)_out)/5_cts.log
 
-$$($(1)_out)/6_1_groute.hash: FORCE $$($(1)_out)/5_cts.hash $$($(1)_session) flow/$(2)/route.tcl flow/groute.tcl flow/report.tcl $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl)
+$$($(1)_out)/6_1_groute.hash: FORCE $$($(1)_out)/5_cts.hash $$($(1)_session) flow/$(2)/route.tcl flow/groute.tcl flow/report.tcl $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl) $(wildcard flow/$(2)/route_regions.tcl)
 	$$(stamp)
 $$($(1)_out)/6_1_groute.odb: $$($(1)_out)/6_1_groute.hash | $$($(1)_out)/5_cts.odb
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/groute.tcl 2>&1 | tee $$($(1)_out)/6_1_groute.log
@@ -76,7 +76,7 @@ $$($(1)_out)/6_2_route.odb: $$($(1)_out)/6_2_route.hash | $$($(1)_out)/6_1_grout
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/droute.tcl 2>&1 | tee $$($(1)_out)/6_2_route.log
 
 # A level with an ECO script of its own runs that in place of the common one
-$$($(1)_out)/6_3_eco.hash: FORCE $$($(1)_out)/6_2_route.hash $$($(1)_session) flow/$(2)/route.tcl flow/eco.tcl $(wildcard flow/$(2)/eco.tcl) $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl)
+$$($(1)_out)/6_3_eco.hash: FORCE $$($(1)_out)/6_2_route.hash $$($(1)_session) flow/$(2)/route.tcl flow/eco.tcl $(wildcard flow/$(2)/eco.tcl) $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl) $(wildcard flow/$(2)/route_regions.tcl)
 	$$(stamp)
 $$($(1)_out)/6_3_eco.odb: $$($(1)_out)/6_3_eco.hash | $$($(1)_out)/6_2_route.odb
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) $(firstword $(wildcard flow/$(2)/eco.tcl) flow/eco.tcl) 2>&1 | tee $$($(1)_out)/6_3_eco.log

@@ -14,6 +14,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Lower the capacity of a level's crowded regions, where it asks for it
+if {[file exists flow/$level/route_regions.tcl]} {
+  source flow/$level/route_regions.tcl
+}
+
 # Pad cells for legalization where the level asks for it
 if {[file exists flow/$level/padding.tcl]} {
   source flow/$level/padding.tcl

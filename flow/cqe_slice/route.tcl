@@ -13,6 +13,12 @@ set clock_layers M4-$max_routing_layer
 # (M2 at 52% of its capacity), and one with 0.35 on M2 did not converge within 18 rounds.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1}
 
+# M2 adjustment over the bins that the queue state's read selects crowd (flow/cqe_slice/route_regions.tcl)
+# The value equals the layer's own, yet the step changes the global route. With it, the eighth slice run's
+# detailed route converged to no violations by its 13th iteration. Without it, 388 were left there, and
+# with 0.4 or 0.5 hold repair stopped on congestion. How the router combines the two was not read.
+set select_m2_adjustment 0.25
+
 set route_setup_margin 0
 
 # Stop detailed routing at its best iteration so far, numbered from 0 as the router does
