@@ -367,4 +367,4 @@ hold at FF, end of stage (ps)    +3.1                     +9.3
 wire length (um)                 372,801                  366,730
 ===============================  =======================  =======================
 
-So the region step with an unchanged value still changed the router's capacities, and the eighth run's global route, its short hold repair and its setup at global route owe something to it. The make run was continuing into its detailed route when this was written.
+So the region step with an unchanged value still changed the router's capacities, and the eighth run's global route, its short hold repair and its setup at global route owe something to it. The make run's detailed route then stood at 388 violations at its 13th iteration (22,282 after the first, 595 after the ninth), where the eighth run's had none. The bin step is therefore back in the committed flow at the layer's own 0.25 (commit c2f26d7), as the eighth run had it, and the reason why the step changes the route at that value was not found. ``make`` on that commit has not been run to its end.
