@@ -293,7 +293,7 @@ The eighth run pads each read select by one site on each side at every legalizat
 Global route
 ~~~~~~~~~~~~
 
-The first global route took 11 to 17 extra rounds in every variant and then converged without overflow, but hold repair stopped three times inside its incremental route on the congestion check (GRT-0232): with the padding and 0.5 or 0.4 of M2 given up over the 11 bins that the selects fill to 15% or more, and with the padding and those bins set to the layer's own 0.25. The one congestion report written in the first case names a single M2 overflow of one track at x = 56.4, y = 21.1 um, inside those bins. The stage now runs the router with ``-allow_congestion``, so that repair can pass through a congested step, and stops as before when the report of any of its three routes names an overflow (``flow/groute.tcl``). The bin adjustment was left out, since its bins were where the overflow came.
+The first global route took 11 to 17 extra rounds in every variant and then converged without overflow, but hold repair stopped three times inside its incremental route on the congestion check (GRT-0232): with the padding and 0.5 or 0.4 of M2 given up over the 11 bins that the selects fill to 15% or more, and with the padding and those bins set to the layer's own 0.25. The one congestion report written in the first case names a single M2 overflow of one track at x = 56.4, y = 21.1 um, inside those bins. The stage now runs the router with ``-allow_congestion``, so that repair can pass through a congested step, and stops as before when the report of any of its three routes names an overflow (``flow/groute.tcl``). The bin adjustment at 0.5 and 0.4 was dropped, since its bins were where the overflow came, and the run kept the step at the layer's own 0.25.
 
 =======================================  ====================  ======================
 figure, global route stage               seventh run           eighth run
