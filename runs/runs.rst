@@ -60,6 +60,7 @@ cf23b67 reset copies     slice  final       -77.9     -8,641.7   -1.5       --  
 8c4c86a rows cut         top    clock tree  -19.4     -19.4      +9.7       --        --   59,994  173,848 core, 73.7%  top_route.rst
 f45758d bridge fix       top    placement   -67.2     -284.2     +9.2       --        --   55,888  173,848 core, 73.5%  top_route.rst
 f45758d bridge fix       top    clock tree  -190.5    -36,040.8  +9.7       --        --   63,138  173,848 core, 74.1%  top_route.rst
+8c4c86a rows cut         top    global rte  -35.4     -59.8      +1.6       0         --   62,318  173,848 core, 73.8%  top_route.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
