@@ -322,6 +322,6 @@ The bridge's echo registers were clocked through their four delay buffers as pla
 
 The global route stage (``flow/groute.tcl``, 4 threads) was started on the bridge-fix top's tree at 22:52. Its first route was still in its extra rounds 2 hours 35 minutes later, at its 26th of at most 50, when this record was landed, and the router prints no overflow between rounds, so its progress cannot be judged from the log. The earlier top on the frozen RTL and the cut rows, whose tree had met setup within 20 ps, was given the same stage beside it from 00:48, and had reached its 23rd round 40 minutes later; its first try, stopped to free the cores for the bridge fix, had reached its 21st in 33 minutes. The bridge-fix top carries 3,144 more cells after its tree than that one (63,138 against 59,994), most of them repair buffers on the misses above.
 
-Not run or open: the global route of either top to its end, and the detailed route, ECO (with its new slice chain trim and strip blockages), final stage, GDS, sign-off and own checks of a top on the eighth slice. The top of record is still the one built on the sixth slice run, and the rail fix has been checked on the new floorplan's grid only.
+Not run or open: the bridge-fix top's global route to its end, and the detailed route, ECO (with its new slice chain trim and strip blockages), final stage, GDS, sign-off and own checks of a top on the eighth slice. The top of record is still the one built on the sixth slice run, and the rail fix has been checked on the new floorplan's grid only.
 
 The earlier top's global route (frozen RTL, cut rows, the early slice views) ended at 02:08 after 26 extra rounds of its first route and 80 minutes on 4 threads, with no overflow. Its repair left setup at -35.4 ps at SS (TNS -59.8 ps), worst in the doorbell merge (``u_doorbell_merge.g_half[0].first[1]`` into ``held[1]``), then the scan output of slice 6 (-13.0 ps), and hold at +1.6 ps at FF, with 62,318 cells and 17.9% of all tracks used. The run of commit e9640d6 had ended its global route at -42.6 ps. This top holds the old bridge, so it was not taken further. The bridge-fix top's first route had reached its 36th extra round at 02:36.
