@@ -367,4 +367,4 @@ hold at FF, end of stage (ps)    +3.1                     +9.3
 wire length (um)                 372,801                  366,730
 ===============================  =======================  =======================
 
-So the region step with an unchanged value still changed the router's capacities, and the eighth run's global route, its short hold repair and its setup at global route owe something to it. The make run's detailed route then stood at 388 violations at its 13th iteration (22,282 after the first, 595 after the ninth), where the eighth run's had none. The bin step is therefore back in the committed flow at the layer's own 0.25 (commit c2f26d7), as the eighth run had it, and the reason why the step changes the route at that value was not found. ``make slice-final`` on commit 505e7af, in the same worktree and with its placement and tree kept, then gave the eighth run's global route exactly (-55.7 ps, TNS -1,350.8 ps at SS, +3.1 ps at FF, 15 extra rounds). Its later stages had not ended when this was written.
+So the region step with an unchanged value still changed the router's capacities, and the eighth run's global route, its short hold repair and its setup at global route owe something to it. The make run's detailed route then stood at 388 violations at its 13th iteration (22,282 after the first, 595 after the ninth), where the eighth run's had none. The bin step is therefore back in the committed flow at the layer's own 0.25 (commit c2f26d7), as the eighth run had it, and the reason why the step changes the route at that value was not found. ``make slice-final`` on commit 505e7af, in the same worktree and with its placement and tree kept, then gave the eighth run's global route exactly (-55.7 ps, TNS -1,350.8 ps at SS, +3.1 ps at FF, 15 extra rounds). Its detailed route also converged to no violations, in 16 iterations, and its ECO and final stages gave the eighth run's figures: 3 router violations, -65.7 ps setup at SS (TNS -3,790.7 ps) and -4.6 ps hold at FF in the final report. The eighth run is therefore what ``make slice-final`` builds from commit 505e7af.

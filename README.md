@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The slice of record is now its eighth run, on the RTL with a reset register for each unit and with the queue state's read selects padded at every legalization. Its placement and tree were run by make, and its later stages one by one in a worktree on the flow of commit 0c845a3 with the M2 bin step of commit 8c4c86a still in at 0.25. That step was not the no-op it was meant to be: `make` without it gave a different global route (-26.8 ps against -55.7 ps at SS) and 388 detailed route violations at the 13th iteration, where the eighth run had none, so the step is back in the committed flow (commit c2f26d7). `make` with it gives the eighth run's global route exactly; its later stages have not been run to their end through make. Its detailed route converged to zero violations, and its `signoff run` ends with SIGNOFF FAIL: 22 checks pass, LVS and DRC among them, and setup, hold, clocks, slew and 3 router violations at one memory's pins stand in `signoff/pending` with their causes (runs/slice_route.rst, "Eighth run"). The LVS item fails only because a pending row for the old shorts was still listed when it ran, and that row is gone. The top of record is now the frozen RTL's, built by `make top-final top-gds` on the sixth slice run (commit e9640d6) with its ECO stage run again as committed in a8fecc7: zero router violations, and its `signoff run` passes structure, crossings, equivalence, gate-level simulation, LVS and DRC among 20 checks, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). A top on the eighth slice and on the bridge fix below has been taken through its clock tree and into global route, outside make, with early slice views (runs/top_route.rst, "Rails at the slices' edges, and the top on the bridge fix"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice of record is now its eighth run, on the RTL with a reset register for each unit and with the queue state's read selects padded at every legalization. Its placement and tree were run by make, and its later stages one by one in a worktree on the flow of commit 0c845a3 with the M2 bin step of commit 8c4c86a still in at 0.25. That step was not the no-op it was meant to be: `make` without it gave a different global route (-26.8 ps against -55.7 ps at SS) and 388 detailed route violations at the 13th iteration, where the eighth run had none, so the step is back in the committed flow (commit c2f26d7). `make slice-final` with it gives the eighth run's final figures again (3 router violations, -65.7 ps setup at SS, -4.6 ps hold at FF). Its detailed route converged to zero violations, and its `signoff run` ends with SIGNOFF FAIL: 22 checks pass, LVS and DRC among them, and setup, hold, clocks, slew and 3 router violations at one memory's pins stand in `signoff/pending` with their causes (runs/slice_route.rst, "Eighth run"). The LVS item fails only because a pending row for the old shorts was still listed when it ran, and that row is gone. The top of record is now the frozen RTL's, built by `make top-final top-gds` on the sixth slice run (commit e9640d6) with its ECO stage run again as committed in a8fecc7: zero router violations, and its `signoff run` passes structure, crossings, equivalence, gate-level simulation, LVS and DRC among 20 checks, and fails on IR drop and VSS rail shorts at the slices' edges, with setup, clocks and slew open (runs/top_route.rst, "Frozen RTL top through make"). A top on the eighth slice and on the bridge fix below has been taken through its clock tree and into global route, outside make, with early slice views (runs/top_route.rst, "Rails at the slices' edges, and the top on the bridge fix"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
