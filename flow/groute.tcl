@@ -42,7 +42,7 @@ route_or_stop -congestion_report_file $out/6_1_groute.congestion.rpt
 # Repair slew, capacitance and timing on the routed wires, with the scan enable free
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_options
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_design.rpt

@@ -4,6 +4,10 @@ set level $::env(LEVEL)
 set out $::env(OUT)
 source flow/platform.tcl
 source flow/$level/settings.tcl
+# Options of repair_design at placement, global route and ECO, where the level sets them
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
 set_thread_count 4
 
 # Load one corner alone where a view is written for it

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # Buffer the ports and the memory inputs, and repair slew, capacitance and fanout
 buffer_ports
 source flow/split_memory_nets.tcl
-repair_design
+repair_design {*}$repair_design_options
 repair_tie_fanout $tie_low_cell/L
 repair_tie_fanout $tie_high_cell/H
 detailed_placement

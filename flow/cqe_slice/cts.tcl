@@ -182,7 +182,7 @@ proc build_clock_tree {memory_clock_pins} {
 
   # Buffer the enables of the split gates
   # Each copy of a gate loads its enable again, and one enable now reached seven gates 77 um apart.
-  repair_design
+  repair_design {*}$::repair_design_options
   global_connect
   estimate_parasitics -placement
 }

@@ -19,7 +19,11 @@ set layer_adjustments {M2 0.25 M3 0.15 M4 0.1 M5 0.1}
 # with 0.4 or 0.5 hold repair stopped on congestion. How the router combines the two was not read.
 set select_m2_adjustment 0.25
 
-set route_setup_margin 0
+# Setup margin of the repair on global-route estimates and of the ECO's repair, whose changed nets are
+# estimated from their global routes: the own-tree slice run lost 54 to 90 ps from the global route's
+# estimates to the extracted wires on its 300 worst endpoints, and its ECO, repaired to -7.0 ps, read
+# -46.5 ps once every net was routed again.
+set route_setup_margin 15
 
 # Stop detailed routing at its best iteration so far, numbered from 0 as the router does
 # The first full run reached 329 violations in iteration 16, rose to 2,585 in iteration 17 at the

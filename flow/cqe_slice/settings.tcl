@@ -45,5 +45,15 @@ set place_density 0.55
 set setup_margin 40
 set hold_margin 10
 
+# Repair slew to half the library's 320 ps limit and capacitance to 80% of each pin's
+# On the own-tree slice run, setup at SS fell from -8.9 ps on global-route estimates to -81.4 ps on the
+# detailed route's extracted wires, and the 300 worst endpoints lost 54 to 90 ps of arrival. The worst
+# path's loss was on one net, a BUFx6f driving 66 loads: its wire measured 20.7 fF on the estimate and
+# 24.6 fF extracted, and its far load saw 212.8 ps of slew and 66.9 ps of wire delay on the estimate
+# against 303.0 ps and 98.9 ps extracted, which also slowed that load by 12.8 ps. Nets within the
+# library's limit but with long, heavily loaded wires are where the estimate is furthest from the routed
+# wire, so repair keeps every net's slew well inside the limit.
+set repair_design_options {-slew_margin 50 -cap_margin 20}
+
 # After the tree, setup keeps a little in hand for the routed wires
 set cts_setup_margin 10
