@@ -22,11 +22,50 @@ puts $channel [join $kept \n]
 close $channel
 set ::clock_tree_built 1
 load_checkpoint $out/6_final.odb $sdc
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Write the LEF with every occupied layer blocked
+# The writer blocks each layer over the bounding box of its shapes, whose north edge moved with the
+# routing: 86.027, 85.907 and 86.003 um on three slice runs, and a level above keeps the master that it
+# was placed with. Each obstruction therefore reaches the die's north edge, so that the LEF changes only
+# when the floorplan does.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef.raw
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set north [format %.3f [expr {[$die yMax] / double($dbu)}]]
+  set channel [open $out/$design.lef.raw]
+  set lines [split [read $channel] \n]
+  close $channel
+  set inside 0
+  set moved 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> lead x0 y0 x1 y1]} {
+      if {$y1 > $north} {
+        error "an obstruction reaches $y1 um, beyond the die's north edge at $north um"
+      }
+      # Only a box that ends within a micron of the edge is the layer's bounding box
+      if {$north - $y1 < 1.0} {
+        set line "$lead$x0 $y0 $x1 $north ;"
+        incr moved
+      }
+    }
+    lappend written $line
+  }
+  if {$moved == 0} {
+    error "no obstruction found in $out/$design.lef.raw"
+  }
+  set channel [open $out/$design.lef w]
+  puts -nonewline $channel [join $written \n]
+  close $channel
+  file delete $out/$design.lef.raw
+  puts "Abstract: $moved obstructions taken to the die's north edge at $north um"
   exit
 }
 
