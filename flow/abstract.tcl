@@ -26,15 +26,19 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Write the LEF with every occupied layer blocked
-# The writer blocks each layer over the bounding box of its shapes, whose north edge moved with the
-# routing: 86.027, 85.907 and 86.003 um on three slice runs, and a level above keeps the master that it
-# was placed with. Each obstruction therefore reaches the die's north edge, so that the LEF changes only
-# when the floorplan does.
+# The writer blocks each layer over the bounding box of its shapes, whose edges moved with the placement
+# and routing: the north edge at 86.027, 85.907 and 86.003 um on three slice runs, and the west edge at
+# 1.08 and 1.075 um on two. A level above keeps the master that it was placed with, so every edge of an
+# obstruction that lies within two microns of the die's edge is taken to it, and the LEF changes only when
+# the floorplan does.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef.raw
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set north [format %.3f [expr {[$die yMax] / double($dbu)}]]
+  set edges {}
+  foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    lappend edges [expr {$value / double($dbu)}]
+  }
   set channel [open $out/$design.lef.raw]
   set lines [split [read $channel] \n]
   close $channel
@@ -47,14 +51,19 @@ if {$view eq "lef"} {
     } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
       set inside 0
     } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> lead x0 y0 x1 y1]} {
-      if {$y1 > $north} {
-        error "an obstruction reaches $y1 um, beyond the die's north edge at $north um"
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] edge $edges index {0 1 2 3} {
+        if {($index < 2 && $value < $edge) || ($index >= 2 && $value > $edge)} {
+          error "an obstruction edge at $value um lies outside the die's edge at $edge um"
+        }
+        # Only an edge within two microns of the die's is a layer's bounding box
+        if {abs($value - $edge) < 2.0} {
+          set value $edge
+        }
+        lappend box [format %.3f $value]
       }
-      # Only a box that ends within a micron of the edge is the layer's bounding box
-      if {$north - $y1 < 1.0} {
-        set line "$lead$x0 $y0 $x1 $north ;"
-        incr moved
-      }
+      set line "$lead[join $box { }] ;"
+      incr moved
     }
     lappend written $line
   }
@@ -65,7 +74,7 @@ if {$view eq "lef"} {
   puts -nonewline $channel [join $written \n]
   close $channel
   file delete $out/$design.lef.raw
-  puts "Abstract: $moved obstructions taken to the die's north edge at $north um"
+  puts "Abstract: $moved obstructions written with the die's edges [format {%.3f %.3f %.3f %.3f} {*}$edges] um"
   exit
 }
 

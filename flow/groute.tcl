@@ -41,23 +41,36 @@ route_or_stop -congestion_report_file $out/6_1_groute.congestion.rpt
 
 # Repair slew, capacitance and timing on the routed wires, with the scan enable free
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_design {*}$repair_design_options
-global_route -start_incremental
-detailed_placement
-route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 # Let hold repair cost setup where the level asks for it
 set hold_options {}
 if {[info exists hold_repair_allow_setup_violations] && $hold_repair_allow_setup_violations} {
   lappend hold_options -allow_setup_violations
 }
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-global_route -start_incremental
-detailed_placement
-route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_timing.rpt
+if {[info exists repair_on_incremental_route] && $repair_on_incremental_route} {
+  # Every repair inside one incremental global route, so that each net that repair changes is judged
+  # on its own new global route, and the routes are legalized and closed once at the end.
+  # Buffers are not removed: merging two nets stopped the incremental global route (GRT-0013).
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design {*}$repair_design_options
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  detailed_placement
+  route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_timing.rpt
+} else {
+  estimate_parasitics -global_routing
+  repair_design {*}$repair_design_options
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  global_route -start_incremental
+  detailed_placement
+  route_or_stop -end_incremental -congestion_report_file $out/6_1_groute.repair_timing.rpt
+}
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 20

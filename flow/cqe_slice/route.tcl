@@ -25,6 +25,13 @@ set select_m2_adjustment 0.25
 # -46.5 ps once every net was routed again.
 set route_setup_margin 15
 
+# Repair at global route inside one incremental route (flow/groute.tcl)
+# With slew repaired to half the limit, the global route's repair_design buffered 385 nets (835 buffers)
+# and its timing repair resized 847 cells and added 127 buffers, each judged on placement estimates
+# until the routes were closed; the closing route rerouted 2,443 nets and setup at SS went from
+# -21.2 ps, as repair left it, to -154.7 ps.
+set repair_on_incremental_route 1
+
 # Stop detailed routing at its best iteration so far, numbered from 0 as the router does
 # The first full run reached 329 violations in iteration 16, rose to 2,585 in iteration 17 at the
 # router's change of strategy, and was still at 525 in iteration 30, mostly M2 shorts and end-of-line keep-outs.
