@@ -90,6 +90,6 @@ top gatesim, 90315a8   12 of 12 runs from every start (0 of 12 before)        to
 mutants, b77af77       slice 29 of 30 and 20 of 20, top 30 of 30, 20 of 20    mutants.rst
 read reset, 4adda30    137 of 137 reads whole, cfg_ack rises in 33 resets     read_reset.rst
 read reset, f45758d    resets run passes, echo assertion fails on old bridge  read_reset.rst
-top cov+mut, f45758d   lines 100%, branches 99.1%, mutants 100% and 100%     read_reset.rst
+top cov+mut, f45758d   lines 100%, branches 99.1%, mutants 100% and 100%      read_reset.rst
 slice scan, 0c845a3    4 of 4 chains on the eighth slice run's netlist        slice_route.rst
 =====================  =====================================================  ============================================

@@ -63,3 +63,49 @@ Open
 * The setup misses before repair are worse in trial 2 (-646.8 ps at SS), and their paths were not read.
 * Nothing beyond the tree stage finished on the new tree. The scan ports of slice 7 set the setup misses at global route and were not traced.
 * The setup paths through the moved gates' enables and the ingress credit count were not traced.
+
+Top built again on the new tree, grid and slice views
+-----------------------------------------------------
+
+The top was run again from its floorplan in a worktree, stage by stage, on the top's scripts of commit c0760c3 (the same for the top as at commit 82858cc, whose shared changes are off unless a level sets them), with the new grid (commit 7cd6ec3), the new tree (commit c8673d5) and the views of the own-tree slice (runs/slice_route.rst, "Own tree through sign-off"). Its slice LEF was that run's, written again with every obstruction taken to the die's north edge (commit f22b90e). The floorplan to placement took 14 minutes, the tree stage 9 minutes, the global route stage 1 h 38 min (1 h 17 min of it the router's 26 extra rounds to zero overflow), the detailed route 44 minutes on 8 threads with 0 violations, and the ECO stage 58 minutes, its route 0 violations.
+
+=====================================  ==========================  ==========================
+figure                                 top of record               this run
+                                       (bridge fix, merge boxes)   (worktree)
+=====================================  ==========================  ==========================
+tree stage setup / hold (ps)           --                          +5.9 / +10.0, 1,079 hold buffers
+global route setup at SS (ps)          -55.9                       -68.1 (TNS -0.32 ns)
+ECO stage, extracted, before (ps)      --                          -80.8 (TNS -1.03 ns), hold -4.0 at FF
+ECO stage, after its route (ps)        --                          -124.9 (TNS -5.53 ns), hold +2.2 at FF
+slice pins against their target        62 to 89 ps early           19 to 41 ps early (567.2 to 589.3 ps, target 608.4)
+=====================================  ==========================  ==========================
+
+In the tree stage the taps came within 702.5 to 706.8 ps and the slices' registers within 695.2 to 700.8 ps of each other on placement estimates. The ECO stage read the slice's insertion as 167.4 ps from its view and wanted the slice pins at 608.4 ps against the top's registers' mean of 775.8 ps; the chains were left as they were, since they can only be trimmed where a slice is late.
+
+At global route the worst functional path was the scan input ``scan_in[27]`` into ``u_slice_6/scan_in[3]``: the scan ports stand on the west edge beside the spine (x = 0), slice 6 at x = 557 um, and the last buffer that repair could place stood at x = 434 um, so a 66.7 fF wire over the slices reached the slice pin with 914 ps of slew. The worst path after the ECO, ``u_gather.g_output[1].shown_seen`` into ``cpl1_data[0]`` (-124.9 ps), loses 285 ps on one net, a BUFx10 driving 90 loads over 84.6 fF, and 106 ps to the clock: the launching register sits behind tap 7's balance chain at 834 ps and the capturing one behind the output gate at 728 ps.
+
+Sign-off and own checks of this run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/moire_cqe.toml`` (without ``--record``) and the own checks were run in the worktree on this top with the own-tree slice's final netlist, SPEF and views.
+
+========================================  ==============================  ==============================
+figure                                    top of record                   this run (worktree)
+========================================  ==============================  ==============================
+setup at SS (sign-off)                    -94.0 ps, 91 ep, -1.01 ns       -124.9 ps, 127 ep, -5.41 ns
+hold (sign-off)                           -8.0 ps at FF                   met
+IR drop (sign-off)                        2.15% VDD, 2.12% VSS            passes
+slice LEF against the stored master       11 differences                  passes
+clock slew at TT, pins over 60 ps         169.2 ps, 7                     68.5 ps, 6
+slew at SS, pins over                     178                             149 (worst 0.514 ns, gather entries of slice 6)
+routing, LVS, gate-level simulation       pass                            pass
+flat timing, setup at SS                  -257.1 ps                       -238.4 ps (3,362 ep; scan input into slice 6)
+flat timing, hold                         -35.9 ps at SS, -28.9 at FF     +0.8 ps
+core skew (``check-core-skew``)           414.5 ps                        203.9 ps (171.7 among the top's registers)
+insertion (``check-insertion-delay``)     979.0 ps                        898.1 ps (591.3 to a slice's entry)
+scan shift                                40 of 40                        40 of 40
+SLVT share: slice, top, engine            11.33%, 3.11%, 9.38%            12.54%, 3.22%, 10.51%
+channel widths                            11.872 um                       11.872 um
+========================================  ==============================  ==============================
+
+The scan shift check first refused this netlist, because its clock gate models held only the RVT gates and the own-tree slice uses SLVT gates; its models now cover every ICG cell of the three flavours.

@@ -26,15 +26,15 @@ Measurement
 
 The grid was measured on a copy of the routed top of record (``6_final.odb``) whose supply wires and pins were removed and built again with the new ``flow/moire_cqe/pdn.tcl``. The signal wiring was left as routed, so that database is not routable as it stands (it has the 2 segments above over the new straps), and it was judged by the IR check alone: ``signoff run`` with a copy of ``signoff/moire_cqe.toml`` whose ``files.odb`` names it, ``--only ir``. The check runs the layout export, extraction, the workload simulation and the power check first, and it takes each slice's power from the slice's own run under ``build/signoff/cqe_slice``, which was copied with the slice views of record. Power was 518 mW, as in the run of record.
 
-=========================  ==============================  ==============================
-figure                     grid of record                  centre pairs added
-=========================  ==============================  ==============================
+=========================  ===============================  ==============================
+figure                     grid of record                   centre pairs added
+=========================  ===============================  ==============================
 VDD drop, block            2.153% (15.1 mV, ``u_slice_1``)  0.860% (6.02 mV, spine cell)
 VSS drop, block            2.119% (14.8 mV, ``u_slice_5``)  0.847% (5.93 mV, spine cell)
-VDD drop at worst slice    2.153%                          0.58% (4.06 mV, ``u_slice_1``)
-VSS drop at worst slice    2.119%                          0.59% (4.10 mV, ``u_slice_5``)
-M6 pairs over a slice row  16                              17
-=========================  ==============================  ==============================
+VDD drop at worst slice    2.153%                           0.58% (4.06 mV, ``u_slice_1``)
+VSS drop at worst slice    2.119%                           0.59% (4.10 mV, ``u_slice_5``)
+M6 pairs over a slice row  16                               17
+=========================  ===============================  ==============================
 
 The worst point of the block is now the spine cell ``wire24928`` at (275.3, 118.3), where the drop is the same as before. The pdn stage itself (``flow/pdn.tcl`` on the top of record's floorplan) passes its grid check, and its M6 straps differ from the stage of record only by the four new straps.
 

@@ -85,6 +85,8 @@ def plain_name(name):
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)$")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)")
+# A clock gate model is one use of the model file's macro for each cell
+CLOCK_GATE_CELL = re.compile(r"^\s*`SCAN_SHIFT_ICG\(([A-Za-z_][A-Za-z0-9_]*)\)")
 SCAN_PORT = re.compile(r"^\s*(input|output)\s*\[(\d+):(\d+)\]\s*(scan_in|scan_out)\s*;")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
@@ -160,7 +162,7 @@ def build_cell_models(work, liberty_files):
 # Give cells without pins (taps, fill) empty modules, and refuse any other unknown cell
 def write_stubs(work, level, netlists, cell_modules):
     with open(CLOCK_GATE_MODEL) as handle:
-        gate_modules = {found.group(1) for found in map(MODULE.match, handle) if found}
+        gate_modules = {found.group(1) for found in map(CLOCK_GATE_CELL.match, handle) if found}
     defined = set(cell_modules) | gate_modules | {"fakeram_256x64", "fakeregfile_128x64"}
     for netlist in netlists:
         defined |= set(netlist["modules"])

@@ -1,81 +1,49 @@
 // Clock gate models for the scan shift run
+// Every ICG cell of the three threshold flavours, since the clock tree and the ECO may use any of them.
+// The enable is latched while the clock is low, and the gated clock is the clock while it is set.
 
-module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
-
-  reg enable;
-
-  // Latch the enables while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-
-  assign GCLK = CLK & enable;
+`define SCAN_SHIFT_ICG(name) \
+module name (CLK, ENA, SE, GCLK); \
+  input  CLK; \
+  input  ENA; \
+  input  SE; \
+  output GCLK; \
+  reg enable; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      enable = ENA | SE; \
+  assign GCLK = CLK & enable; \
 endmodule
 
-module ICGx2_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
+`SCAN_SHIFT_ICG(ICGx1_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx2_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx2p67DC_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx3_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx4_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx4DC_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx5_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx5p33DC_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx6p67DC_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx8DC_ASAP7_75t_R)
+`SCAN_SHIFT_ICG(ICGx1_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx2_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx2p67DC_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx3_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx4_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx4DC_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx5_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx5p33DC_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx6p67DC_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx8DC_ASAP7_75t_L)
+`SCAN_SHIFT_ICG(ICGx1_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx2_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx3_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx4_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx4DC_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx5_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`SCAN_SHIFT_ICG(ICGx8DC_ASAP7_75t_SL)
 
-  reg enable;
-
-  // Latch the enables while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-
-  assign GCLK = CLK & enable;
-endmodule
-
-module ICGx3_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
-
-  reg enable;
-
-  // Latch the enables while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-
-  assign GCLK = CLK & enable;
-endmodule
-
-module ICGx4_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
-
-  reg enable;
-
-  // Latch the enables while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-
-  assign GCLK = CLK & enable;
-endmodule
-
-module ICGx5_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
-
-  reg enable;
-
-  // Latch the enables while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-
-  assign GCLK = CLK & enable;
-endmodule
+`undef SCAN_SHIFT_ICG
