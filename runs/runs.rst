@@ -73,6 +73,13 @@ f7cb318 merge boxes      top    final       -94.0     -1,118.3   -8.0       --  
 47d25ed own tree         slice  det. route  --        --         --         --        2    --      --                   slice_route.rst
 47d25ed own tree         slice  final       -46.5     -5,796.6   +7.3       --        2    26,183  14,138 core          slice_route.rst
 c8673d5 trunk and taps   top    clock tree  -5.8      -11.3      +10.0      --        --   60,875  173,848 core, 73.8%  top_clock_rework.rst
+f22b90e ECO, half slew   slice  ECO         -48.5     -3,602.2   +6.3       --        96   --      --                   slice_route.rst
+82858cc half slew        slice  clock tree  +10.0     0          +10.0      --        --   --      14,138 core, 55.3%   slice_route.rst
+82858cc half slew        slice  global rte  -42.7     -673.7     +8.2       0         --   --      14,138 core, 56.5%   slice_route.rst
+82858cc half slew        slice  final       -60.0     -5,066.4   +6.6       --        8    --      14,138 core          slice_route.rst
+c0760c3 new tree+grid    top    clock tree  +5.9      0          +10.0      --        --   --      173,848 core         top_clock_rework.rst
+c0760c3 new tree+grid    top    global rte  -68.1     -316.6     +7.1       0         --   --      173,848 core         top_clock_rework.rst
+c0760c3 new tree+grid    top    final       -124.9    -5,528.7   +2.2       --        0    --      173,848 core         top_clock_rework.rst
 =======================  =====  ==========  ========  =========  =========  ========  ===  ======  ===================  ==========================
 
 Function runs:
