@@ -381,6 +381,8 @@ The queue state reads one queue's configuration and state out of 42 in two place
 
 All slice signal pins are on M5 on the spine edge and avoid the M5 straps. Inputs take the west half in data-flow order (context writes, beats, register requests, returned credits), outputs the east half (issued credits, register responses, doorbells, completions). The clock pin is on the M5 track nearest the middle of the edge, with the reset and scan pins beside it. The slice has 304 input pins and 195 output pins besides the clock.
 
+The slice's repair keeps every net's slew within half the library's 320 ps and its load within 80% of each pin's limit, and at global route it repairs inside one incremental route. A trace of the own-tree run found the extracted data wires 54 to 90 ps slower than the global route's estimate on its worst paths, most of it on long, heavily loaded nets within the library's limit (run record "Slice clock tree and routing", section "Global route against detailed route on the own tree"). The slice's LEF blocks every layer that it uses over the whole die, M1 to M5 and the implant layers, with its pins on M5, so that the view changes only when the floorplan does (``flow/abstract.tcl``).
+
 Spine
 ~~~~~
 

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The slice of record is its eighth run, on the RTL with a reset register for each unit and with the queue state's read selects padded at every legalization, with its ECO stage routed again on the detailed route's guides (commit 70d1b37). Its placement and tree were run by make, and its later stages one by one in worktrees on the committed scripts of each stage's commit (runs/slice_route.rst, "Eighth run" and "ECO on the kept guides"). Its `signoff run` in the main checkout ends SIGNOFF OPEN: 23 checks pass, LVS, DRC, IR, gate-level simulation and mutants among them, hold and port-register skew are met, and setup (-57.2 ps at SS), clock slew, slew and 1 router violation stand in `signoff/pending` with their causes. The top of record is now the one on the bridge fix and the slice of record, with every register of the two merge boxes fixed (commit 32e3e5a), run stage by stage in a worktree on the committed scripts and copied into the main build: zero router violations, and its `signoff run --record` in the main checkout ends SIGNOFF OPEN with 23 checks passed, DRC, LVS, routing (no rail short), equivalence, gate-level simulation (the first on the bridge fix), bench, coverage and mutants among them, and leaves IR drop (2.15% against 1.5%), setup (-94.0 ps at SS), hold (-8.0 ps at FF), clock slew, slew, the slice LEF it was placed with and the slice's open sign-off open (runs/top_route.rst, "The top on the bridge fix, with the merge boxes fixed"). A top of the frozen RTL on the same floorplan and the eighth slice passed DRC among 21 checks (runs/top_route.rst, "Frozen RTL top on the eighth slice"). Since those runs, the slice builds its own clock tree (commit 9c207d7), the top's tree stage builds a balanced trunk with taps (commit c8673d5) and the top's grid adds an M6 pair on each slice row's centre line (commit 7cd6ec3). A slice on its own tree has been run through sign-off in a worktree (SIGNOFF FAIL, 21 passed, one ECO route short), and a top on the new tree, the new grid and that slice's views was built again from its floorplan and run through sign-off in a worktree: IR drop, hold, LVS, routing and the slice LEF check pass there, and setup (-124.9 ps at SS), slew and clock slew do not (runs/top_clock_rework.rst, "Top built again on the new tree, grid and slice views"; see Open items). Neither is a run of record, since the slice under that top fails LVS. The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. Both levels have been routed to GDS. The slice of record is its eighth run, on the RTL with a reset register for each unit and with the queue state's read selects padded at every legalization, with its ECO stage routed again on the detailed route's guides (commit 70d1b37). Its placement and tree were run by make, and its later stages one by one in worktrees on the committed scripts of each stage's commit (runs/slice_route.rst, "Eighth run" and "ECO on the kept guides"). Its `signoff run` in the main checkout ends SIGNOFF OPEN: 23 checks pass, LVS, DRC, IR, gate-level simulation and mutants among them, hold and port-register skew are met, and setup (-57.2 ps at SS), clock slew, slew and 1 router violation stand in `signoff/pending` with their causes. The top of record is now the one on the bridge fix and the slice of record, with every register of the two merge boxes fixed (commit 32e3e5a), run stage by stage in a worktree on the committed scripts and copied into the main build: zero router violations, and its `signoff run --record` in the main checkout ends SIGNOFF OPEN with 23 checks passed, DRC, LVS, routing (no rail short), equivalence, gate-level simulation (the first on the bridge fix), bench, coverage and mutants among them, and leaves IR drop (2.15% against 1.5%), setup (-94.0 ps at SS), hold (-8.0 ps at FF), clock slew, slew, the slice LEF it was placed with and the slice's open sign-off open (runs/top_route.rst, "The top on the bridge fix, with the merge boxes fixed"). A top of the frozen RTL on the same floorplan and the eighth slice passed DRC among 21 checks (runs/top_route.rst, "Frozen RTL top on the eighth slice"). Since those runs, the slice builds its own clock tree (commit 9c207d7), the top's tree stage builds a balanced trunk with taps (commit c8673d5) and the top's grid adds an M6 pair on each slice row's centre line (commit 7cd6ec3). A slice on its own tree has been run through sign-off in a worktree (SIGNOFF FAIL, 21 passed, one ECO route short), and a top on the new tree, the new grid and that slice's views was built again from its floorplan and run through sign-off in a worktree: IR drop, hold, LVS, routing and the slice LEF check pass there, and setup (-124.9 ps at SS), slew and clock slew do not; it ends SIGNOFF FAIL with 22 passed, DRC and mutants among them, where `macros` and `ir` fail only on pending rows whose items now pass (runs/top_clock_rework.rst, "Top built again on the new tree, grid and slice views"; see Open items). Neither is a run of record, since the slice under that top fails LVS. The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
