@@ -110,4 +110,8 @@ channel widths                            11.872 um                       11.872
 
 The sign-off (43 minutes on 8 cores) ends SIGNOFF FAIL with 22 passed, DRC (3 of 3 items on 356 windows), LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants and power (522.9 mW) among them. It fails ``macros`` and ``ir`` only on their pending rows, whose items now pass (the slice LEF matches the stored master, and the IR drop is within the limit), and ``record`` on figures that differ from the top of record (setup, cell area, wire length). It leaves open setup (above, and ``u_slice_7/scan_out[1]`` to ``scan_out[29]`` at -122.3 ps), clock slew at 6 pins at TT (worst 68.5 ps at ``u_notify.count[97]``), slew at 149 pins at SS, and ``levels``, since the own-tree slice's sign-off fails. This run is not the top of record, since its slice is not the slice of record.
 
+.. image:: pictures/moire_cqe_new_tree_final.png
+
+The picture is the final stage's drawing of this run, reduced with ImageMagick: the scan ports stand at the west end of the spine, and slices 6 and 7 at its east end.
+
 The scan shift check first refused this netlist, because its clock gate models held only the RVT gates and the own-tree slice uses SLVT gates; its models now cover every ICG cell of the three flavours.
