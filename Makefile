@@ -40,7 +40,7 @@ $$($(1)_out)/1_synth.v: $$($(1)_out)/1_synth.hash | $(LIBRARIES)
 	LEVEL=$(2) OUT=$$($(1)_out) $(YOSYS) -l $$($(1)_out)/1_synth.log -c flow/synth.tcl
 
 $$($(1)_out)/2_1_floorplan.hash: FORCE $$($(1)_out)/1_synth.v $$($(1)_session) flow/floorplan.tcl flow/scan_swap.tcl \
-  flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl $(wildcard flow/$(2)/regions.tcl) $(foreach block,$(3),build/$(block)/abstract.hash)
+  flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl $(wildcard flow/$(2)/regions.tcl) $(foreach block,$(3),build/$(block)/views.hash)
 	$$(stamp)
 $$($(1)_out)/2_1_floorplan.odb: $$($(1)_out)/2_1_floorplan.hash | $$($(1)_views)
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $$($(1)_out)/2_1_floorplan.log
@@ -105,6 +105,11 @@ $$($(1)_out)/$(2).lef: $$($(1)_out)/abstract.hash | $$($(1)_out)/6_final.odb
 	LEVEL=$(2) OUT=$$($(1)_out) VIEW=lef $(OPENROAD) flow/abstract.tcl 2>&1 | tee $$($(1)_out)/abstract_lef.log
 $$($(1)_out)/$(2)_%.lib: $$($(1)_out)/abstract.hash | $$($(1)_out)/6_final.odb
 	LEVEL=$(2) OUT=$$($(1)_out) VIEW=$$* CORNER=$$* $(OPENROAD) flow/abstract.tcl 2>&1 | tee $$($(1)_out)/abstract_$$*.log
+
+# The views' own content, which is what a level above depends on: a change inside the block that
+# leaves its LEF and Liberty as they were does not rebuild the level above
+$$($(1)_out)/views.hash: FORCE $$($(1)_out)/$(2).lef $$($(1)_out)/$(2)_ss.lib $$($(1)_out)/$(2)_ff.lib $$($(1)_out)/$(2)_tt.lib
+	$$(stamp)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-fix $(1)-final $(1)-abstract
 $(1)-synth: $$($(1)_out)/1_synth.v

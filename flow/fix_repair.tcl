@@ -49,6 +49,9 @@ if {![info exists fix_measured_wire_capacitance]} {
 if {![info exists fix_hold_margin]} {
   set fix_hold_margin $hold_margin
 }
+if {![info exists fix_repair_design_violators_only]} {
+  set fix_repair_design_violators_only 0
+}
 if {![info exists hold_repair_allow_setup_violations]} {
   set hold_repair_allow_setup_violations 0
 }
@@ -219,6 +222,44 @@ proc write_edits {before after file} {
   return $count
 }
 
+# The nets with a pin over its slew or load limit, as a dictionary of their names
+# Reads the violators' report, one pin a line; a line that names no pin of the design is an error.
+proc violating_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[string first (VIOLATED) $line] < 0} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      error "the violators' report has a line that was not read: $line"
+    }
+    set separator [string last / $pin]
+    if {$separator < 0} {
+      set bterm [$::block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "the violators' report names $pin, which is no pin or port of the design"
+      }
+      set net [$bterm getNet]
+    } else {
+      # The database keeps a name's brackets escaped where the report does not
+      set name [string range $pin 0 [expr {$separator - 1}]]
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "the violators' report names $pin, which is no pin or port of the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
 timing_line before
 set edits_file $out/6_4_fix.edits.tcl
 
@@ -263,7 +304,24 @@ if {$level_edits} {
   }
 }
 unset_dont_use [get_lib_cells */ICG*]
+# A level may let slew and load repair change only the nets over a limit on the extracted wires
+# (fix_repair_design_violators_only): every other signal net is marked do-not-touch for it, so that a
+# margin on the estimates of the repaired nets does not also buffer the nets that meet the limits.
+set untouchable {}
+if {$fix_repair_design_violators_only} {
+  set over [violating_nets]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $over [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend untouchable $net
+    }
+  }
+  puts "Fix: slew and load repair limited to [dict size $over] nets over a limit on the extracted wires"
+}
 repair_design {*}$fix_repair_design_options
+foreach net $untouchable {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -repair_tns 100 -setup_margin $fix_setup_margin -skip_buffer_removal
 set hold_options {}
 if {$hold_repair_allow_setup_violations} {

@@ -79,12 +79,52 @@ proc fix_cell {name master x y orient} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-proc fix_master {name master} {
-  lappend ::edited_cells $name
-  set inst [find_cell $name]
-  touch_cell $inst
-  $inst swapMaster [[ord::get_db] findMaster $master]
+# A new master with the old one's outline, pin shapes and obstructions, such as another threshold flavour of the
+# same cell, leaves every wire valid: its nets keep their wires, and the cell is not counted as edited,
+# so its neighbours keep theirs too.
+set same_shapes [dict create]
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  # Obstructions on the routing and cut layers only: the flavours differ in their implant layers
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+    lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [lsort $boxes]
+  return $shapes
 }
+proc fix_master {name master} {
+  set inst [find_cell $name]
+  set old [$inst getMaster]
+  set new [[ord::get_db] findMaster $master]
+  if {$new eq "NULL"} {
+    error "the fix stage's edits name master $master, which is not loaded"
+  }
+  set key "[$old getName] $master"
+  if {![dict exists $::same_shapes $key]} {
+    dict set ::same_shapes $key [expr {[pin_shapes $old] eq [pin_shapes $new]}]
+  }
+  if {![dict get $::same_shapes $key]} {
+    lappend ::edited_cells $name
+    touch_cell $inst
+  } else {
+    incr ::same_shape_swaps
+  }
+  $inst swapMaster $new
+}
+set same_shape_swaps 0
 proc fix_place {name x y orient} {
   lappend ::edited_cells $name
   set inst [find_cell $name]
@@ -180,6 +220,13 @@ close $channel
 if {$round > 1} {
   set edits 0
 }
+# A level may change the grid or name nets to route again ahead of the first round (fix_route_level_edits
+# in its settings), given the ECO stage's violations; such a change counts as an edit.
+set level_nets {}
+if {$round == 1 && [llength [info procs fix_route_level_edits]]} {
+  set level_nets [fix_route_level_edits $out/6_3_eco.drc.rpt]
+  incr edits [llength $level_nets]
+}
 # Without edits, a route that the ECO stage left without violations is kept as it is, and copied from
 # the ECO stage's database, since this session has only removed its fillers
 if {$round == 1 && $edits == 0} {
@@ -195,11 +242,15 @@ if {$round == 1 && $edits == 0} {
     exit
   }
 }
-if {$edits > 0} {
+foreach name $level_nets {
+  dict set touched $name 1
+}
+if {$edits > [llength $level_nets]} {
   global_route -start_incremental
   source $edits_file
   global_route -end_incremental -allow_congestion
   touch_neighbours
+  puts "Fix: $same_shape_swaps cells changed to a master of the same shapes, their wires kept"
   # A level may route every net again on the global routes, as the ECO stage does (fix_route_every_net)
   if {$fix_route_every_net} {
     foreach net [$block getNets] {
@@ -215,6 +266,14 @@ if {$edits > 0} {
     }
   }
   check_placement
+}
+if {[llength $level_nets] > 0} {
+  foreach name $level_nets {
+    set wire [[find_net $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 puts "Fix: $edits edits made, [dict size $touched] nets to route again among the kept wires"
 
