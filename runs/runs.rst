@@ -94,6 +94,7 @@ aa48893 config reg.      slice  det. route  -65.1     -4,389.7   +6.0       --  
 584e3af write stage      top    global rte  -204.8    -379.5     -30.9      0         --     --      173,848 core         top_clock_rework.rst
 1d4e4e0 write stage      top    final       -100.7    -490.8     -12.0      --        0      --      173,848 core         top_clock_rework.rst
 a588d8a fix stage        slice  final       +7.9      0          +7.5       --        5      26,681  14,138 core          slice_route.rst
+2a73ce3 via stacks out   slice  final       +7.9      0          +7.5       --        0      26,681  14,138 core          slice_route.rst
 a588d8a fix trial        top    fix route   -77.4     -162.7     -19.7      --        1,943  --      173,848 core         top_fix.rst
 f2be460 scan false       top    final       -71.4     -274.9     -12.0      --        0      --      173,848 core         top_fix.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================

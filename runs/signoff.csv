@@ -6,13 +6,13 @@ cqe_slice,core_area_um2,14138.2
 cqe_slice,die_area_um2,14688
 cqe_slice,excepted_endpoints,0
 cqe_slice,exceptions,2
-cqe_slice,hold_slack_ns,0.007536
+cqe_slice,hold_slack_ns,0.007535
 cqe_slice,period_ns,0.941
 cqe_slice,power_mw,64.156
-cqe_slice,setup_slack_ns,0.007894
+cqe_slice,setup_slack_ns,0.007908
 cqe_slice,synth_cells,21920
 cqe_slice,timed_endpoints,20582
-cqe_slice,wire_length_um,285833
+cqe_slice,wire_length_um,285829
 moire_cqe,bench_completions_per_cycle,2
 moire_cqe,bench_latency_cycles,12
 moire_cqe,cell_area_um2,10298.8

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. Both levels have been routed to GDS on the current RTL and run through `signoff run ... --record` in the main checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the new fix stage (commit a588d8a), which routes the router's violations again among the kept wires in rounds: 16 violations became 5. Its sign-off ends SIGNOFF OPEN with 25 checks passed: setup (+7.9 ps at SS), hold (+7.5 ps at FF), clock slew, clock skew, port-register skew, slew, capacitance, IR drop, DRC, equivalence, gate-level simulation, bench, coverage and mutants pass, and the 5 router violations, 2 of them LVS shorts, under one M5 supply strap pair in the queue state's read-select stretch keep routing and LVS open in `signoff/pending` (runs/slice_route.rst, "Fix stage: the router's violations among the kept wires"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"). Setup through the scan ports in functional mode is now a false path, proved on the final netlists by `make check-scan-false-path` (commit f2be460). The top's fix stage was tried on it and left 1,943 router violations, so it makes no edits at the top for now (runs/top_fix.rst). Its sign-off with those constraints (`signoff run ... --record`) ends SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing, IR drop, crossings, exceptions, equivalence, gate-level simulation, bench, coverage, mutants and power pass, and setup (-71.4 ps at SS, lane 1's output gate enable and the bridge's response word), hold (-14.0 ps at two snoop input registers), slew (86 pins at SS at the gather entries of slices 6 and 7), one clock pin's slew and the levels check (the slice's open sign-off) stand in `signoff/pending` (runs/top_fix.rst, "Sign-off of the top of record"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off** as a whole: the slice is, the top is not. Both levels have been routed to GDS on the current RTL and run through `signoff run ... --record` in the main checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which now takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3): 16 router violations became 0. Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"). Setup through the scan ports in functional mode is now a false path, proved on the final netlists by `make check-scan-false-path` (commit f2be460). The top's fix stage was tried on it and left 1,943 router violations, so it makes no edits at the top for now (runs/top_fix.rst). Its sign-off with those constraints (`signoff run ... --record`), run while the slice was still open, ends SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing, IR drop, crossings, exceptions, equivalence, gate-level simulation, bench, coverage, mutants and power pass, and setup (-71.4 ps at SS, lane 1's output gate enable and the bridge's response word), hold (-14.0 ps at two snoop input registers), slew (86 pins at SS at the gather entries of slices 6 and 7), one clock pin's slew and the levels check (the slice's sign-off, open at the time) stand in `signoff/pending` (runs/top_fix.rst, "Sign-off of the top of record"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -25,9 +25,9 @@ The design is **not signed off**. Both levels have been routed to GDS on the cur
 | scan shift through every chain | every chain | 40 of 40 (`make check-scan-shift`, PASS) | top and slice of record |
 | skew through the hierarchy | 100 ps | not met: 159.1 ps flat over every core register (`make check-core-skew`), 142.6 ps among the top's registers, 107.1 ps inside slice 3; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 40.6 ps at SS over 625 registers in functional mode (sign-off, met; 58.5 ps in shift mode, against 500 ps) | top and slice of record |
 | insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 891.3 ps to the top's registers, 612.5 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.34% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.88% VSS (sign-off, M7 straps fed over their whole length) | slice and top of record |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.88% VSS (sign-off, M7 straps fed over their whole length) | slice and top of record |
 | power | none set | slice 64.16 mW and top 525.0 mW at TT on the workload test (sign-off) | slice and top of record |
-| routing, DRC, LVS | clean | slice: 5 router violations, 2 LVS shorts, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items) | slice and top of record |
+| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items) | slice and top of record |
 
 ## Tools
 
@@ -68,7 +68,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The failing sign-off items of both levels stand in `signoff/pending` with the same figures and causes.
 
-- The slice's fix stage left 5 router violations (4 shorts, 2 of them breaking LVS, and one spacing marker) in one column at x = 69.77 to 69.97 um, y = 21 to 28 um, under the M5 strap pair beside the read selects' pins; the ECO stage had left 16, and the fourth round of the fix stage's route among the kept wires removed none. Moving the cells of the violating nets off the strap pair was tried and left 12, and no change of the power grid there has been tried (runs/slice_route.rst, "Fix stage: the router's violations among the kept wires").
+- The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (236 shapes in two hotspots of the slice of record, about 8.8 um of rows under two strap pairs), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects").
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice. Hold stays timed there. With that, the top's setup misses by 71.4 ps at SS at 27 endpoints, worst `cpl1_ready` into lane 1's output gate enable and the bridge's response word behind the slice request decode (-68.8 ps), and hold by 14.0 ps at SS and 12.0 ps at FF at snoop input registers.
 - The top's repair lets long nets keep the library's 320 ps of slew at placement and global route, and 86 pins exceed the limit at SS after routing, at the gather entries of slices 6 and 7. The fix stage's trial on the top repaired them on the ECO stage's extracted wires (86 pins to 2 after its route), but its route among the kept wires stood at 1,943 violations after 16 iterations and setup and hold were no better, so the top's fix stage makes no edits for now (runs/top_fix.rst). A trial that makes the same edits and routes every net again on the global routes, as the ECO stage does, left 3 router violations, 3 slew pins, setup at -67.5 ps and hold at -12.6 ps at SS and -22.6 ps at FF on its own extracted measure (runs/top_fix.rst, "Route of every net on the repaired netlist"); a second round left the same 3 violations, which stand at a slice's south edge on M7, and the trial has not been taken to sign-off.
