@@ -348,5 +348,9 @@ check_placement
 
 set_case_analysis 0 [get_ports scan_en]
 timing_line repaired
+foreach corner $corner_names {
+  puts "Fix repaired, worst setup endpoints at $corner:"
+  report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+}
 set count [write_edits $before [snapshot] $edits_file]
 puts "Fix: $count edits written to $edits_file"

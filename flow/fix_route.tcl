@@ -275,6 +275,28 @@ if {[llength $level_nets] > 0} {
     }
   }
 }
+# A level may have the signal nets that the last kept round's violations name routed again from the
+# start in the next round (fix_route_violating_nets_again), where the router alone, working among the
+# kept wires, had left the same violations in a second round
+if {![info exists fix_route_violating_nets_again]} {
+  set fix_route_violating_nets_again 0
+}
+if {$round > 1 && $fix_route_violating_nets_again} {
+  set channel [open $out/6_4_fix.drc.rpt]
+  set report [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the last round's violations name net $name, which is not in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set touched $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 puts "Fix: $edits edits made, [dict size $touched] nets to route again among the kept wires"
 
 # Route the touched nets and repair the violations among the kept wires
@@ -353,4 +375,9 @@ foreach corner $corner_names {
 }
 puts [format "Fix after: %d slew and %d load violations" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
+foreach corner $corner_names {
+  puts "Fix after, worst setup and hold endpoints at $corner:"
+  report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+}
 puts "Fix detailed route violations: $violations, see $out/6_4_fix.drc.rpt"

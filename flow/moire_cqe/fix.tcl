@@ -1,12 +1,16 @@
 # Top settings of the fix stage (flow/fix_repair.tcl)
 
-# The top's fix stage makes no edits for now
-# On the top of record, the settings below gave 5,199 edits (695 new cells: 447 slew, 24 setup and 224
-# hold buffers; 374 cells resized), and their route among the kept wires (10,237 nets, with the cells'
-# neighbours) stood at 1,943 router violations after 16 iterations, with setup at SS -77.4 ps and hold
-# at FF -19.7 ps on the extracted wires (runs/top_fix.rst). Until that route converges, the stage keeps the ECO stage's
-# database, and the settings below stand for the next trial.
-set fix_edits 0
+# Edits of the top's fix stage
+# On the top of record, the settings of its first trial gave 5,199 edits (695 new cells: 447 slew, 24
+# setup and 224 hold buffers; 374 cells resized), and their route among the kept wires (10,237 nets,
+# with the cells' neighbours) stood at 1,943 router violations after 16 iterations; a route of every
+# net on them left 3, in 75 minutes (runs/top_fix.rst). Slew repair with its margin had buffered every
+# net near the limit on the estimates, not only the 54 nets over it on the extracted wires, and each
+# change of threshold flavour had sent its cell's nets and neighbours to be routed again. Slew and load
+# repair now change only the nets over a limit on the extracted wires, and a change of flavour keeps the
+# wires (flow/fix_route.tcl), so that the route among the kept wires has fewer nets to route again.
+set fix_edits 1
+set fix_repair_design_violators_only 1
 
 # Sign-off read setup at SS 23.6 ps worse than this stage's own reading on the top of record (-100.7 ps
 # against -77.1 ps, both on the same routed database), so setup is repaired with that much in hand.
@@ -17,7 +21,8 @@ set fix_setup_margin 25
 # nets over the limit on the extracted wires repaired with 5 buffers, since their estimated wires were
 # lighter, and left 76 pins over it. A trial with the estimates' capacitance raised to the extracted
 # wires' 90th percentile (0.256 fF/um) left 2 pins over, but setup at -104.5 ps on its estimates; this
-# setting left 1 pin over and -40.8 ps, with 447 buffers and 210 cells resized by slew repair.
+# margin, on every net, left 1 pin over and -40.8 ps, with 447 buffers and 210 cells resized by slew
+# repair.
 set fix_repair_design_options {-slew_margin 30 -cap_margin 10}
 set fix_measured_wire_capacitance 0
 
@@ -33,7 +38,138 @@ set fix_measured_wire_capacitance 0
 set fix_clock_slew_bound 60
 set fix_clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
+# Hold buffers ahead of a fork, taken off the branch that only setup binds
+# The readies of the output streams reach their output stage's clock gate enable through one gate
+# (specification, Ports), and the registers beside them, which need hold buffers, through buffers only.
+# Hold repair put its buffers on the shared stretch ahead of the fork. On the top of record, cpl1_ready
+# reaches lane 1's output gate enable and u_gather.g_output[1].ready_seen through three hold buffers and
+# a BUFx16f, which fork only after them: sign-off found the gate enable 71.4 ps short of setup at SS,
+# with 0.320 ns of hold slack at SS and 0.133 ns at FF, while ready_seen has 61.8 ps of hold at FF and
+# 0.294 ns of setup there. The trial whose repair judged slew with a margin on every net (runs/top_fix.rst)
+# left cpl0_ready's gate enable at -79.1 ps and ntf_ready's two at -49.1 and -18.6 ps at SS behind such
+# chains of three and five hold buffers. For each pair below, of an input port and a clock gate enable,
+# the gate's input that the chain drives moves to the net nearest the port, along the chain, on which
+# the enable keeps at least fix_hold_chain_hold_floor of hold slack on this stage's reading; the hold
+# buffers stay on the other branch, and hold repair then adds its own after the fork where the enable is
+# under its margin. This stage reads hold at FF 20 ps below sign-off on these ports (-32.1 against
+# -12.0 ps at u_ingress.arriving[60], 112.8 against 132.9 ps at lane 1's gate enable). With a floor of
+# 25 ps no tap was taken on three of the four enables, whose chains are one to five hold buffers long
+# and whose enables were then left at -40.8, -14.7 and -12.8 ps of setup at SS on this stage's reading
+# after repair; on the port's own net they keep 1.5 to 8.0 ps here.
+set fix_hold_chain_bypass {
+  {cpl0_ready u_gather.g_output[0].u_output_gate.u_icg/ENA}
+  {cpl1_ready u_gather.g_output[1].u_output_gate.u_icg/ENA}
+  {ntf_ready u_notify.u_queue_gate.u_icg/ENA}
+  {ntf_ready u_notify.u_output_gate.u_icg/ENA}
+}
+set fix_hold_chain_hold_floor 0
+
+# The input of the gate that drives end_pin which the port reaches through buffers only, the nets along
+# that chain from the gate's input to the port's, and the chain's buffers from the gate back to the port
+proc hold_chain_input {port_name end_pin} {
+  set block [ord::get_db_block]
+  set separator [string last / $end_pin]
+  set inst_name [string range $end_pin 0 [expr {$separator - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "fix_hold_chain_bypass names $end_pin, whose cell is not in the design"
+  }
+  set gate_net [[$inst findITerm [string range $end_pin [expr {$separator + 1}] end]] getNet]
+  set gate ""
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    return {}
+  }
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set net [$input getNet]
+    set chain {}
+    set nets [list $net]
+    while 1 {
+      set port ""
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port [$bterm getName]
+        }
+      }
+      if {$port ne ""} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend chain $driver
+      set net ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "" || $net eq "NULL"} {
+        break
+      }
+      lappend nets $net
+    }
+    if {$port eq $port_name} {
+      return [list $input $nets $chain]
+    }
+  }
+  return {}
+}
+
+# A pin's worst hold slack over the corners, in the constraints' unit (ps)
+proc hold_slack {pin_name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  return [get_property $pin slack_min]
+}
+
 proc fix_level_edits {} {
+  foreach pair $::fix_hold_chain_bypass {
+    lassign $pair port_name end_pin
+    set found [hold_chain_input $port_name $end_pin]
+    if {$found eq {}} {
+      puts "Fix hold chain: $port_name does not reach $end_pin through one gate and buffers only, no edit"
+      continue
+    }
+    lassign $found input nets chain
+    set original [lindex $nets 0]
+    set before [hold_slack $end_pin]
+    # Taps from the port's net towards the gate; tap j leaves out the chain's first j buffers from the gate
+    set moved 0
+    for {set j [expr {[llength $nets] - 1}]} {$j >= 1} {incr j -1} {
+      set skipped [lrange $chain 0 [expr {$j - 1}]]
+      if {[llength [lsearch -all -glob [lmap inst $skipped {$inst getName}] hold*]] == 0} continue
+      $input disconnect
+      $input connect [lindex $nets $j]
+      set after [hold_slack $end_pin]
+      if {$after >= $::fix_hold_chain_hold_floor} {
+        puts [format "Fix hold chain: %s/%s moved ahead of %s, hold at %s %.1f ps, was %.1f ps" \
+          [[$input getInst] getName] [[$input getMTerm] getName] [join [lmap inst $skipped {$inst getName}] {, }] \
+          $end_pin $after $before]
+        set moved 1
+        break
+      }
+      $input disconnect
+      $input connect $original
+    }
+    if {!$moved} {
+      puts [format "Fix hold chain: no tap between %s and %s keeps %.0f ps of hold, no edit (hold %.1f ps)" \
+        $port_name $end_pin $::fix_hold_chain_hold_floor $before]
+    }
+  }
   set resized {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -60,3 +196,15 @@ proc fix_level_edits {} {
     puts [format "Fix clock: %s at %.1f ps, %s now %s" [get_full_name $pin] $slew [get_full_name $driver] $master]
   }
 }
+
+# Route of every net on the global routes after the edits, as the ECO stage does
+# On the top of record, 1,666 edits (258 new cells, 240 masters changed, 154 of them keeping their
+# wires as another flavour, 35 cells moved) sent 2,882 nets to be routed again among the kept wires, and
+# that route did not converge: 12,490, 860, 13,150, 1,520 and 13,810 violations in its first five
+# iterations, when it was stopped. The trial with every net routed again had converged to 3.
+set fix_route_every_net 1
+set fix_route_threads 10
+# A second round of that trial, among the kept wires, left the same 3 violations (M7 at a chip bus
+# band's end, x = 696.7 to 698.7 um, y = 144.44 um), so later rounds route the nets that they name
+# again from the start
+set fix_route_violating_nets_again 1
