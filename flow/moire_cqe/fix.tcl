@@ -23,7 +23,11 @@ set fix_setup_margin 25
 # wires' 90th percentile (0.256 fF/um) left 2 pins over, but setup at -104.5 ps on its estimates; this
 # margin, on every net, left 1 pin over and -40.8 ps, with 447 buffers and 210 cells resized by slew
 # repair.
-set fix_repair_design_options {-slew_margin 30 -cap_margin 10}
+# The nets over the limit on the extracted wires are also cut to 80 um: on the first route of every net
+# after these repairs, sign-off still found 16 pins over the limit at SS, worst 0.409 ns at
+# u_doorbell_merge.g_half[1].held[0], whose BUFx16f stands 127 um away and which the ECO stage's wires
+# had at the same slew; its estimated wire met the limit with the margin, so repair left it.
+set fix_repair_design_options {-slew_margin 30 -cap_margin 10 -max_wire_length 80}
 set fix_measured_wire_capacitance 0
 
 # Clock edits ahead of repair
@@ -55,7 +59,9 @@ set fix_clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUF
 # -12.0 ps at u_ingress.arriving[60], 112.8 against 132.9 ps at lane 1's gate enable). With a floor of
 # 25 ps no tap was taken on three of the four enables, whose chains are one to five hold buffers long
 # and whose enables were then left at -40.8, -14.7 and -12.8 ps of setup at SS on this stage's reading
-# after repair; on the port's own net they keep 1.5 to 8.0 ps here.
+# after repair; on the port's own net they keep 1.5 to 8.0 ps here. That net is no tap: the floor of
+# 0 ps moved cpl1_ready's onto it, which sign-off's port_buffers check refused (an input that meets
+# logic with no buffer between), so the first tap keeps the chain's first buffer.
 set fix_hold_chain_bypass {
   {cpl0_ready u_gather.g_output[0].u_output_gate.u_icg/ENA}
   {cpl1_ready u_gather.g_output[1].u_output_gate.u_icg/ENA}
@@ -147,9 +153,10 @@ proc fix_level_edits {} {
     lassign $found input nets chain
     set original [lindex $nets 0]
     set before [hold_slack $end_pin]
-    # Taps from the port's net towards the gate; tap j leaves out the chain's first j buffers from the gate
+    # Taps from the port towards the gate; tap j leaves out the chain's first j buffers from the gate.
+    # The port's own net is no tap: sign-off wants a buffer between an input and any logic (port_buffers).
     set moved 0
-    for {set j [expr {[llength $nets] - 1}]} {$j >= 1} {incr j -1} {
+    for {set j [expr {[llength $nets] - 2}]} {$j >= 1} {incr j -1} {
       set skipped [lrange $chain 0 [expr {$j - 1}]]
       if {[llength [lsearch -all -glob [lmap inst $skipped {$inst getName}] hold*]] == 0} continue
       $input disconnect
