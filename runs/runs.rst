@@ -97,6 +97,8 @@ a588d8a fix stage        slice  final       +7.9      0          +7.5       --  
 2a73ce3 via stacks out   slice  final       +7.9      0          +7.5       --        0      26,681  14,138 core          slice_route.rst
 a588d8a fix trial        top    fix route   -77.4     -162.7     -19.7      --        1,943  --      173,848 core         top_fix.rst
 f2be460 scan false       top    final       -71.4     -274.9     -12.0      --        0      --      173,848 core         top_fix.rst
+2bb8a9f fix, floor 0     top    final       -22.9     -89.1      met        --        0      --      173,848 core         top_fix.rst
+a0d19e6 fix stage        top    final       -73.0     -207.0     met        --        0      --      173,848 core         top_fix.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:

@@ -80,3 +80,60 @@ A trial then made the same 5,199 edits on the ECO database and routed every net 
 Against the ECO database on the same measure (-68.8 ps, -29.7 and -32.1 ps of hold, 86 slew pins), slew is repaired and hold is better but not met, and setup is unchanged: the repair's estimates of the new nets held this time, where the route among kept wires had not converged.
 
 A second round, a session of its own on that database (4 threads, 40 minutes, most of it in the router's first three iterations over the whole top), left the same 3 violations and was not kept, which ends the stage there. The three nets cross the M7 edge of a slice's obstruction at y = 144.44 um, the slices' south edge; whether the slice's current LEF obstructs more there than the master stored in the top's database, which the ECO stage blocks for its own route and this route does not, has not been checked. This trial has not been taken through the final stage or sign-off.
+
+Repairs limited to what the extracted wires show, and the readies' hold chains
+-------------------------------------------------------------------------------
+
+The first trial's slew repair, with its 30% margin, had buffered every net near the limit on the placement estimates, not only the 54 nets over it on the extracted wires, and each change of threshold flavour had sent its cell's nets and neighbours to be routed again. The repair session can now mark every other signal net do-not-touch for slew and load repair (``fix_repair_design_violators_only``), and the route session keeps the wires of a cell whose new master has the same outline, pins and routing obstructions, such as another flavour of the same cell. With those, the same margins gave 1,666 edits (258 new cells: 14 slew, 31 setup and 213 hold buffers; 240 masters changed, 154 of them keeping their wires; 35 cells moved) and setup at -40.8 ps at SS on the stage's estimates.
+
+Their route among the kept wires (2,882 nets) did not converge: 12,490, 860, 13,150, 1,520 and 13,810 violations in its first five iterations, when it was stopped. The top's fix stage now routes every net again on the global routes after its edits (``fix_route_every_net``), as the trial of the previous section did, on 10 threads, and a later round routes the nets named by the last round's violations again from the start (``fix_route_violating_nets_again``), since the second round of that trial, among the kept wires, left the same 3.
+
+The worst setup endpoints that the repair left, on its own estimates at SS, were clock gate enables behind the output streams' readies: ``ntf_ready`` into the notification unit's queue and output gates and ``cplN_ready`` into the lanes' output gates. Each ready reaches its output stage's gate enable through one gate and the registers beside it through buffers only, and hold repair had put its buffers on the shared stretch ahead of the fork, one to five BUFx2 with a buffer after them. A level edit of the top (``fix_level_edits`` in ``flow/moire_cqe/fix.tcl``) moves the gate's input to the net nearest the port, along that chain, on which the enable keeps at least a floor of hold slack on the stage's own reading, which runs 20 ps below sign-off's at FF on these ports; the hold buffers stay on the registers' branch, and hold repair adds its own after the fork where the enable is then under its margin.
+
+=========================================  =========  ==========================================================
+trial (repair session, estimates at SS)    floor      result
+=========================================  =========  ==========================================================
+no move                                    --         -40.8 ps, worst ``ntf_ready`` into the queue gate enable
+every pair to the port's net (a unit       --         -30.2 ps: the enables at 1.5 to 8.0 ps of hold, and
+error let the floor pass every tap)                   ``u_notify.u_output_gate`` left, at -30.2 ps
+floor 25 ps                                25 ps      only ``cpl1_ready`` moved (hold 52.0 ps); -40.8, -14.7 and
+                                                      -12.8 ps at the other three enables
+floor 0 ps                                 0 ps       three enables moved, ``cpl1_ready``'s onto the port's own
+                                                      net; -30.2 ps, worst ``u_notify.u_output_gate``
+floor 0 ps, the port's net no tap (kept)   0 ps       two enables moved (``cpl1_ready``'s, hold 23.4 ps, and
+                                                      ``ntf_ready``'s queue gate, 19.7 ps); -30.2 ps
+=========================================  =========  ==========================================================
+
+The trial with the floor at 0 ps (1,656 edits) was routed with every net again: 27,618 violations after the first iteration, 3,541, 2,341, 168 and then 0 by the end of the route (about 45 minutes on 10 threads). On its extracted wires, setup was -13.2 ps at SS (echo_rdata[15] of the bridge) and hold -1.4 ps at SS and -16.9 ps at FF on the stage's own two-corner reading, with 16 pins over the slew limit. It was taken through final and GDS in the main build, and sign-off of it with ``--only slack,electrical,clocks,levels`` found hold met in every mode and corner, setup at -22.9 ps at SS (``ntf_ready`` into ``u_notify.u_output_gate.u_icg/ENA``, 12 endpoints, -89.1 ps in all), 16 pins over the slew limit at SS and 1 at TT and FF (worst 0.409 ns at ``u_doorbell_merge.g_half[1].held[0]``), the clock pin behind the resized buffer at 72.1 ps at TT (71.8 ps before: its slew comes from the wire, not the driver), the levels check passing on the slice of record, and one new failure: ``port_buffers``, since the move had put ``cpl1_ready`` straight onto the gate's input. A full sign-off of the same database, run beside the next trial on 6 cores, passed DRC, routing, LVS, IR drop, gate-level simulation and every other group but the three above and two of bookkeeping (the table of the next section).
+
+The kept settings exclude the port's own net from the taps, and cut every net over the slew limit on the extracted wires to 80 um (``-max_wire_length 80`` in the fix stage's repair options, applied to those nets only): held[0]'s BUFx16f stands 127 um from it, and its estimated wire had met the limit with the margin. Their repair made 2,309 edits (394 new cells: 156 slew buffers in the 54 nets, 26 setup and 212 hold buffers; 218 masters changed; 38 cells moved).
+
+Their route of every net (10 threads, 30 minutes of detailed routing) went from 27,286 violations after its first iteration through 3,748, 2,579, 210, 67, 47 and 16 to 0 at its tenth. On the stage's own extracted reading, setup was -50.2 ps at SS (lane 0's output gate enable), hold +19.6 ps at SS and -4.5 ps at FF, with 30 pins over the slew limit: without a tap for ``cpl0_ready``, whose chain is one hold buffer and one BUFx12f behind the port, its gate enable kept the hold buffer, and the extra slew buffers did not bring the slew misses down after every net was routed again. This database is the fix stage of the top of record: it was copied into the main build as the stage's output, the top's earlier stages were marked current for the slice of record's views (the LEF is the same file; the Liberty changed by the slice's fix stage, see runs/slice_route.rst), not run again, and ``make top-final top-gds`` made the final database and the GDS with the slice of record's GDS merged in.
+
+Sign-off of the top of record after the fix stage
+--------------------------------------------------
+
+``signoff run signoff/moire_cqe.toml -j 8 --only slack,electrical`` on it gave the figures for the pending rows, and ``signoff run signoff/moire_cqe.toml -j 14 --record`` then ran in full (28 minutes) and ended SIGNOFF OPEN with 26 checks passed: hold is met (+9.0 ps), port-register skew passes (38.5 ps at SS against 47.05 ps over 625 registers), power is 525.0 mW at TT, and setup, slew and one clock pin's slew stand under their rows in ``signoff/pending``. The first trial's database (floor 0 ps, the port's own net allowed) was run through the full sign-off as well, without ``--record``, on 6 cores beside the second trial's route.
+
+==============================  ==========================  ==============================  ==============================
+figure (sign-off)               before the fix stage        trial, floor 0 ps (not kept)    top of record
+==============================  ==========================  ==============================  ==============================
+setup at SS (ps)                -71.4, 27 endpoints,        -22.9, 12 endpoints,            -73.0, 7 endpoints,
+                                -0.275 ns in all            -0.089 ns in all                -0.207 ns in all
+worst setup endpoint            lane 1's output gate        ``u_notify.u_output_gate``      lane 0's output gate
+                                enable                      enable (``ntf_ready``)          enable (``cpl0_ready``)
+hold                            -14.0 SS, -12.0 FF          met                             met
+pins over the slew limit        86 SS, 35 TT, 33 FF         16 SS, 1 TT, 1 FF               16 SS, 1 TT, 14 FF
+port_buffers                    pass                        fail (``cpl1_ready``)           pass
+clock slew at TT (ps)           71.8                        72.1                            69.0
+levels                          open (slice open)           pass                            pass
+DRC, LVS, routing, IR drop      pass                        pass                            pass; 0.86% / 0.88%
+verdict                         OPEN, 25 passed             FAIL, 25 passed (stale          OPEN, 26 passed
+                                                            pending rows, no record)
+==============================  ==========================  ==============================  ==============================
+
+The project's checks on the slice and top of record, run after that sign-off: ``make check-flat-timing`` FAIL at -55.7 ps of setup at SS in functional mode (6 endpoints, TNS -147.8 ps, worst lane 0's output gate enable, as at sign-off), with hold met in both modes at both corners (+18.3 ps at SS and +7.5 ps at FF in functional mode); ``check-core-skew`` FAIL at 158.8 ps; ``check-insertion-delay`` FAIL at 892.0 ps; ``check-slvt-share`` (9.96%), ``check-slice-utilization`` (53.09%), ``check-channel-widths`` (11.872 um), ``check-scan-shift`` (40 of 40 chains) and ``check-scan-false-path`` (both levels) PASS.
+
+What the readies' gate enables still need: a tap on the port's own net kept 1.5 to 8.0 ps of hold on the stage's reading and gave the best setup, but sign-off wants a buffer between an input and any logic. A buffer of its own at the port for the gate's input, after which the hold buffers' branch forks off, has not been tried. Nor has the clock pin's slew been repaired by a buffer near it, or the slew repair been judged on the extracted wires of the route it causes.
+
+![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)

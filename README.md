@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off** as a whole: the slice is, the top is not. Both levels have been routed to GDS on the current RTL and run through `signoff run ... --record` in the main checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which now takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3): 16 router violations became 0. Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"). Setup through the scan ports in functional mode is now a false path, proved on the final netlists by `make check-scan-false-path` (commit f2be460). The top's fix stage was tried on it and left 1,943 router violations, so it makes no edits at the top for now (runs/top_fix.rst). Its sign-off with those constraints (`signoff run ... --record`), run while the slice was still open, ends SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing, IR drop, crossings, exceptions, equivalence, gate-level simulation, bench, coverage, mutants and power pass, and setup (-71.4 ps at SS, lane 1's output gate enable and the bridge's response word), hold (-14.0 ps at two snoop input registers), slew (86 pins at SS at the gather entries of slices 6 and 7), one clock pin's slew and the levels check (the slice's sign-off, open at the time) stand in `signoff/pending` (runs/top_fix.rst, "Sign-off of the top of record"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off** as a whole: the slice is, the top is not. Both levels have been routed to GDS on the current RTL and run through `signoff run ... --record` in the main checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which now takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3): 16 router violations became 0. Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), now taken through the top's fix stage (commit a0d19e6): repairs judged on the ECO stage's extracted wires and limited to the nets over a limit there, the clock gate enables behind the output streams' readies moved ahead of their hold chains where a buffer stays between port and gate, and a route of every net, which ended at 0 router violations. Its sign-off (`signoff run ... --record`) ends SIGNOFF OPEN with 26 checks passed: hold is met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, exceptions, equivalence, gate-level simulation, bench, coverage, mutants, power and the levels check pass; setup (-73.0 ps at SS, 7 endpoints, worst `cpl0_ready` into lane 0's output gate enable), slew (16 pins at SS, 1 at TT, 14 at FF) and one clock pin's slew (69.0 ps at TT) stand in `signoff/pending` (runs/top_fix.rst, "Sign-off of the top of record after the fix stage"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -12,8 +12,8 @@ The design is **not signed off** as a whole: the slice is, the top is not. Both 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +7.9 ps (sign-off of the slice of record); top -71.4 ps, 27 endpoints, -0.275 ns in all, worst `cpl1_ready` into lane 1's output gate enable (sign-off of the top of record, scan ports false in functional mode) | runs/slice_route.rst, "Fix stage: the router's violations among the kept wires"; runs/top_fix.rst, "Sign-off of the top of record" |
-| hold at FF, 8 ps uncertainty | met | slice met, +7.5 ps; top -12.0 ps at FF at 7 snoop and context input registers and -14.0 ps at SS at 2 | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +7.9 ps (sign-off of the slice of record); top -73.0 ps, 7 endpoints, -0.207 ns in all, worst `cpl0_ready` into lane 0's output gate enable (sign-off of the top of record) | runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/top_fix.rst, "Sign-off of the top of record after the fix stage" |
+| hold at FF, 8 ps uncertainty | met | slice met, +7.5 ps; top met in both modes at every corner, +9.0 ps (sign-off of the top of record) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of both levels of record; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of both levels of record |
@@ -23,11 +23,11 @@ The design is **not signed off** as a whole: the slice is, the top is not. Both 
 | SLVT share | at most 28% | 9.96% over both levels of record (`make check-slvt-share`, PASS) | runs/slice_route.rst, "Sign-off of the slice of record" |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
 | scan shift through every chain | every chain | 40 of 40 (`make check-scan-shift`, PASS) | top and slice of record |
-| skew through the hierarchy | 100 ps | not met: 159.1 ps flat over every core register (`make check-core-skew`), 142.6 ps among the top's registers, 107.1 ps inside slice 3; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 40.6 ps at SS over 625 registers in functional mode (sign-off, met; 58.5 ps in shift mode, against 500 ps) | top and slice of record |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 891.3 ps to the top's registers, 612.5 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.88% VSS (sign-off, M7 straps fed over their whole length) | slice and top of record |
+| skew through the hierarchy | 100 ps | not met: 158.8 ps flat over every core register (`make check-core-skew`), 141.4 ps among the top's registers, 107.1 ps inside slice 0; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 38.5 ps at SS over 625 registers in functional mode (sign-off, met) | top and slice of record |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 892.0 ps to the top's registers, 611.2 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.88% VSS (sign-off of the top of record, M7 straps fed over their whole length) | slice and top of record |
 | power | none set | slice 64.16 mW and top 525.0 mW at TT on the workload test (sign-off) | slice and top of record |
-| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items) | slice and top of record |
+| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items), after the fix stage's route of every net | slice and top of record |
 
 ## Tools
 
@@ -70,11 +70,12 @@ What is not met or not yet run, each with its record. The failing sign-off items
 
 - The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (236 shapes in two hotspots of the slice of record, about 8.8 um of rows under two strap pairs), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects").
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
-- Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice. Hold stays timed there. With that, the top's setup misses by 71.4 ps at SS at 27 endpoints, worst `cpl1_ready` into lane 1's output gate enable and the bridge's response word behind the slice request decode (-68.8 ps), and hold by 14.0 ps at SS and 12.0 ps at FF at snoop input registers.
-- The top's repair lets long nets keep the library's 320 ps of slew at placement and global route, and 86 pins exceed the limit at SS after routing, at the gather entries of slices 6 and 7. The fix stage's trial on the top repaired them on the ECO stage's extracted wires (86 pins to 2 after its route), but its route among the kept wires stood at 1,943 violations after 16 iterations and setup and hold were no better, so the top's fix stage makes no edits for now (runs/top_fix.rst). A trial that makes the same edits and routes every net again on the global routes, as the ECO stage does, left 3 router violations, 3 slew pins, setup at -67.5 ps and hold at -12.6 ps at SS and -22.6 ps at FF on its own extracted measure (runs/top_fix.rst, "Route of every net on the repaired netlist"); a second round left the same 3 violations, which stand at a slice's south edge on M7, and the trial has not been taken to sign-off.
-- The top's clock reaches its registers at up to 891.3 ps and the slices' clock entries at up to 612.5 ps, against 300 and 160 ps, and the core skew through the hierarchy is 159.1 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). One gather output register sees 71.8 ps of clock slew at TT (60 ps allowed). The port-register skew in functional mode is met (40.6 ps at SS against 47.05 ps): the register of the doorbell merge that sign-off had put 58.5 ps from the mean counted as a port register through a scan output, which no longer counts in that mode.
-- With the scan paths false in functional mode, the fix stage's own reading of the top of record (-68.8 ps of setup at SS, -32.1 ps of hold at FF), flat timing through the hierarchy (-68.8 ps and -26.1 ps at SS, `make check-flat-timing`) and sign-off (-71.4 ps, and -14.0 ps at SS and -12.0 ps at FF) agree on setup within 3 ps, and flat timing and sign-off name the same bridge path at -68.8 ps; they differ on lane 1's output gate enable (-54.4 ps flat, -71.4 ps at sign-off) and on hold. The hold readings have not been reconciled.
-- The top of record was placed, routed and repaired against the views of the write-stage slice before its ECO margin change, and its sign-off reads the slice of record's views. Their LEF is the same file; their Liberty tables differ by that slice's last ECO. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
+- Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
+- The top misses setup by 73.0 ps at SS at 7 endpoints. The readies of the output streams reach their output stage's clock gate enable through one gate and the registers beside them through buffers only, and hold repair put its buffers ahead of the fork. The fix stage moves a gate enable's input ahead of those buffers, but never onto the port's own net, which sign-off's `port_buffers` refuses: `cpl0_ready`'s chain is one hold buffer and one buffer long, so its enable kept the hold buffer and is the worst endpoint. A trial that allowed the port's own net read -22.9 ps at 12 endpoints and failed `port_buffers` on `cpl1_ready`. A new buffer at the port for the enable alone has not been tried (runs/top_fix.rst).
+- The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it: 16 pins exceed it at SS, 1 at TT and 14 at FF after the fix stage (86, 35 and 33 before), worst 0.358 ns at SS. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, with a 30% margin and cut to 80 um, and then routes every net again, which moves other long nets over it; a route among the kept wires, which would leave the others alone, did not converge at the top (runs/top_fix.rst).
+- The top's clock reaches its registers at up to 892.0 ps and the slices' clock entries at up to 611.2 ps, against 300 and 160 ps, and the core skew through the hierarchy is 158.8 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). One gather output register sees 69.0 ps of clock slew at TT (60 ps allowed); sizing up its buffer from BUFx12 to BUFx12f moved it by 2.8 ps, since the slew comes from the wire to that pin. The port-register skew in functional mode is met (38.5 ps at SS against 47.05 ps over 625 registers).
+- On the top of record, the fix stage's own reading after its route (-50.2 ps of setup at SS, -4.5 ps of hold at FF, both corners in one session), flat timing through the hierarchy (-55.7 ps of setup at SS at the same enable, hold met, `make check-flat-timing`) and sign-off (-73.0 ps at SS, hold met) differ: on the readies' gate enables the stage's reading runs about 23 ps above sign-off's for setup, and at FF about 20 ps below it for hold, where the input delays count from a reference pin's clock latency. The readings have not been reconciled.
+- The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
