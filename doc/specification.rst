@@ -564,7 +564,7 @@ The top's own registers are balanced to the slices' registers within the 20 ps a
 Power
 -----
 
-Each slice has M1 and M2 rails and M5 straps, and the M5 straps are its supply pins. The top has M1 and M2 rails in the spine and channels, tied up by M3 straps every 10.8 um, which stay off M5 where the slice pins are. Its M6 straps run across the whole outline, a pair of 0.288 um straps every 5.4 um over the slice rows and every 10.8 um over the spine, and join the slices' M5 straps through vias. The closer pitch over the slices shortens the path along their M5 straps to the nearest M6 strap. One more pair runs along the middle of each slice row, 0.192 um either side of its centre line, because the IR analysis feeds each slice's whole current into its M5 straps on that line. Without it the line fell midway between two pairs, and 2.7 um of M5 on either side gave the top 2.15% (run record "Top power grid and IR drop"). Its M7 straps, one pair in each gap between the chip-bus bands, are the block's supply pins. The chip is assumed to feed them from M8 straps every 50 um, but the sign-off analysis feeds them over their whole length, and that feed has not been analysed.
+Each slice has M1 and M2 rails and M5 straps, and the M5 straps are its supply pins. Each M5 strap reaches the M2 rails that it crosses through a stack of vias with M3 and M4 landings. Where the routed slice leaves router violations against or between the stacks of a strap pair, the fix stage takes that pair's stacks out over those rows and four more, and the rails there are fed from the pairs on either side, 4.32 um away (run record "Slice clock tree and routing", section "Fix stage: via stacks taken out at the read selects"). The top has M1 and M2 rails in the spine and channels, tied up by M3 straps every 10.8 um, which stay off M5 where the slice pins are. Its M6 straps run across the whole outline, a pair of 0.288 um straps every 5.4 um over the slice rows and every 10.8 um over the spine, and join the slices' M5 straps through vias. The closer pitch over the slices shortens the path along their M5 straps to the nearest M6 strap. One more pair runs along the middle of each slice row, 0.192 um either side of its centre line, because the IR analysis feeds each slice's whole current into its M5 straps on that line. Without it the line fell midway between two pairs, and 2.7 um of M5 on either side gave the top 2.15% (run record "Top power grid and IR drop"). Its M7 straps, one pair in each gap between the chip-bus bands, are the block's supply pins. The chip is assumed to feed them from M8 straps every 50 um, but the sign-off analysis feeds them over their whole length, and that feed has not been analysed.
 
 The static drop is limited to 3% per rail. Because the drops of the two levels add, it is shared as 1.5% inside a slice and 1.5% at the top. The IR analysis takes 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``, which is 26 mW a slice and 208 mW for the block.
 
