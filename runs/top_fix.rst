@@ -136,4 +136,9 @@ The project's checks on the slice and top of record, run after that sign-off: ``
 
 What the readies' gate enables still need: a tap on the port's own net kept 1.5 to 8.0 ps of hold on the stage's reading and gave the best setup, but sign-off wants a buffer between an input and any logic. A buffer of its own at the port for the gate's input, after which the hold buffers' branch forks off, has not been tried. Nor has the clock pin's slew been repaired by a buffer near it, or the slew repair been judged on the extracted wires of the route it causes.
 
+A buffer of its own at the port
+-------------------------------
+
+A trial (``runs/trials/port_buffer_tap.tcl``, given to both sessions of the fix stage in ``FIX_SETTINGS``, not part of the flow) makes the flow's moves and then gives the gate of each of the four pairs a BUFx4 of its own on the port's net, placed at the gate, so that the port meets a buffer first and the gate does not wait for the hold buffers of the registers' branch. On the stage's own reading the enables then had 23.4, 16.9, 23.3 and -20.5 ps of hold (``cpl0_ready``'s, ``cpl1_ready``'s, and ``ntf_ready``'s queue and output gates; the last one takes its hold buffers from repair after the fork). Its repair made 2,323 edits (397 new cells: 156 slew, 26 setup and 193 hold buffers and the 4 port buffers; 218 masters changed; 39 cells moved) and read setup at -0.0 ps at SS on its estimates, every other endpoint within the 25 ps margin, and hold at +16.6 ps at SS and +10.0 ps at FF, against -30.2 ps of setup for the flow's settings. Its route of every net was started at the end of this session on 10 threads, and its result had not come in when this was written.
+
 ![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)
