@@ -139,6 +139,6 @@ What the readies' gate enables still need: a tap on the port's own net kept 1.5 
 A buffer of its own at the port
 -------------------------------
 
-A trial (``runs/trials/port_buffer_tap.tcl``, given to both sessions of the fix stage in ``FIX_SETTINGS``, not part of the flow) makes the flow's moves and then gives the gate of each of the four pairs a BUFx4 of its own on the port's net, placed at the gate, so that the port meets a buffer first and the gate does not wait for the hold buffers of the registers' branch. On the stage's own reading the enables then had 23.4, 16.9, 23.3 and -20.5 ps of hold (``cpl0_ready``'s, ``cpl1_ready``'s, and ``ntf_ready``'s queue and output gates; the last one takes its hold buffers from repair after the fork). Its repair made 2,323 edits (397 new cells: 156 slew, 26 setup and 193 hold buffers and the 4 port buffers; 218 masters changed; 39 cells moved) and read setup at -0.0 ps at SS on its estimates, every other endpoint within the 25 ps margin, and hold at +16.6 ps at SS and +10.0 ps at FF, against -30.2 ps of setup for the flow's settings. Its route of every net was started at the end of this session on 10 threads, and its result had not come in when this was written.
+A trial (``runs/trials/port_buffer_tap.tcl``, given to both sessions of the fix stage in ``FIX_SETTINGS``, not part of the flow) makes the flow's moves and then gives the gate of each of the four pairs a BUFx4 of its own on the port's net, placed at the gate, so that the port meets a buffer first and the gate does not wait for the hold buffers of the registers' branch. On the stage's own reading the enables then had 23.4, 16.9, 23.3 and -20.5 ps of hold (``cpl0_ready``'s, ``cpl1_ready``'s, and ``ntf_ready``'s queue and output gates; the last one takes its hold buffers from repair after the fork). Its repair made 2,323 edits (397 new cells: 156 slew, 26 setup and 193 hold buffers and the 4 port buffers; 218 masters changed; 39 cells moved) and read setup at -0.0 ps at SS on its estimates, every other endpoint within the 25 ps margin, and hold at +16.6 ps at SS and +10.0 ps at FF, against -30.2 ps of setup for the flow's settings. Its route of every net (10 threads, in the trial's build folder) went from 27,442 violations after its first iteration through 3,728, 2,702, 200 and 73 to 0 at its 17th. On the stage's own extracted reading, setup was -10.3 ps at SS (worst ``u_cfg_bridge.echo_rdata[4]``, then lane 0's merge registers within 4.2 ps; no gate enable among them), hold +16.9 ps at SS and -1.7 ps at FF (this reading runs about 20 ps below sign-off's at FF on the port paths), with 23 pins over the slew limit and no router violation. It has not been taken through final, GDS or sign-off, since that would have replaced the top of record in the main build at the end of the session.
 
 ![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)
