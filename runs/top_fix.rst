@@ -139,6 +139,22 @@ What the readies' gate enables still need: a tap on the port's own net kept 1.5 
 A buffer of its own at the port
 -------------------------------
 
-A trial (``runs/trials/port_buffer_tap.tcl``, given to both sessions of the fix stage in ``FIX_SETTINGS``, not part of the flow) makes the flow's moves and then gives the gate of each of the four pairs a BUFx4 of its own on the port's net, placed at the gate, so that the port meets a buffer first and the gate does not wait for the hold buffers of the registers' branch. On the stage's own reading the enables then had 23.4, 16.9, 23.3 and -20.5 ps of hold (``cpl0_ready``'s, ``cpl1_ready``'s, and ``ntf_ready``'s queue and output gates; the last one takes its hold buffers from repair after the fork). Its repair made 2,323 edits (397 new cells: 156 slew, 26 setup and 193 hold buffers and the 4 port buffers; 218 masters changed; 39 cells moved) and read setup at -0.0 ps at SS on its estimates, every other endpoint within the 25 ps margin, and hold at +16.6 ps at SS and +10.0 ps at FF, against -30.2 ps of setup for the flow's settings. Its route of every net (10 threads, in the trial's build folder) went from 27,442 violations after its first iteration through 3,728, 2,702, 200 and 73 to 0 at its 17th. On the stage's own extracted reading, setup was -10.3 ps at SS (worst ``u_cfg_bridge.echo_rdata[4]``, then lane 0's merge registers within 4.2 ps; no gate enable among them), hold +16.9 ps at SS and -1.7 ps at FF (this reading runs about 20 ps below sign-off's at FF on the port paths), with 23 pins over the slew limit and no router violation. It has not been taken through final, GDS or sign-off, since that would have replaced the top of record in the main build at the end of the session.
+A trial (``runs/trials/port_buffer_tap.tcl`` at commit 24b067c, given to both sessions of the fix stage in ``FIX_SETTINGS``; the flow's settings took its edit over afterwards and the file was removed) makes the flow's moves and then gives the gate of each of the four pairs a BUFx4 of its own on the port's net, placed at the gate, so that the port meets a buffer first and the gate does not wait for the hold buffers of the registers' branch. On the stage's own reading the enables then had 23.4, 16.9, 23.3 and -20.5 ps of hold (``cpl0_ready``'s, ``cpl1_ready``'s, and ``ntf_ready``'s queue and output gates; the last one takes its hold buffers from repair after the fork). Its repair made 2,323 edits (397 new cells: 156 slew, 26 setup and 193 hold buffers and the 4 port buffers; 218 masters changed; 39 cells moved) and read setup at -0.0 ps at SS on its estimates, every other endpoint within the 25 ps margin, and hold at +16.6 ps at SS and +10.0 ps at FF, against -30.2 ps of setup for the flow's settings. Its route of every net (10 threads, in the trial's build folder) went from 27,442 violations after its first iteration through 3,728, 2,702, 200 and 73 to 0 at its 17th. On the stage's own extracted reading, setup was -10.3 ps at SS (worst ``u_cfg_bridge.echo_rdata[4]``, then lane 0's merge registers within 4.2 ps; no gate enable among them), hold +16.9 ps at SS and -1.7 ps at FF (this reading runs about 20 ps below sign-off's at FF on the port paths), with 23 pins over the slew limit and no router violation. It was not taken through final, GDS or sign-off in the session that ran it; the next section does so.
+
+Sign-off reading of the port buffer trial
+-----------------------------------------
+
+The flow's settings then took over the trial's edit (``fix_level_edits`` in ``flow/moire_cqe/fix.tcl`` gives each gate its own BUFx4 on the port's net, in place of the search for a tap along the chain). The trial's database, copied into the main build as the fix stage's result, was taken through final and GDS, and ``signoff run signoff/moire_cqe.toml -j 14 --only slack,electrical,clocks --out build/signoff_partial/moire_cqe`` read it:
+
+* setup -19.2 ps at SS, 13 of 33,414 endpoints, -0.060 ns in all: ``ntf_ready`` into ``u_notify.queued_valid`` (-19.2 ps, through five hold buffers and a BUFx16f ahead of the fork to ``u_notify.taken`` and then one more hold buffer, ``hold22983``, a BUFx2 of the regular flavour driving 14.4 fF), ``u_cfg_bridge.echo_rdata[4]`` (-10.3 ps) and ``[15]`` (-4.9 ps), and lane 0's merge registers (``u_gather.g_half[0].g_lane[0].held[72]`` -4.2 ps and others); no gate enable among them. The stage's own reading had put ``queued_valid`` at -4.4 ps at SS and ``echo_rdata[4]`` at -10.3 ps, so it runs 15 ps above sign-off on the port's path and equal to it inside the core;
+* hold met (+9.5 ps), and ``port_buffers`` passed;
+* 23 pins over the slew limit at SS, 7 at TT and 1 at FF, worst ``_76343_/A`` at 0.357 ns, each on a long net behind a BUFx3 to BUFx5, an inverter or a register of a slower flavour, and one on the net from the input port ``snp_data[241]`` to its only load, a BUFx16f 180 um from the port;
+* one clock pin at 72.9 ps of slew at TT (``u_gather.g_output[0].output_entry[143]``).
+
+The clock pin's register is one of the lane region's anchor registers, which the floorplan spreads over the region and leaves FIRM: it stands at x = 679.5 um, 45 um from its leaf buffer, whose other sinks and every other leaf buffer of that gated clock lie within 6 um of x = 635 um; its data input comes from a gate 1.7 um from the buffer, and its output runs back west. Sizing the buffer had moved the slew by 2.8 ps. The fix stage now moves a register over the clock slew bound that stands more than 20 um from its clock buffer next to the buffer, with the buffers within 5 um of it that its outputs drive, and legalizes it with the new cells; the route session makes such a register PLACED before its move, since a FIRM cell keeps its origin.
+
+In the stage's own reading on the trial's routed database, one hold buffer of the regular flavour changed to the fastest flavour gave ``queued_valid`` 28.1 ps of setup and took 5.7 ps of its hold (37.3 to 31.6 ps at FF), with the wires unchanged. The fix stage's route therefore ends with a touch-up session (``flow/moire_cqe/touchup.tcl``, run by the Makefile after the route rounds of any level that has one): on the routed database and its extracted wires, cells on the worst path of each endpoint under 20 ps of setup slack, and drivers of nets over the slew limit, change to a faster flavour of the same outline and pin shapes where that gains setup or slew, keeps the hold slack through the cell at 5 ps or more (or no lower than it was) and puts no input net over the slew limit. Such swaps keep every wire. A net that swaps leave over the limit gets a larger driver (the smallest size that brings it to 300 ps on the extracted wires, or the one with the least slew under 320 ps), a register driver its fastest flavour, and an input port's lone buffer moves next to the port; those cells are legalized with every other cell locked and their nets routed again among the kept wires.
+
+On the trial's routed database (a copy, ``/var/cache`` scratch folder), the touch-up's first version found 66 endpoints under 20 ps and made 96 swaps in two passes, which read setup at +7.9 ps at SS (from -10.3 ps), hold unchanged (+16.9 ps at SS, -1.7 ps at FF) and 14 pins over the slew limit (from 23): four nets whose driver was already of the fastest flavour and the port's net.
 
 ![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)

@@ -41,34 +41,39 @@ set fix_measured_wire_capacitance 0
 # registers that sign-off had not found late.
 set fix_clock_slew_bound 60
 set fix_clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+# The next size did not help that pin: with its buffer a BUFx12f, sign-off still read 69.0 ps at TT
+# (commit a0d19e6). The register, u_gather.g_output[0].output_entry[143], stands 45 um from its clock
+# buffer, whose other sinks and every other leaf buffer of that gated clock lie within 6 um of it; its
+# data input comes from a gate 1.7 um from the buffer, and its output goes back west through a BUFx2
+# beside it (place17674, to place17673 at x = 573 um). A register over the bound farther than
+# fix_clock_sink_distance from its clock buffer therefore moves next to the buffer, with the buffers
+# within fix_clock_sink_buffer_distance of it that its outputs drive, and is legalized there with every
+# other cell locked; the buffer is not sized then.
+set fix_clock_sink_distance 20
+set fix_clock_sink_buffer_distance 5
 
-# Hold buffers ahead of a fork, taken off the branch that only setup binds
+# A buffer of its own at the port for each ready's clock gate enable
 # The readies of the output streams reach their output stage's clock gate enable through one gate
 # (specification, Ports), and the registers beside them, which need hold buffers, through buffers only.
 # Hold repair put its buffers on the shared stretch ahead of the fork. On the top of record, cpl1_ready
-# reaches lane 1's output gate enable and u_gather.g_output[1].ready_seen through three hold buffers and
-# a BUFx16f, which fork only after them: sign-off found the gate enable 71.4 ps short of setup at SS,
-# with 0.320 ns of hold slack at SS and 0.133 ns at FF, while ready_seen has 61.8 ps of hold at FF and
-# 0.294 ns of setup there. The trial whose repair judged slew with a margin on every net (runs/top_fix.rst)
-# left cpl0_ready's gate enable at -79.1 ps and ntf_ready's two at -49.1 and -18.6 ps at SS behind such
-# chains of three and five hold buffers. For each pair below, of an input port and a clock gate enable,
-# the gate's input that the chain drives moves to the net nearest the port, along the chain, on which
-# the enable keeps at least fix_hold_chain_hold_floor of hold slack on this stage's reading; the hold
-# buffers stay on the other branch, and hold repair then adds its own after the fork where the enable is
-# under its margin. This stage reads hold at FF 20 ps below sign-off on these ports (-32.1 against
-# -12.0 ps at u_ingress.arriving[60], 112.8 against 132.9 ps at lane 1's gate enable). With a floor of
-# 25 ps no tap was taken on three of the four enables, whose chains are one to five hold buffers long
-# and whose enables were then left at -40.8, -14.7 and -12.8 ps of setup at SS on this stage's reading
-# after repair; on the port's own net they keep 1.5 to 8.0 ps here. That net is no tap: the floor of
-# 0 ps moved cpl1_ready's onto it, which sign-off's port_buffers check refused (an input that meets
-# logic with no buffer between), so the first tap keeps the chain's first buffer.
+# reached lane 1's output gate enable and u_gather.g_output[1].ready_seen through three hold buffers and
+# a BUFx16f, which forked only after them: sign-off found the gate enable 71.4 ps short of setup at SS,
+# with 0.320 ns of hold slack at SS and 0.133 ns at FF. Moving the gate's input to a net along the chain
+# nearer the port, on which the enable kept at least 0 ps of hold on this stage's reading, left
+# cpl0_ready's enable at -73.0 ps of setup at sign-off (commit a0d19e6); the port's own net gave the best
+# setup (-22.9 ps at sign-off) but sign-off's port_buffers check refused it (an input that meets logic
+# with no buffer between). So for each pair below, of an input port and a clock gate enable, the gate's
+# input that the chain of buffers drives takes a BUFx4 of its own on the port's net, placed at the gate;
+# the hold buffers stay on the registers' branch, and hold repair adds its own after the fork where the
+# enable is under its margin. Its trial (runs/top_fix.rst, "A buffer of its own at the port") read
+# setup at -0.0 ps at SS on the repair's estimates and -10.3 ps on the routed, extracted wires.
 set fix_hold_chain_bypass {
   {cpl0_ready u_gather.g_output[0].u_output_gate.u_icg/ENA}
   {cpl1_ready u_gather.g_output[1].u_output_gate.u_icg/ENA}
   {ntf_ready u_notify.u_queue_gate.u_icg/ENA}
   {ntf_ready u_notify.u_output_gate.u_icg/ENA}
 }
-set fix_hold_chain_hold_floor 0
+set fix_port_buffer_master BUFx4_ASAP7_75t_R
 
 # The input of the gate that drives end_pin which the port reaches through buffers only, the nets along
 # that chain from the gate's input to the port's, and the chain's buffers from the gate back to the port
@@ -143,39 +148,35 @@ proc hold_slack {pin_name} {
 }
 
 proc fix_level_edits {} {
+  set block [ord::get_db_block]
+  set ::fix_moved_cells {}
+  set n 0
   foreach pair $::fix_hold_chain_bypass {
     lassign $pair port_name end_pin
     set found [hold_chain_input $port_name $end_pin]
     if {$found eq {}} {
-      puts "Fix hold chain: $port_name does not reach $end_pin through one gate and buffers only, no edit"
+      puts "Fix port buffer: $port_name does not reach $end_pin through one gate and buffers only, no edit"
       continue
     }
     lassign $found input nets chain
-    set original [lindex $nets 0]
+    if {[llength $nets] < 2} {
+      puts "Fix port buffer: the gate ahead of $end_pin takes $port_name from the port's net, no edit"
+      continue
+    }
+    set port_net [lindex $nets end]
+    set gate [$input getInst]
     set before [hold_slack $end_pin]
-    # Taps from the port towards the gate; tap j leaves out the chain's first j buffers from the gate.
-    # The port's own net is no tap: sign-off wants a buffer between an input and any logic (port_buffers).
-    set moved 0
-    for {set j [expr {[llength $nets] - 2}]} {$j >= 1} {incr j -1} {
-      set skipped [lrange $chain 0 [expr {$j - 1}]]
-      if {[llength [lsearch -all -glob [lmap inst $skipped {$inst getName}] hold*]] == 0} continue
-      $input disconnect
-      $input connect [lindex $nets $j]
-      set after [hold_slack $end_pin]
-      if {$after >= $::fix_hold_chain_hold_floor} {
-        puts [format "Fix hold chain: %s/%s moved ahead of %s, hold at %s %.1f ps, was %.1f ps" \
-          [[$input getInst] getName] [[$input getMTerm] getName] [join [lmap inst $skipped {$inst getName}] {, }] \
-          $end_pin $after $before]
-        set moved 1
-        break
-      }
-      $input disconnect
-      $input connect $original
-    }
-    if {!$moved} {
-      puts [format "Fix hold chain: no tap between %s and %s keeps %.0f ps of hold, no edit (hold %.1f ps)" \
-        $port_name $end_pin $::fix_hold_chain_hold_floor $before]
-    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fix_port_buffer_master] port_tap_$n]
+    set net [odb::dbNet_create $block port_tap_net_$n]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    incr n
+    puts [format "Fix port buffer: %s/%s on %s from %s, hold at %s %.1f ps, was %.1f ps" [$gate getName] \
+      [[$input getMTerm] getName] [$buffer getName] $port_name $end_pin [hold_slack $end_pin] $before]
   }
   set resized {}
   foreach pin [all_registers -clock_pins] {
@@ -188,6 +189,38 @@ proc fix_level_edits {} {
       }
     }
     if {$driver eq "" || [get_full_name $driver] in $resized} continue
+    # A register far from its clock buffer moves next to it, with the buffers that only it drives
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set buffer [sta::sta_to_db_inst $driver]
+    lassign [$register getLocation] register_x register_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($register_x - $buffer_x) + abs($register_y - $buffer_y)) / 1000.0}]
+    if {$distance > $::fix_clock_sink_distance} {
+      set dx [expr {$buffer_x - $register_x}]
+      set dy [expr {$buffer_y - $register_y}]
+      set moved [list $register]
+      foreach output [$register getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $register || ![$load isInputSignal]} continue
+          if {![string match BUF* [[$cell getMaster] getName]]} continue
+          lassign [$cell getLocation] x y
+          if {abs($x - $register_x) + abs($y - $register_y) > 1000 * $::fix_clock_sink_buffer_distance} continue
+          lappend moved $cell
+        }
+      }
+      foreach cell $moved {
+        lassign [$cell getLocation] x y
+        # The floorplan left its anchor registers FIRM, whose origin does not change
+        $cell setPlacementStatus PLACED
+        $cell setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        lappend ::fix_moved_cells $cell
+      }
+      puts [format "Fix clock: %s at %.1f ps, %.1f um from %s; moved next to it with %d buffer(s) that it alone drives" \
+        [get_full_name $pin] $slew $distance [get_full_name $driver] [expr {[llength $moved] - 1}]]
+      continue
+    }
     if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [get_property $driver ref_name] -> size flavour]} {
       puts [format "Fix clock: %s at %.1f ps is driven by %s, which is not sized here" [get_full_name $pin] $slew \
         [get_property $driver ref_name]]
@@ -196,11 +229,28 @@ proc fix_level_edits {} {
     set step [lsearch $::fix_clock_buffer_sizes $size]
     if {$step < 0 || $step == [llength $::fix_clock_buffer_sizes] - 1} continue
     set master [lindex $::fix_clock_buffer_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
-    set inst [sta::sta_to_db_inst $driver]
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setPlacementStatus PLACED
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    $buffer setPlacementStatus PLACED
     lappend resized [get_full_name $driver]
     puts [format "Fix clock: %s at %.1f ps, %s now %s" [get_full_name $pin] $slew [get_full_name $driver] $master]
+  }
+  # The moved cells are legalized here, with every other cell locked: the stage's own legalization after
+  # repair locks every cell that keeps its master, these among them
+  if {[llength $::fix_moved_cells] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst in $::fix_moved_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $::fix_moved_cells {
+      lassign [$inst getLocation] x y
+      puts [format "Fix clock: %s legalized at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
   }
 }
 
@@ -215,3 +265,21 @@ set fix_route_threads 10
 # band's end, x = 696.7 to 698.7 um, y = 144.44 um), so later rounds route the nets that they name
 # again from the start
 set fix_route_violating_nets_again 1
+
+# The route session replays the repair session's edits on the ECO stage's database, where the registers
+# that the floorplan placed as anchors are FIRM and keep their origin; a register that the clock edits
+# above moved is made PLACED there first. No net is routed again for it beyond the edits' own.
+proc fix_route_level_edits {drc_report} {
+  set channel [open $::out/6_4_fix.edits.tcl]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {![string match {fix_place *} $line]} continue
+    set inst [$::block findInst [lindex $line 1]]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      puts "Fix route: [$inst getName] was FIRM, made PLACED for its move"
+    }
+  }
+  return {}
+}

@@ -73,6 +73,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
 - The top misses setup by 73.0 ps at SS at 7 endpoints. The readies of the output streams reach their output stage's clock gate enable through one gate and the registers beside them through buffers only, and hold repair put its buffers ahead of the fork. The fix stage moves a gate enable's input ahead of those buffers, but never onto the port's own net, which sign-off's `port_buffers` refuses: `cpl0_ready`'s chain is one hold buffer and one buffer long, so its enable kept the hold buffer and is the worst endpoint. A trial that allowed the port's own net read -22.9 ps at 12 endpoints and failed `port_buffers` on `cpl1_ready`. A trial that gives each such gate a buffer of its own on the port's net read setup at -0.0 ps at SS on the fix stage's estimates, against -30.2 ps for the flow's settings, and after its route of every net (0 router violations) -10.3 ps at SS on the stage's own extracted reading, worst at the bridge's echo registers and no gate enable among the worst, with 23 slew pins; it has not been taken to sign-off, and its settings are a trial file, not the flow (runs/top_fix.rst, "A buffer of its own at the port").
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it: 16 pins exceed it at SS, 1 at TT and 14 at FF after the fix stage (86, 35 and 33 before), worst 0.358 ns at SS. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, with a 30% margin and cut to 80 um, and then routes every net again, which moves other long nets over it; a route among the kept wires, which would leave the others alone, did not converge at the top (runs/top_fix.rst).
+- The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew at a slice's inputs. A probe of the port buffer trial's routed top (its extracted wires at SS, not a check of the project) read 867 of the 2,440 slice input pins over the library's 320 ps, worst 1.87 ns at `u_slice_7/scan_in[2]` and 1.58 ns at `u_slice_6/rq_wdata[29]`, mostly on the broadcast buses that run from the spine to four slices each. The views' timing is then taken outside their tables, and the slices' input buffers see more than the library allows. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run, and the flat timing check (`make check-flat-timing`) reads setup and hold only, not slew.
 - The top's clock reaches its registers at up to 892.0 ps and the slices' clock entries at up to 611.2 ps, against 300 and 160 ps, and the core skew through the hierarchy is 158.8 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). One gather output register sees 69.0 ps of clock slew at TT (60 ps allowed); sizing up its buffer from BUFx12 to BUFx12f moved it by 2.8 ps, since the slew comes from the wire to that pin. The port-register skew in functional mode is met (38.5 ps at SS against 47.05 ps over 625 registers).
 - On the top of record, the fix stage's own reading after its route (-50.2 ps of setup at SS, -4.5 ps of hold at FF, both corners in one session), flat timing through the hierarchy (-55.7 ps of setup at SS at the same enable, hold met, `make check-flat-timing`) and sign-off (-73.0 ps at SS, hold met) differ: on the readies' gate enables the stage's reading runs about 23 ps above sign-off's for setup, and at FF about 20 ps below it for hold, where the input delays count from a reference pin's clock latency. The readings have not been reconciled.
 - The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
