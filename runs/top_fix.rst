@@ -155,6 +155,6 @@ The clock pin's register is one of the lane region's anchor registers, which the
 
 In the stage's own reading on the trial's routed database, one hold buffer of the regular flavour changed to the fastest flavour gave ``queued_valid`` 28.1 ps of setup and took 5.7 ps of its hold (37.3 to 31.6 ps at FF), with the wires unchanged. The fix stage's route therefore ends with a touch-up session (``flow/moire_cqe/touchup.tcl``, run by the Makefile after the route rounds of any level that has one): on the routed database and its extracted wires, cells on the worst path of each endpoint under 20 ps of setup slack, and drivers of nets over the slew limit, change to a faster flavour of the same outline and pin shapes where that gains setup or slew, keeps the hold slack through the cell at 5 ps or more (or no lower than it was) and puts no input net over the slew limit. Such swaps keep every wire. A net that swaps leave over the limit gets a larger driver (the smallest size that brings it to 300 ps on the extracted wires, or the one with the least slew under 320 ps), a register driver its fastest flavour, and an input port's lone buffer moves next to the port; those cells are legalized with every other cell locked and their nets routed again among the kept wires.
 
-On the trial's routed database (a copy, ``/var/cache`` scratch folder), the touch-up's first version found 66 endpoints under 20 ps and made 96 swaps in two passes, which read setup at +7.9 ps at SS (from -10.3 ps), hold unchanged (+16.9 ps at SS, -1.7 ps at FF) and 14 pins over the slew limit (from 23): four nets whose driver was already of the fastest flavour and the port's net.
+The touch-up was run three times on copies of the trial's routed database (scratch folders, 10 threads for its route). Each found 66 endpoints under 20 ps and made the same 96 swaps in two passes, which read setup at +7.9 ps at SS (from -10.3 ps), hold unchanged (+16.9 ps at SS, -1.7 ps at FF) and 14 pins over the slew limit (from 23): four nets whose driver was already of the fastest flavour, and the port's net. For those, the first version moved the port's lone BUFx16f next to the port and resized three drivers; its route of 11 nets among the kept wires ended at 0 violations, but on the wires extracted again the register behind that buffer, ``u_ingress.arriving[145]``, fell from above +16.9 ps to -57.9 ps of hold at SS, since its hold had come from the port's BUFx4 driving the 180 um wire. A new BUFx6f at the port in its place still read -20.6 ps at SS and -25.6 ps at FF. On that route's extracted wires, the new buffer as a BUFx2 read 191.6 ps of slew at the BUFx16f and -9.3 ps of hold (as a BUFx4, 123.5 ps and -15.1 ps). The version in the flow puts a BUFx2 at the port and a hold buffer (BUFx2) beside the BUFx16f, gives ``place19410`` the size with the least slew under the limit where none reaches 300 ps (a BUFx24, 303.6 ps), and its third run read, on the wires extracted again after a route of 14 nets to 0 violations: setup +7.9 ps at SS, hold +16.9 ps at SS and -1.7 ps at FF (as before it), and no pin over the slew limit.
 
 ![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)

@@ -30,8 +30,11 @@ set_thread_count 4
 
 # Sign-off read setup at SS 15 ps below this reading on the ready ports' paths (-19.2 against -4.4 ps at
 # u_notify.queued_valid on the trial's routed database), and equal to it inside the core (-10.3 ps at
-# u_cfg_bridge.echo_rdata[4] in both), so paths are worked on up to 20 ps of slack.
+# u_cfg_bridge.echo_rdata[4] in both), so paths are worked on up to 20 ps of slack, and paths from an
+# input port up to 40 ps: on the first top built with this session, its swaps left queued_valid at
+# +20 ps or more here, and sign-off read it at -1.8 ps.
 set touchup_setup_margin 20
+set touchup_port_setup_margin 40
 # Hold is kept at 5 ps or more through each swapped cell; this reading runs about 20 ps below sign-off's
 # at FF on the port paths.
 set touchup_hold_floor 5
@@ -227,14 +230,20 @@ proc endpoint_slack {pin} {
   return [get_property $pin slack_max]
 }
 
-# The cells of a path's data part, from its endpoint back to the launching register or port
+# The cells of a path's data part, from its endpoint back to the launching register or port, and whether
+# it starts at an input port
 proc data_path_cells {path_end} {
   set cells {}
+  set from_port 0
   set end_inst [[$path_end pin] instance]
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
     if {$inst eq "" || [get_full_name $inst] eq [get_full_name $end_inst]} continue
     # A port, a slice, a memory or the launching register ends the data part
+    if {[get_property $inst ref_name] eq $::design} {
+      set from_port 1
+      break
+    }
     if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} break
     if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]} break
     set db_inst [sta::sta_to_db_inst $inst]
@@ -242,7 +251,7 @@ proc data_path_cells {path_end} {
       lappend cells $db_inst
     }
   }
-  return $cells
+  return [list $cells $from_port]
 }
 
 proc setup_line {label} {
@@ -264,17 +273,21 @@ for {set pass 1} {$pass <= $touchup_passes} {incr pass} {
   set count [llength $swaps]
   # Setup: the worst path of each endpoint under the margin, cells from the endpoint back
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $touchup_setup_margin]
-  puts "Touch-up pass $pass: [llength $ends] endpoints under $touchup_setup_margin ps of setup slack"
+    -slack_max $touchup_port_setup_margin]
   # The paths are read before any swap: a swap updates the timing, and the paths found before it are gone
   set work {}
   foreach path_end $ends {
-    lappend work [list [$path_end pin] [data_path_cells $path_end]]
+    lassign [data_path_cells $path_end] cells from_port
+    set margin [expr {$from_port ? $touchup_port_setup_margin : $touchup_setup_margin}]
+    if {[$path_end slack] * 1e12 < $margin} {
+      lappend work [list [$path_end pin] $cells $margin]
+    }
   }
+  puts "Touch-up pass $pass: [llength $work] endpoints under $touchup_setup_margin ps of setup slack, or $touchup_port_setup_margin ps from an input port"
   foreach item $work {
-    lassign $item pin cells
+    lassign $item pin cells margin
     foreach inst $cells {
-      if {[endpoint_slack $pin] >= $touchup_setup_margin} break
+      if {[endpoint_slack $pin] >= $margin} break
       try_swap $inst [list endpoint_slack $pin] 1 0.5 "setup at [get_full_name $pin]"
     }
   }
