@@ -158,17 +158,20 @@ $(flat_out)/%.txt: $(flat_out)/inputs.hash | $(LIBRARIES)
 	$(call flat_session,$(flat_out),$(FLAT_SLICE_NETLIST))
 
 # A session that failed leaves no summary, and the verdicts below then fail on it
+# Remove the summaries when the sessions could not be brought up to date, so that no verdict reads an
+# earlier run's (three of these checks started at once once raced on the inputs' hash, and the verdicts
+# read the summaries of the run before).
 .PHONY: check-flat-timing check-core-skew check-insertion-delay
 check-flat-timing:
-	-@$(MAKE) --no-print-directory -k $(flat_sessions)
+	-@$(MAKE) --no-print-directory -k $(flat_sessions) || rm -f $(flat_sessions)
 	@tclsh scripts/check_flat_timing_report.tcl build/checks/flat-timing.txt $(flat_sessions)
 
 check-core-skew:
-	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt
+	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt || rm -f $(flat_out)/func_ss.txt $(flat_out)/func_ss.arrivals.tsv
 	@tclsh scripts/check_skew.tcl $(flat_out)/func_ss.arrivals.tsv build/checks/core-skew.txt
 
 check-insertion-delay:
-	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt
+	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt || rm -f $(flat_out)/func_ss.txt $(flat_out)/func_ss.arrivals.tsv
 	@tclsh scripts/check_insertion_delay.tcl $(flat_out)/func_ss.arrivals.tsv build/checks/insertion-delay.txt
 
 # The slice with one register clocked through 60 buffers, timed flat at SS in func mode

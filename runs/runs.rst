@@ -99,6 +99,9 @@ a588d8a fix trial        top    fix route   -77.4     -162.7     -19.7      --  
 f2be460 scan false       top    final       -71.4     -274.9     -12.0      --        0      --      173,848 core         top_fix.rst
 2bb8a9f fix, floor 0     top    final       -22.9     -89.1      met        --        0      --      173,848 core         top_fix.rst
 a0d19e6 fix stage        top    final       -73.0     -207.0     met        --        0      --      173,848 core         top_fix.rst
+24b067c port buffers     top    final       -19.2     -59.7      +9.5       --        --     --      173,848 core         top_fix.rst
+e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --        --     --      173,848 core         top_fix.rst
+7af32db touch-up 40 ps   top    final       +6.4      0          +9.5       --        0      --      173,848 core         top_fix.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:

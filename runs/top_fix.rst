@@ -157,4 +157,43 @@ In the stage's own reading on the trial's routed database, one hold buffer of th
 
 The touch-up was run three times on copies of the trial's routed database (scratch folders, 10 threads for its route). Each found 66 endpoints under 20 ps and made the same 96 swaps in two passes, which read setup at +7.9 ps at SS (from -10.3 ps), hold unchanged (+16.9 ps at SS, -1.7 ps at FF) and 14 pins over the slew limit (from 23): four nets whose driver was already of the fastest flavour, and the port's net. For those, the first version moved the port's lone BUFx16f next to the port and resized three drivers; its route of 11 nets among the kept wires ended at 0 violations, but on the wires extracted again the register behind that buffer, ``u_ingress.arriving[145]``, fell from above +16.9 ps to -57.9 ps of hold at SS, since its hold had come from the port's BUFx4 driving the 180 um wire. A new BUFx6f at the port in its place still read -20.6 ps at SS and -25.6 ps at FF. On that route's extracted wires, the new buffer as a BUFx2 read 191.6 ps of slew at the BUFx16f and -9.3 ps of hold (as a BUFx4, 123.5 ps and -15.1 ps). The version in the flow puts a BUFx2 at the port and a hold buffer (BUFx2) beside the BUFx16f, gives ``place19410`` the size with the least slew under the limit where none reaches 300 ps (a BUFx24, 303.6 ps), and its third run read, on the wires extracted again after a route of 14 nets to 0 violations: setup +7.9 ps at SS, hold +16.9 ps at SS and -1.7 ps at FF (as before it), and no pin over the slew limit.
 
+Top of record after the touch-up
+--------------------------------
+
+The fix stage was then run in the main build with ``make top-fix`` on the same ECO database (flow of commit e026f78). A first start stopped in its repair session on its clock edit: the register to be moved is one of the lane region's anchor registers, which the floorplan leaves FIRM, and its origin could not change (ODB-0359). A second stopped at the stage's legalization (DPL-0033), since a cell left SUGGESTED for the legalizer is not one that it places. The stage now makes the moved cells PLACED, legalizes them at once with every other cell locked, and has the route session make them PLACED before it replays their moves.
+
+The third start ran through. Its repair session gave each of the four gate inputs its own BUFx4 on its port's net, moved ``u_gather.g_output[0].output_entry[143]`` and the BUFx2 beside it that it alone drives 45 um west, next to their clock buffer (legalized at x = 634.93 and 633.64 um), and made 2,324 edits in all (slew: 43 cells resized and 156 buffers in the 54 nets; setup: 26 buffers, 213 cells resized, 157 of them to another flavour, pins swapped on 8; hold: 193 buffers), reading setup -0.0 ps at SS and hold +16.6 ps at SS and +10.0 ps at FF on its estimates. Its route of every net (59,430 nets, 10 threads, 33 minutes) went from 27,476 violations after the first iteration through 3,716, 2,680, 154, 69 and 41 to 0 at the 17th, and read setup -13.1 ps at SS (TNS -27.4 ps), hold +16.3 ps at SS and -1.9 ps at FF, with 14 pins over the slew limit.
+
+The touch-up's first version on that route made 52 swaps, gave ``place16590`` a BUFx6f and ``u_cfg_bridge.g_response[2].word[8]`` the fastest flavour for slew, and put a BUFx2 at ``snp_data[241]`` and another beside its BUFx16f, routing 10 nets again among the kept wires to 0 violations. It read setup +6.4 ps at SS, hold as before, and no pin over the slew limit. After final and GDS, ``signoff run ... --only slack,electrical,clocks`` passed electrical and clocks (their pending rows were removed) and read setup at -1.8 ps at SS at one endpoint, ``ntf_ready`` into ``u_notify.queued_valid``, where the touch-up had stopped at +20 ps on its own reading with the hold buffer ``hold22983`` still of the regular flavour. The touch-up now works paths from an input port up to 40 ps. It was run again on the route's saved database (``6_4_fix.route.odb``), as the Makefile runs it, and made 58 swaps (51 for setup, 7 for slew), ``hold22983`` among them (``queued_valid`` from 20.7 to 49.2 ps on its reading, hold through it 26.4 ps), and the same four route edits; its route of 10 nets ended at 0 violations, and it read setup +6.4 ps at SS, hold +16.3 ps at SS and -1.9 ps at FF, and no pin over the slew limit. ``signoff run ... --only slack`` then passed, and the slack row was removed.
+
+The fix stage's hash was stamped again (``make -s build/moire_cqe/6_4_fix.hash``) after each touch-up, since ``flow/moire_cqe/touchup.tcl`` changed after make had stamped the stage: its port buffers were changed while the repair and route sessions ran, and the port margin was added afterwards. The touch-up of record ran the file of commit 7af32db, by the Makefile's command, on the route that the repair and route scripts of that commit made.
+
+After final and GDS, ``signoff run signoff/moire_cqe.toml -j 14 --record`` (26 minutes) ended **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable), on the slice of record's views and its own sign-off:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 307 s
+    PASS  slack        30 of 30 items passed, 309 s
+    PASS  clocks       16 of 16 items passed, 776 s
+    PASS  drc          3 of 3 items passed, 1297 s
+    SIGNOFF PASS moire_cqe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ==========================================  ==========================================
+check                           top of record before (commit a0d19e6)       top of record (commit 7af32db)
+==============================  ==========================================  ==========================================
+setup at SS                     -73.0 ps, 7 endpoints, -0.207 ns            +6.4 ps (``u_cfg_bridge`` echo gate enable)
+hold at FF                      +9.0 ps                                     +9.5 ps (``cfg_addr[2]`` into ``held_addr[2]``)
+pins over the slew limit        16 at SS, 1 at TT, 14 at FF                 none (worst 0.3197 ns at SS)
+clock slew at TT                69.0 ps at one pin                          47.1 ps, none over 60 ps
+port-register skew at SS        38.5 ps over 625 registers                  38.6 ps over 625 registers (47.05 allowed)
+IR drop, VDD and VSS            0.86% and 0.88%                             0.86% and 0.87%
+DRC, LVS, routing               pass                                        pass
+power at TT (workload)          525.0 mW                                    525.0 mW
+verdict                         SIGNOFF OPEN, 26 passed                     SIGNOFF PASS, 29 passed
+==============================  ==========================================  ==========================================
+
+The project's checks on the same databases: ``make check-flat-timing`` PASS at +3.2 ps of setup at SS in functional mode (+7.9 ps inside the slices, +3.2 ps through their ports at ``u_slice_1/u_doorbell.credit_in``) and hold met in both modes at both corners (+7.1 ps at FF in functional mode), so its pending row was removed; ``check-core-skew`` FAIL at 163.9 ps and ``check-insertion-delay`` FAIL at 895.6 ps, both from the clock trunk along the spine, with their rows updated; ``check-slvt-share`` (9.96% in the slice, 3.47% at the top), ``check-slice-utilization`` (53.09%), ``check-channel-widths`` (11.872 um), ``check-scan-shift`` (40 of 40 chains) and ``check-scan-false-path`` (both levels) PASS. The first time these were started together, the flat timing, core skew and insertion delay checks raced on their shared inputs' hash, their sessions were not run, and the verdicts read the summaries of the run before (-55.7, 158.8 and 892.0 ps). Those checks now remove the summaries when their sessions cannot be brought up to date (``mk/checks.mk``), and each was run again on its own.
+
+The top's databases before the fix stage were not built again for this record (see README, Open items), so this is not yet a ``make signoff`` run from a clean checkout. The two readings of the stage and sign-off still differ on the port paths: the touch-up's own reading put the worst setup at +6.4 ps at the bridge's echo gate enable, which sign-off confirms, but put ``queued_valid`` 20 ps above sign-off.
+
 ![Routed top of record, drawn by the final stage](pictures/moire_cqe_final.png)

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off** as a whole: the slice is, the top is not. Both levels have been routed to GDS on the current RTL and run through `signoff run ... --record` in the main checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which now takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3): 16 router violations became 0. Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), now taken through the top's fix stage (commit a0d19e6): repairs judged on the ECO stage's extracted wires and limited to the nets over a limit there, the clock gate enables behind the output streams' readies moved ahead of their hold chains where a buffer stays between port and gate, and a route of every net, which ended at 0 router violations. Its sign-off (`signoff run ... --record`) ends SIGNOFF OPEN with 26 checks passed: hold is met in both modes at every corner, and DRC, LVS, routing, IR drop, crossings, exceptions, equivalence, gate-level simulation, bench, coverage, mutants, power and the levels check pass; setup (-73.0 ps at SS, 7 endpoints, worst `cpl0_ready` into lane 0's output gate enable), slew (16 pins at SS, 1 at TT, 14 at FF) and one clock pin's slew (69.0 ps at TT) stand in `signoff/pending` (runs/top_fix.rst, "Sign-off of the top of record after the fix stage"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off** as a whole: the sign-off command passes at both levels, but two of the project's own checks (core skew and insertion delay through the hierarchy) fail, and the databases of record were not all built in one `make signoff` run from a clean checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3). Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), taken through the top's fix stage of commit 7af32db: repairs judged on the ECO stage's extracted wires, a buffer of its own at the port for each ready's clock gate enable, a far clock sink moved next to its buffer, a route of every net to 0 router violations, and a touch-up on the routed, extracted database that changes cells on the worst paths and at the drivers of nets over the slew limit to a faster flavour of the same outline, resizes the few drivers that swaps cannot help and buffers one input port's net. Its sign-off (`signoff run ... --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +6.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, clock slew 47.1 ps at TT, port-register skew 38.6 ps at SS, DRC, LVS, routing and IR drop (0.86% and 0.87%) (runs/top_fix.rst, "Top of record after the touch-up"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -12,22 +12,22 @@ The design is **not signed off** as a whole: the slice is, the top is not. Both 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +7.9 ps (sign-off of the slice of record); top -73.0 ps, 7 endpoints, -0.207 ns in all, worst `cpl0_ready` into lane 0's output gate enable (sign-off of the top of record) | runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/top_fix.rst, "Sign-off of the top of record after the fix stage" |
-| hold at FF, 8 ps uncertainty | met | slice met, +7.5 ps; top met in both modes at every corner, +9.0 ps (sign-off of the top of record) | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +7.9 ps (sign-off of the slice of record); top met, +6.4 ps (sign-off of the top of record); flat through the hierarchy +3.2 ps (`make check-flat-timing`, PASS) | runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/top_fix.rst, "Top of record after the touch-up" |
+| hold at FF, 8 ps uncertainty | met | slice met, +7.5 ps; top met in both modes at every corner, +9.5 ps (sign-off of the top of record); flat +7.1 ps | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of both levels of record; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of both levels of record |
 | mutants | the locked bars | slice 96.7% (29 of 30), control 95% (19 of 20, the survivor on the unreachable sixth entry queue place); top 100% and 100% (`--only mutants` on commit 6cb4247) | runs/mutants.rst, "Fourth round" |
 | cells | slice about 22,000, top about 17,000 | slice 21,920 at synthesis and 26,681 placed and routed; top 48,015 at synthesis | slice and top of record |
 | slice utilization | 53% | 53.09% placed (`make check-slice-utilization`, PASS) | slice of record |
-| SLVT share | at most 28% | 9.96% over both levels of record (`make check-slvt-share`, PASS) | runs/slice_route.rst, "Sign-off of the slice of record" |
+| SLVT share | at most 28% | 9.96% in the slice and 3.47% at the top of record (`make check-slvt-share`, PASS) | slice and top of record |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
 | scan shift through every chain | every chain | 40 of 40 (`make check-scan-shift`, PASS) | top and slice of record |
-| skew through the hierarchy | 100 ps | not met: 158.8 ps flat over every core register (`make check-core-skew`), 141.4 ps among the top's registers, 107.1 ps inside slice 0; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 38.5 ps at SS over 625 registers in functional mode (sign-off, met) | top and slice of record |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 892.0 ps to the top's registers, 611.2 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.88% VSS (sign-off of the top of record, M7 straps fed over their whole length) | slice and top of record |
+| skew through the hierarchy | 100 ps | not met: 163.9 ps flat over every core register (`make check-core-skew`), 146.9 ps among the top's registers, 107.1 ps inside a slice; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 38.6 ps at SS over 625 registers in functional mode (sign-off, met) | top and slice of record |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 895.6 ps to the top's registers, 610.1 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.87% VSS (sign-off of the top of record, M7 straps fed over their whole length) | slice and top of record |
 | power | none set | slice 64.16 mW and top 525.0 mW at TT on the workload test (sign-off) | slice and top of record |
-| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items), after the fix stage's route of every net | slice and top of record |
+| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items), after the fix stage's route of every net and the touch-up's route of 10 nets | slice and top of record |
 
 ## Tools
 
@@ -39,7 +39,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make ci` | the test command: the checks run on every landing (see below) |
 | `make slice-place`, `make top-place` | a level through synthesis, floorplan, power grid, placement and repair; outputs in `build/<level>/` |
-| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-fix`, `slice-final` | the slice's clock tree, global route with repair, detailed route and fill, timing ECO on the routed block, the fix stage (repairs on the ECO's extracted wires and a route among the kept wires, in rounds), extraction and final reports (the same targets exist for the top) |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-fix`, `slice-final` | the slice's clock tree, global route with repair, detailed route and fill, timing ECO on the routed block, the fix stage (repairs on the ECO's extracted wires and a route among the kept wires, in rounds, then at the top a touch-up of flavour swaps on the routed wires), extraction and final reports (the same targets exist for the top) |
 | `make slice-abstract`, `make slice-gds` | the routed slice's LEF, Liberty (one corner a session) and GDS; the netlist, SPEF and SDC are written by `slice-final` |
 | `make signoff` | every level to GDS, `signoff run` of each level and every own check with its bad input (hours, outside CI) |
 | `make check-NAME`, `make check-NAME-bad` | an own check, and the bad input that it must refuse: `slvt-share`, `slice-utilization`, `channel-widths`, `scan-shift`, `scan-false-path`, `flat-timing`, `core-skew`, `insertion-delay`; results in `build/checks/` |
@@ -71,11 +71,12 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (236 shapes in two hotspots of the slice of record, about 8.8 um of rows under two strap pairs), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects").
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
-- The top misses setup by 73.0 ps at SS at 7 endpoints. The readies of the output streams reach their output stage's clock gate enable through one gate and the registers beside them through buffers only, and hold repair put its buffers ahead of the fork. The fix stage moves a gate enable's input ahead of those buffers, but never onto the port's own net, which sign-off's `port_buffers` refuses: `cpl0_ready`'s chain is one hold buffer and one buffer long, so its enable kept the hold buffer and is the worst endpoint. A trial that allowed the port's own net read -22.9 ps at 12 endpoints and failed `port_buffers` on `cpl1_ready`. A trial that gives each such gate a buffer of its own on the port's net read setup at -0.0 ps at SS on the fix stage's estimates, against -30.2 ps for the flow's settings, and after its route of every net (0 router violations) -10.3 ps at SS on the stage's own extracted reading, worst at the bridge's echo registers and no gate enable among the worst, with 23 slew pins; it has not been taken to sign-off, and its settings are a trial file, not the flow (runs/top_fix.rst, "A buffer of its own at the port").
-- The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it: 16 pins exceed it at SS, 1 at TT and 14 at FF after the fix stage (86, 35 and 33 before), worst 0.358 ns at SS. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, with a 30% margin and cut to 80 um, and then routes every net again, which moves other long nets over it; a route among the kept wires, which would leave the others alone, did not converge at the top (runs/top_fix.rst).
+- The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The readings have not been reconciled; the margin rests on the one path where they were compared. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
+- The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
 - The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew at a slice's inputs. A probe of the port buffer trial's routed top (its extracted wires at SS, not a check of the project) read 867 of the 2,440 slice input pins over the library's 320 ps, worst 1.87 ns at `u_slice_7/scan_in[2]` and 1.58 ns at `u_slice_6/rq_wdata[29]`, mostly on the broadcast buses that run from the spine to four slices each. The views' timing is then taken outside their tables, and the slices' input buffers see more than the library allows. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run, and the flat timing check (`make check-flat-timing`) reads setup and hold only, not slew.
-- The top's clock reaches its registers at up to 892.0 ps and the slices' clock entries at up to 611.2 ps, against 300 and 160 ps, and the core skew through the hierarchy is 158.8 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). One gather output register sees 69.0 ps of clock slew at TT (60 ps allowed); sizing up its buffer from BUFx12 to BUFx12f moved it by 2.8 ps, since the slew comes from the wire to that pin. The port-register skew in functional mode is met (38.5 ps at SS against 47.05 ps over 625 registers).
-- On the top of record, the fix stage's own reading after its route (-50.2 ps of setup at SS, -4.5 ps of hold at FF, both corners in one session), flat timing through the hierarchy (-55.7 ps of setup at SS at the same enable, hold met, `make check-flat-timing`) and sign-off (-73.0 ps at SS, hold met) differ: on the readies' gate enables the stage's reading runs about 23 ps above sign-off's for setup, and at FF about 20 ps below it for hold, where the input delays count from a reference pin's clock latency. The readings have not been reconciled.
+- The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
+- The rev B I/O ECO (lane pins to the east edge, snoop and lane budgets of 490 ps) has not been started: it works on the signed-off routed rev A top, which this top of record now is at the sign-off command, and its script, patch folder and sign-off configuration do not exist yet (doc/integration.rst, Revision B).
+- The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
 - The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
