@@ -71,7 +71,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (236 shapes in two hotspots of the slice of record, about 8.8 um of rows under two strap pairs), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects").
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
-- The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The readings have not been reconciled; the margin rests on the one path where they were compared. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
+- The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The cause was found after the run of record, by a probe on its final database at SS: the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read. The flow's sessions read them before the extracted wires and pick `u_ingress.buffer[1068]`, and sign-off picks `u_gather.g_slice[5].entries[756]`; with the constraints read again after the SPEF, the probe picks sign-off's register and `queued_valid`'s setup falls from 39.4 to 26.7 ps. The fix and touch-up sessions do not read the constraints again yet, so the 40 ps margin stands in for it. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
 - The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew at a slice's inputs. A probe of the port buffer trial's routed top (its extracted wires at SS, not a check of the project) read 867 of the 2,440 slice input pins over the library's 320 ps, worst 1.87 ns at `u_slice_7/scan_in[2]` and 1.58 ns at `u_slice_6/rq_wdata[29]`, mostly on the broadcast buses that run from the spine to four slices each. The views' timing is then taken outside their tables, and the slices' input buffers see more than the library allows. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run, and the flat timing check (`make check-flat-timing`) reads setup and hold only, not slew.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
