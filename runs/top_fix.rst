@@ -192,7 +192,7 @@ power at TT (workload)          525.0 mW                                    525.
 verdict                         SIGNOFF OPEN, 26 passed                     SIGNOFF PASS, 29 passed
 ==============================  ==========================================  ==========================================
 
-The project's checks on the same databases: ``make check-flat-timing`` PASS at +3.2 ps of setup at SS in functional mode (+7.9 ps inside the slices, +3.2 ps through their ports at ``u_slice_1/u_doorbell.credit_in``) and hold met in both modes at both corners (+7.1 ps at FF in functional mode), so its pending row was removed; ``check-core-skew`` FAIL at 163.9 ps and ``check-insertion-delay`` FAIL at 895.6 ps, both from the clock trunk along the spine, with their rows updated; ``check-slvt-share`` (9.96% in the slice, 3.47% at the top), ``check-slice-utilization`` (53.09%), ``check-channel-widths`` (11.872 um), ``check-scan-shift`` (40 of 40 chains) and ``check-scan-false-path`` (both levels) PASS. The first time these were started together, the flat timing, core skew and insertion delay checks raced on their shared inputs' hash, their sessions were not run, and the verdicts read the summaries of the run before (-55.7, 158.8 and 892.0 ps). Those checks now remove the summaries when their sessions cannot be brought up to date (``mk/checks.mk``), and each was run again on its own.
+The project's checks on the same databases: ``make check-flat-timing`` read +3.2 ps of setup at SS in functional mode (+7.9 ps inside the slices, +3.2 ps through their ports at ``u_slice_1/u_doorbell.credit_in``) and hold met in both modes at both corners (+7.1 ps at FF in functional mode), and passed; it has since been given a count of the pins over their transition limit in each flat session, and fails on it (769 at SS, 466 at FF, all inside the slices behind their input pins, worst 1.87 ns at ``u_slice_7/hold6596/A``), since the slices' views carry no limit on their input pins and the top's repair never saw them. Its pending row now gives that figure. With the slew lines taken out of a session's summary, its verdict fails on the missing keys; ``check-core-skew`` FAIL at 163.9 ps and ``check-insertion-delay`` FAIL at 895.6 ps, both from the clock trunk along the spine, with their rows updated; ``check-slvt-share`` (9.96% in the slice, 3.47% at the top), ``check-slice-utilization`` (53.09%), ``check-channel-widths`` (11.872 um), ``check-scan-shift`` (40 of 40 chains) and ``check-scan-false-path`` (both levels) PASS. The first time these were started together, the flat timing, core skew and insertion delay checks raced on their shared inputs' hash, their sessions were not run, and the verdicts read the summaries of the run before (-55.7, 158.8 and 892.0 ps). Those checks now remove the summaries when their sessions cannot be brought up to date (``mk/checks.mk``), and each was run again on its own.
 
 The top's databases before the fix stage were not built again for this record (see README, Open items), so this is not yet a ``make signoff`` run from a clean checkout. The two readings of the stage and sign-off differ on the port paths: the touch-up's own reading put the worst setup at +6.4 ps at the bridge's echo gate enable, which sign-off confirms, but put ``queued_valid`` 20 ps above sign-off. A probe on the final database at SS (one corner) found why. The port budgets count from the register nearest the clock's mean arrival, which the constraints pick when they are read (``at_mean_arrival`` of the sign-off command's SDC helpers). The flow's sessions read them before the SPEF and pick ``u_ingress.buffer[1068]``, and sign-off picks ``u_gather.g_slice[5].entries[756]``:
 

@@ -245,6 +245,31 @@ foreach {check side} {setup max hold min} {
 }
 progress "Wrote the $mode reports"
 
+# Count the pins over their transition limit
+# The slices' views carry no limit on their input pins, so only a flat session sees the slew that
+# the top's wires give the cells behind those pins.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set slew_count 0
+set slew_worst none
+set slew_pin none
+foreach line [split $violators \n] {
+  if {[string first (VIOLATED) $line] < 0} continue
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+    fail "a line of the slew violators' report cannot be read: $line"
+  }
+  incr slew_count
+  if {$slew_worst eq "none" || $slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin $pin
+  }
+}
+puts $summary "slew_violations $slew_count"
+puts $summary "slew_worst_pin $slew_pin"
+puts $summary "slew_worst_value $slew_worst"
+puts "slew at $corner in $mode: $slew_count pins over their limit, worst $slew_worst at $slew_pin"
+
 # Write the core_clk arrival at every register and memory clock pin, and where the clock enters each slice
 # The arrival is taken midway between the early and late times, which takes the derate out.
 if {$mode eq "func"} {

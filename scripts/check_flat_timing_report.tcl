@@ -14,6 +14,7 @@ set lines {}
 set failures {}
 set worst ""
 set estimates 0
+set slew_over 0
 foreach file $session_files {
   set session [file rootname [file tail $file]]
   if {![file readable $file]} {
@@ -32,7 +33,8 @@ foreach file $session_files {
     }
   }
   close $channel
-  set keys {setup_wns setup_tns setup_violations setup_endpoint hold_wns hold_tns hold_violations hold_endpoint parasitics}
+  set keys {setup_wns setup_tns setup_violations setup_endpoint hold_wns hold_tns hold_violations hold_endpoint parasitics
+    slew_violations slew_worst_pin slew_worst_value}
   if {[dict exists $values parasitics] && [dict get $values parasitics] ne "none"} {
     lappend keys unannotated_drivers unannotated_loaded_drivers partly_annotated_drivers spef_warnings
   }
@@ -74,6 +76,14 @@ foreach file $session_files {
   lappend lines [format "%-10s setup %9s ps (TNS %11s ps, %6d failing)   hold %9s ps (TNS %11s ps, %6d failing)   parasitics %s" \
     $session [dict get $values setup_wns] [dict get $values setup_tns] [dict get $values setup_violations] \
     [dict get $values hold_wns] [dict get $values hold_tns] [dict get $values hold_violations] $parasitics]
+  set over [dict get $values slew_violations]
+  set slew_over [expr {max($slew_over, $over)}]
+  lappend lines [format "%-10s slew: %d pins over their transition limit, worst %s ps at %s" $session $over \
+    [dict get $values slew_worst_value] [dict get $values slew_worst_pin]]
+  if {$over > 0} {
+    lappend failures [format "slew fails in %s: %d pins over their transition limit, worst %s ps at %s" $session $over \
+      [dict get $values slew_worst_value] [dict get $values slew_worst_pin]]
+  }
   foreach check {setup hold} {
     set slack [dict get $values ${check}_wns]
     if {$worst eq "" || $slack < $worst} {
@@ -102,7 +112,7 @@ foreach file $session_files {
 # Write the result and the verdict
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set figure [expr {$worst eq "" ? "none" : $worst}]
-set check_line "CHECK flat-timing $verdict $figure ps (limit $limit ps)"
+set check_line "CHECK flat-timing $verdict $figure ps (limit $limit ps), $slew_over pins over their slew limit (limit 0)"
 file mkdir [file dirname $result_file]
 set channel [open $result_file w]
 foreach line $lines {
