@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off** as a whole: the sign-off command passes at both levels, but two of the project's own checks (core skew and insertion delay through the hierarchy) fail, and the databases of record were not all built in one `make signoff` run from a clean checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3). Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), taken through the top's fix stage of commit 7af32db: repairs judged on the ECO stage's extracted wires, a buffer of its own at the port for each ready's clock gate enable, a far clock sink moved next to its buffer, a route of every net to 0 router violations, and a touch-up on the routed, extracted database that changes cells on the worst paths and at the drivers of nets over the slew limit to a faster flavour of the same outline, resizes the few drivers that swaps cannot help and buffers one input port's net. Its sign-off (`signoff run ... --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +6.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, clock slew 47.1 ps at TT, port-register skew 38.6 ps at SS, DRC, LVS, routing and IR drop (0.86% and 0.87%) (runs/top_fix.rst, "Top of record after the touch-up"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off** as a whole: the sign-off command passes at both levels, but three of the project's own checks fail (core skew and insertion delay through the hierarchy, and slew inside the slices behind their input pins in the flat timing check), and the databases of record were not all built in one `make signoff` run from a clean checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3). Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), taken through the top's fix stage of commit 7af32db: repairs judged on the ECO stage's extracted wires, a buffer of its own at the port for each ready's clock gate enable, a far clock sink moved next to its buffer, a route of every net to 0 router violations, and a touch-up on the routed, extracted database that changes cells on the worst paths and at the drivers of nets over the slew limit to a faster flavour of the same outline, resizes the few drivers that swaps cannot help and buffers one input port's net. Its sign-off (`signoff run ... --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +6.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, clock slew 47.1 ps at TT, port-register skew 38.6 ps at SS, DRC, LVS, routing and IR drop (0.86% and 0.87%) (runs/top_fix.rst, "Top of record after the touch-up"). The table gives each target of the specification against the latest measured figure and the run that gave it.
 
 ![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
