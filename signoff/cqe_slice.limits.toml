@@ -28,3 +28,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# slice outline fixed at RTL freeze: 170 um by 86.4 um, 14,688 um2, with rounding
+[[goal]]
+figure = "die_area_um2"
+max = 14689

@@ -106,3 +106,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 738.944 um by 235.98 um, 174,376.0 um2, with rounding
+[[goal]]
+figure = "die_area_um2"
+max = 174377
