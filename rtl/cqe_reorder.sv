@@ -41,6 +41,8 @@ module cqe_reorder
 
   logic [STREAMS-1:0]       present [STREAMS];
   logic [SEQUENCE_BITS-1:0] head [STREAMS];
+  logic [SEQUENCE_BITS:0]   flushes [STREAMS];
+  logic [SEQUENCE_BITS-1:0] flush_position [STREAMS];
   logic [STREAMS-1:0]       stream_clk;
 
   logic [SEQUENCE_BITS-1:0] position;
@@ -84,16 +86,18 @@ module cqe_reorder
 
   // Check the position in every stream
   // Each stream looks up its own position, so the stream select is applied only to the result and
-  // not in front of the present bit select.
+  // not in front of the present bit select. A flush takes the first position after the flushed
+  // words that wait at the head, as if they had retired.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
+    assign flush_position[stream] = head[stream] + flushes[stream][SEQUENCE_BITS-1:0];
     assign stream_hit[stream] = result_valid & (result_stream == SEQUENCE_BITS'(stream));
-    assign stream_position[stream] = result_flush ? head[stream] : result_sequence;
-    assign stream_occupied[stream] = result_flush ? ready[stream] : present[stream][result_sequence];
+    assign stream_position[stream] = result_flush ? flush_position[stream] : result_sequence;
+    assign stream_occupied[stream] = present[stream][stream_position[stream]];
     assign stream_set[stream] = stream_hit[stream] & ~stream_occupied[stream];
   end
 
-  // Place a flush at the head of its stream and drop a result whose position is taken
-  assign position = result_flush ? head[result_stream] : result_sequence;
+  // Place a flush after the flushed words of its stream and drop a result whose position is taken
+  assign position = result_flush ? flush_position[result_stream] : result_sequence;
   assign write = |stream_set;
   assign write_address = {result_stream[2:0], position};
 
@@ -129,23 +133,30 @@ module cqe_reorder
 
     logic [STREAMS-1:0]       stored_present;
     logic [SEQUENCE_BITS-1:0] stored_head;
+    logic [SEQUENCE_BITS:0]   stored_flushes;
 
     // A retire and a write never meet on one position, because a retire needs it present and a write needs it empty.
+    // The flushed words not yet retired fill the positions from the head on, so while any wait, the head holds one.
     always_ff @(posedge stream_clk[stream]) begin
       if (reset) begin
         stored_present <= '0;
         stored_head <= '0;
+        stored_flushes <= '0;
       end else begin
         stored_present <= (stored_present & ~({{(STREAMS-1){1'b0}}, retired[stream]} << stored_head))
                         | ({{(STREAMS-1){1'b0}}, stream_set[stream]} << stream_position[stream]);
         if (retired[stream]) begin
           stored_head <= stored_head + 1'b1;
         end
+        stored_flushes <= stored_flushes
+                        + (SEQUENCE_BITS+1)'(stream_set[stream] & result_flush)
+                        - (SEQUENCE_BITS+1)'(retired[stream] & (stored_flushes != '0));
       end
     end
 
     assign present[stream] = stored_present;
     assign head[stream] = stored_head;
+    assign flushes[stream] = stored_flushes;
   end
 
   // Find the first ready stream after the last one retired
@@ -302,6 +313,16 @@ module cqe_reorder
   always_ff @(posedge clk) begin
     if (~reset) begin
       assert (credits <= CREDIT_BITS'(GATHER_DEPTH));
+    end
+  end
+
+  // Check that the flushed words not yet retired fit the stream and hold its head
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_flush_check
+    always_ff @(posedge clk) begin
+      if (~reset) begin
+        assert (flushes[stream] <= (SEQUENCE_BITS+1)'(STREAMS));
+        assert (flushes[stream] == '0 || ready[stream]);
+      end
     end
   end
 
