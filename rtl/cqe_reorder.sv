@@ -9,6 +9,7 @@ module cqe_reorder
 
   input  logic                        result_valid,
   input  logic                        result_flush,
+  input  logic [SEQUENCE_BITS-1:0]    flush_stream,
   input  logic [SEQUENCE_BITS-1:0]    result_stream,
   input  logic [SEQUENCE_BITS-1:0]    result_sequence,
   input  logic [TAG_BITS-1:0]         result_tag,
@@ -41,8 +42,9 @@ module cqe_reorder
 
   logic [STREAMS-1:0]       present [STREAMS];
   logic [SEQUENCE_BITS-1:0] head [STREAMS];
-  logic [SEQUENCE_BITS:0]   flushes [STREAMS];
-  logic [SEQUENCE_BITS-1:0] flush_position [STREAMS];
+  logic [SEQUENCE_BITS-1:0] flush_tail [STREAMS];
+  logic [STREAMS-1:0]       flush_waiting;
+  logic [SEQUENCE_BITS-1:0] flush_position;
   logic [STREAMS-1:0]       stream_clk;
 
   logic [SEQUENCE_BITS-1:0] position;
@@ -52,7 +54,6 @@ module cqe_reorder
   logic [STREAMS-1:0]       stream_hit;
   logic [STREAMS-1:0]       stream_occupied;
   logic [STREAMS-1:0]       stream_set;
-  logic [SEQUENCE_BITS-1:0] stream_position [STREAMS];
 
   logic [STREAMS-1:0]       ready;
   logic [STREAMS-1:0]       priority_mask;
@@ -84,20 +85,21 @@ module cqe_reorder
   logic                     flushed;
   logic                     output_clk;
 
-  // Check the position in every stream
-  // Each stream looks up its own position, so the stream select is applied only to the result and
-  // not in front of the present bit select. A flush takes the first position after the flushed
-  // words that wait at the head, as if they had retired.
+  // Place a flush after the flushed words of its stream, as if they had retired
+  // The flush position comes from the flush register's stream, which is early, and not from the stream
+  // select in front of the present bits, which the context memory's read data reaches.
+  assign flush_position = flush_tail[flush_stream];
+  assign position = result_flush ? flush_position : result_sequence;
+
+  // Check the position in every stream and drop a result whose position is taken
+  // Each stream looks up the position on its own, so the stream select is applied only to the result
+  // and not in front of the present bit select.
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
-    assign flush_position[stream] = head[stream] + flushes[stream][SEQUENCE_BITS-1:0];
     assign stream_hit[stream] = result_valid & (result_stream == SEQUENCE_BITS'(stream));
-    assign stream_position[stream] = result_flush ? flush_position[stream] : result_sequence;
-    assign stream_occupied[stream] = present[stream][stream_position[stream]];
+    assign stream_occupied[stream] = present[stream][position];
     assign stream_set[stream] = stream_hit[stream] & ~stream_occupied[stream];
   end
 
-  // Place a flush after the flushed words of its stream and drop a result whose position is taken
-  assign position = result_flush ? flush_position[result_stream] : result_sequence;
   assign write = |stream_set;
   assign write_address = {result_stream[2:0], position};
 
@@ -133,30 +135,51 @@ module cqe_reorder
 
     logic [STREAMS-1:0]       stored_present;
     logic [SEQUENCE_BITS-1:0] stored_head;
-    logic [SEQUENCE_BITS:0]   stored_flushes;
+    logic [SEQUENCE_BITS-1:0] stored_tail;
+    logic                     stored_waiting;
+    logic [SEQUENCE_BITS-1:0] next_head;
+    logic                     flush_set;
+
+    assign next_head = stored_head + 1'b1;
+    assign flush_set = stream_set[stream] & result_flush;
 
     // A retire and a write never meet on one position, because a retire needs it present and a write needs it empty.
-    // The flushed words not yet retired fill the positions from the head on, so while any wait, the head holds one.
     always_ff @(posedge stream_clk[stream]) begin
       if (reset) begin
         stored_present <= '0;
         stored_head <= '0;
-        stored_flushes <= '0;
       end else begin
         stored_present <= (stored_present & ~({{(STREAMS-1){1'b0}}, retired[stream]} << stored_head))
-                        | ({{(STREAMS-1){1'b0}}, stream_set[stream]} << stream_position[stream]);
+                        | ({{(STREAMS-1){1'b0}}, stream_set[stream]} << position);
         if (retired[stream]) begin
-          stored_head <= stored_head + 1'b1;
+          stored_head <= next_head;
         end
-        stored_flushes <= stored_flushes
-                        + (SEQUENCE_BITS+1)'(stream_set[stream] & result_flush)
-                        - (SEQUENCE_BITS+1)'(retired[stream] & (stored_flushes != '0));
+      end
+    end
+
+    // Track the flushed words that wait from the head on, up to the tail
+    // A flush is written at the tail, so the words are contiguous and the head holds one while any wait. The
+    // waiting flag tells all 16 positions flushed from none, where the tail equals the head in both cases.
+    always_ff @(posedge stream_clk[stream]) begin
+      if (reset) begin
+        stored_tail <= '0;
+        stored_waiting <= 1'b0;
+      end else begin
+        if (flush_set | (retired[stream] & ~stored_waiting)) begin
+          stored_tail <= stored_tail + 1'b1;
+        end
+        if (flush_set) begin
+          stored_waiting <= 1'b1;
+        end else if (retired[stream]) begin
+          stored_waiting <= stored_waiting & (stored_tail != next_head);
+        end
       end
     end
 
     assign present[stream] = stored_present;
     assign head[stream] = stored_head;
-    assign flushes[stream] = stored_flushes;
+    assign flush_tail[stream] = stored_tail;
+    assign flush_waiting[stream] = stored_waiting;
   end
 
   // Find the first ready stream after the last one retired
@@ -320,8 +343,8 @@ module cqe_reorder
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_flush_check
     always_ff @(posedge clk) begin
       if (~reset) begin
-        assert (flushes[stream] <= (SEQUENCE_BITS+1)'(STREAMS));
-        assert (flushes[stream] == '0 || ready[stream]);
+        assert (flush_waiting[stream] || flush_tail[stream] == head[stream]);
+        assert (!flush_waiting[stream] || ready[stream]);
       end
     end
   end

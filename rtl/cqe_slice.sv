@@ -264,6 +264,7 @@ module cqe_slice
     .scan_en         (scan_en),
     .result_valid    (result_accept | result_flush),
     .result_flush    (result_flush),
+    .flush_stream    (result_flush_stream),
     .result_stream   (result_stream),
     .result_sequence (result_context[7:4]),
     .result_tag      (result_context[CONTEXT_BITS-1:8]),
