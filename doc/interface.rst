@@ -3,7 +3,7 @@ Moire-CQE interface
 
 Moire-CQE sits between the PCIe root ports that snoop host memory writes and the processor complex of a storage-offload ASIC. You feed it the posted writes that SSDs make into completion queues, and it returns checked completions, in submission order per stream, on two lanes. It also produces the head doorbell writes for the SSDs and coalesced notifications for the processor. This document gives what is seen at the ports and registers. The timing of each port is in the specification.
 
-All ports except the register port are on ``core_clk``. The register port (``cfg_``) is on ``reg_clk``. Every stream port is sampled on the rising edge, and a transfer happens in a cycle in which both valid and ready (or valid alone, for a credit-based port) are high.
+All ports except the register port are on ``core_clk``. The register port (``cfg_``) is on ``reg_clk``. Every stream port is sampled on the rising edge, and a transfer happens in a cycle in which both valid and ready (or valid alone, for a credit-based port) are high. On every output stream (``cplN_``, ``db_``, ``ntf_``), once valid rises, it stays high and the data stays unchanged until the transfer, or until a core reset clears it.
 
 Ports
 -----
@@ -23,7 +23,7 @@ port               dir    width   description
 ``scan_out``       out    36      scan chain outputs, not defined in ``func``
 =================  =====  ======  ============================================================
 
-Each reset is synchronized inside the engine. A core reset reaches every core register on the fifth ``core_clk`` edge after the pin changes, in both directions, and a register reset reaches the register side of the bridge on the third ``reg_clk`` edge. Hold a reset low for at least four cycles of its clock.
+Each reset is synchronized inside the engine. A core reset reaches every core register on the fifth ``core_clk`` edge after the pin changes, in both directions, so the registers and the outputs that have reset values take them on the sixth edge after the pin falls and leave them on the sixth edge after it rises. A register reset reaches the register side of the bridge on the second ``reg_clk`` edge after the pin changes, so its registers that have reset values, ``cfg_ack`` among them, take them on the third edge after the pin falls and leave them on the third edge after it rises. Hold a reset low for at least four cycles of its clock.
 
 Snoop stream (``snp_``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -38,7 +38,7 @@ port              dir    width   description
 ``snp_credit``    out    1       one pulse returns one beat credit to the sender
 ================  =====  ======  ==========================================================
 
-The sender holds one credit for each beat that it may send. It starts every core reset with no credits. After the reset ends, the engine returns 8 credits as 8 single-cycle pulses on ``snp_credit``, and afterwards one pulse for every beat that it has taken out of its input buffer. A beat sent without a credit is lost, and the engine's behaviour after that is undefined.
+The sender holds one credit for each beat that it may send. After each core reset, the engine returns 8 credits as 8 single-cycle pulses on ``snp_credit``, and afterwards one pulse for every beat that it has taken out of its input buffer. A beat sent without a credit is lost, and the engine's behaviour after that is undefined. Ignore the pulses on ``snp_credit`` that you sample on the first six ``core_clk`` edges after ``core_rst_n`` falls, and hold no credits from then until the 8 credits that follow the reset. Those pulses return credits for beats taken before the reset, and the 8 credits already stand for the whole input buffer.
 
 A beat is decoded as follows.
 
@@ -81,7 +81,7 @@ bits        field
 79:77       reserved, ignored
 ==========  ==========================================================
 
-Each slice holds 1,024 contexts. A context written here is used by every later completion with that slice and command identifier until it is written again. A completion reads the new context when its beat reaches the ``snp_`` pins 16 or more cycles after the context write was taken, provided that ``ctx_ready`` did not fall in between. For a completion that arrives sooner, either the old or the new context may be read.
+Each slice holds 1,024 contexts. A context written here is used by every later completion with that slice and command identifier until it is written again. A completion reads the new context when its beat reaches the ``snp_`` pins 16 or more cycles after the context write was taken, provided that ``ctx_ready`` did not fall in between. If it fell, the 16 cycles count from the next cycle in which ``ctx_ready`` is high. For a completion that arrives sooner, either the old or the new context may be read.
 
 The context port carries one context per cycle, so with a fresh context written for every command the engine cannot sustain more than one completion per cycle in total. Two completions per cycle are reached when the contexts are written ahead of their completions.
 
@@ -96,8 +96,6 @@ port               dir    width   description
 ``cplN_ready``     in     1       the processor takes the completion in this cycle
 =================  =====  ======  ==========================================================
 
-Once raised, valid stays high and the data stays unchanged until the completion is taken.
-
 ==========  ==========================================================
 bits        field
 ==========  ==========================================================
@@ -109,7 +107,7 @@ bits        field
 123:120     sequence from the context
 127:124     stream from the context
 136:128     queue number
-141:137     notification vector of the queue
+141:137     notification vector that the queue has when the completion retires
 159:142     reserved, zero
 ==========  ==========================================================
 
@@ -188,7 +186,7 @@ A completion that will never come (an aborted command, a failed SSD) blocks its 
 Reconfiguring a queue
 ~~~~~~~~~~~~~~~~~~~~~
 
-A queue is set up by writing ``QCFG`` with its enable bit set while the queue is disabled. This loads the last slot, sets the expected slot to 0, the expected phase to 1 and the accepted count to 0, and cancels a waiting doorbell. A write to ``QCFG`` of an enabled queue with the enable bit set changes only the threshold and the vector. A write with the enable bit clear disables the queue. Its state is kept, and later entries for it are dropped.
+A queue is set up by writing ``QCFG`` with its enable bit set while the queue is disabled. This loads the last slot, sets the expected slot to 0, the expected phase to 1 and the accepted count to 0, and cancels a waiting doorbell. A write to ``QCFG`` of an enabled queue with the enable bit set changes only the threshold and the vector. A write with the enable bit clear disables the queue and changes no other field. Later entries for it are dropped.
 
 Results already accepted from a queue retire normally after the queue is disabled or set up again. A waiting doorbell of a disabled queue is still sent. An entry that reaches the check in the same cycle as a ``QCFG`` write to its queue is checked against the state before the write. Disable a queue and wait until its entries have left the slice (any register read of the slice after the disable is enough, because an access takes longer than the slice's pipeline) before you set it up again.
 
@@ -208,12 +206,14 @@ A completion counts towards its queue's vector once it is taken on a lane, so a 
 
 Due vectors are sent in round-robin order. The notification carries the count at the moment it enters the output stage, and every completion not yet in that count goes to the vector's next notification. The output stage holds two notifications, so a notification can enter it, and take its count, while the one before it still waits on the port.
 
+A vector is due while its count is at or above its threshold, so a threshold lowered to or below a waiting count makes it due at once. Disabling a vector clears its count and timer, and the completions in that count are not announced. The timer runs while the count is not 0, whatever the timeout, so a timeout written while a count waits expires at the latest one new timeout after the write.
+
 Resets
 ~~~~~~
 
 A core reset alone returns every core-domain register to its reset value: all queues disabled, window base 0, notification vectors disabled, counters 0, all buffers empty. Completions, doorbells and notifications not yet taken are lost. During the reset ``snp_credit``, ``ctx_ready``, the lane valids, ``db_valid`` and ``ntf_valid`` are low, so no port takes or offers a transfer. A register request held during a core reset waits, and is performed on the reset state once the reset ends. An access that the core side has already acknowledged when the reset reaches it is not performed again. Its acknowledge stands until the request falls, and its response is the one from before the reset. ``cfg_ack`` can therefore still rise for that access up to three ``reg_clk`` cycles after the reset has reached the core domain (five ``core_clk`` edges after ``core_rst_n`` falls), and it stays low from then until the reset ends. The ``resets`` run of the testbench moves a core reset over reads of ``WINDOW_HI`` and of a ``QCFG`` register, one cycle apart around the acknowledge, and checks that every response is whole, that ``cfg_ack`` keeps to that rule, and that the next read returns its own value.
 
-A register reset alone returns the register side of the bridge to idle and lowers ``cfg_ack``. The core domain and its configuration are untouched. Before it takes the next request, the bridge completes a clear handshake with the core side: a request that performs no access, with the next tag. It lets an access still under way there finish and discards its acknowledge. An acknowledge whose tag does not match is retired by lowering the request until the acknowledge falls, and the request is then raised again. The register side discards an acknowledge that arrives while it holds no request. A request raised in the first cycle after the register reset ends therefore waits for the clear handshake, and then receives its own response.
+A register reset alone returns the register side of the bridge to idle and lowers ``cfg_ack``. The core domain and its configuration are untouched. Before it takes the next request, the bridge completes a clear handshake with the core side: a request that performs no access. It lets an access still under way there finish and discards its acknowledge. An acknowledge whose tag does not match is retired by lowering the request until the acknowledge falls, and the request is then raised again. The register side discards an acknowledge that arrives while it holds no request. A request raised in the first cycle after the register reset ends therefore waits for the clear handshake, and then receives its own response. A request that is still high when the clear handshake ends is performed then, even if it was already performed, or acknowledged, before the reset. A ``STREAM_FLUSH`` write held through a register reset can therefore skip two positions. Lower a request that has been acknowledged before ``reg_rst_n`` rises (a register master in the register reset domain does so).
 
 Register map
 ------------
