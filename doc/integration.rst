@@ -48,7 +48,7 @@ While the core domain is in reset, no port takes or offers a transfer. The snoop
 Snoop credits
 -------------
 
-The snoop port is credit based. The sender holds one credit for each beat that it may send, and it must set its count to zero whenever the block's core reset is asserted. After the reset ends, the block returns 8 credits as 8 single-cycle pulses on ``snp_credit``, and afterwards one pulse for each beat that it has taken out of its input buffer. A beat sent without a credit is lost, and the block's behaviour after it is undefined.
+The snoop port is credit based. The sender holds one credit for each beat that it may send. After each core reset, the block returns 8 credits as 8 single-cycle pulses on ``snp_credit``, and afterwards one pulse for each beat that it has taken out of its input buffer. A beat sent without a credit is lost, and the block's behaviour after it is undefined. Ignore the pulses on ``snp_credit`` that you sample on the first six ``core_clk`` edges after ``core_rst_n`` falls, and hold no credits from then until the 8 credits that follow the reset. Those pulses return credits for beats taken before the reset, and a sender that counted them would hold more credits than the input buffer has places. The six edges are counted at the block's pins, so add one for each pipeline register on the way from ``snp_credit`` to your counter.
 
 The credit loop holds two registers in the block (the snoop input register and the ``snp_credit`` register) and at least three in the sender (its output register, its credit input register and its counter), so 5 of the 8 credits sustain one beat per cycle. You may therefore place up to three pipeline registers, counted over both directions, between the sender and the block without losing throughput.
 
@@ -60,7 +60,7 @@ Context port
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk`` with 1.6 ns budgets on every ``cfg_`` pin in both directions. An access takes about 12 ``reg_clk`` cycles. ``cfg_ack`` stays low while the core domain is in reset, and a request held then is performed after the reset. After a register reset the first request waits until the block has cleared any access that was under way.
+The register port is a four-phase handshake on ``reg_clk`` with 1.6 ns budgets on every ``cfg_`` pin in both directions. An access takes about 12 ``reg_clk`` cycles. An access that the block's core side has acknowledged when a core reset reaches it keeps that acknowledge, and ``cfg_ack`` can still rise for it up to three ``reg_clk`` cycles after the reset has reached the core domain. From then until the reset ends ``cfg_ack`` stays low, and a request held then is performed after the reset (interface document, section Resets). After a register reset the first request waits until the block has cleared any access that was under way.
 
 Ports and budgets
 -----------------
