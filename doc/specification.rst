@@ -11,13 +11,13 @@ Levels and units
 =====  ==============  =================================  =============  ==================  ==========
 level  module          instances                          planned cells  synthesized cells   routes on
 =====  ==============  =================================  =============  ==================  ==========
-top    ``moire_cqe``   1                                  17,000         48,074              M1 to M7
-slice  ``cqe_slice``   8, ``u_slice_0`` to ``u_slice_7``  22,000 each    23,078 each         M1 to M5
+top    ``moire_cqe``   1                                  17,000         48,015              M1 to M7
+slice  ``cqe_slice``   8, ``u_slice_0`` to ``u_slice_7``  22,000 each    21,920 each         M1 to M5
 =====  ==============  =================================  =============  ==================  ==========
 
-The synthesized counts are all cells of the mapped netlist at SS, without the memories. The top is well above its plan, mostly because of the buffers that its flow-control loops need (run record "Top placement").
+The synthesized counts are all cells of the mapped netlist at SS, without the memories. The slice's count is from the sign-off of the slice of record (run record "Slice clock tree and routing", section "Sign-off of the slice of record"), and the top's from the synthesis of the top of record (run record "Top clock tree rework", section "Top of record on the write-stage slice"). The top is well above its plan, mostly because of the buffers that its flow-control loops need (run record "Top placement").
 
-``QUEUES_PER_SLICE`` is the only parameter of ``cqe_slice``. Its default of 42 is set in the slice RTL, and the top never overrides it. The value was chosen after the trial synthesis, as the one that brings the slice nearest 22,000 cells (21,858, run record "Queues per slice"). The timing changes to the doorbell, queue state and reorder units since then have raised the slice to 23,078 cells. Any value from 24 to 48 changes the slice's flop count and leaves throughput unchanged. Widths, depths and field positions are in the package ``cqe_pkg``.
+``QUEUES_PER_SLICE`` is the only parameter of ``cqe_slice``. Its default of 42 is set in the slice RTL, and the top never overrides it. The value was chosen after the trial synthesis, as the one that brings the slice nearest 22,000 cells (21,858, run record "Queues per slice"). The timing changes since then have moved the slice to the count in the table above. Any value from 24 to 48 changes the slice's flop count and leaves throughput unchanged. Widths, depths and field positions are in the package ``cqe_pkg``.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ The slot and phase check reads the queue's state in one cycle and writes it back
 
 The write register is the source of the broadcast to the 42 queues, so the broadcast no longer ends the loop. An entry of the same queue in the next cycle finds the old state in its queue, so the stage forwards the write register. The compare of that queue takes the written slot and phase, and the select takes the written slot, phase and count. Back-to-back entries therefore need no stall. A reset of the queue's group or a ``QCFG`` set-up in the check cycle cancels the write, and one in the write cycle takes precedence over it, as the interface document states for a ``QCFG`` write in the same cycle. A ``QSTATE`` read in the write cycle returns the state from before the entry, which a read-modify-write in one cycle would already have replaced. Register reads cross from ``reg_clk`` and are not ordered with the entries to the core cycle, so that difference is not visible on the register port. The context macro address is formed from the same entry's ``cid`` in the check cycle.
 
-The loop reads its queue index from the slice input register, not from a register of its own. A register of its own would move the check to edge 5 and use the spare cycle. The loop holds the slot and phase compare of each queue with the forwarded compare, the select of the entry's queue state with the forwarding, an 8-bit increment with wrap and the threshold compare, within the 913 ps that the setup uncertainty leaves, and it ends at the write register. Until the write register was added, the loop also held the broadcast of the new state to every queue. That version met setup at placement, but in the routed slice of the run at half the slew limit it missed setup at SS by 60.0 ps at 219 count and 77 expected slot endpoints, all from the entry queue head through the select and two broadcast nets of 17 and 21 loads (run record "Slice clock tree and routing", section "Write stage of the queue state"). The slice now synthesizes to 21,928 cells, against 23,201 before. The pipeline model, described in the Moire-CQE protocol models document, models the state of one queue as written at edge 4. That is the state which the forwarding shows to the next entry, but the model does not contain the write register.
+The loop reads its queue index from the slice input register, not from a register of its own. A register of its own would move the check to edge 5 and use the spare cycle. The loop holds the slot and phase compare of each queue with the forwarded compare, the select of the entry's queue state with the forwarding, an 8-bit increment with wrap and the threshold compare, within the 913 ps that the setup uncertainty leaves, and it ends at the write register. Until the write register was added, the loop also held the broadcast of the new state to every queue. That version met setup at placement, but in the routed slice of the run at half the slew limit it missed setup at SS by 60.0 ps at 219 count and 77 expected slot endpoints, all from the entry queue head through the select and two broadcast nets of 17 and 21 loads (run record "Slice clock tree and routing", section "Write stage of the queue state"). The pipeline model, described in the Moire-CQE protocol models document, models the state of one queue as written at edge 4. That is the state which the forwarding shows to the next entry, but the model does not contain the write register.
 
 Slice boundary
 --------------
@@ -182,6 +182,8 @@ A stripped entry is ``{status[14:0], phase, cid[15:0], sq_head[15:0], dw0[31:0]}
 The completion word is bits 127:0 of the lane word, with the local queue in bits 133:128 and the vector in bits 138:134. The top forms the lane word as ``{18'b0, vector, local queue, slice, bits 127:0}``, since the queue number is ``local queue * 8 + slice``.
 
 The top starts each reset with ``BEAT_CREDITS`` (6) beat credits, ``CONTEXT_CREDITS`` (4) context write credits for each slice, and the slice starts with ``GATHER_DEPTH`` (6) completion credits and ``DOORBELL_DEPTH`` (4) doorbell credits. Both sides leave reset in the same cycle, because the core reset reaches them through pipelines of equal depth. A register access has at most one request in flight in the whole engine, so the register path has no flow control. A slice answers every request with exactly one response, at most 4 cycles after it.
+
+The slice takes transfers on its inputs from the cycle after the first ``core_clk`` edge that samples ``core_rst_n`` high. At the slice pins, as at the top's, a beat on ``bt_`` 16 or more cycles after a context write on ``cw_`` reads the new context, and one that comes sooner may read either.
 
 Flow control
 ------------
@@ -570,7 +572,7 @@ The static drop is limited to 3% per rail. Because the drops of the two levels a
 
 The top's estimated drop at the slices' pins is 2.4%, over its 1.5% share. A slice at 32 queues was estimated at 0.56% on VDD and 0.47% on VSS (run record "Slice clock tree trial"). The sum stays within 3%, but the split between the levels does not hold, and it stays open until the sign-off IR analysis of both levels.
 
-The total power is estimated at about 0.28 W at TT. The memories' 208 mW is most of it. The 233,000 cells at synthesis add about 70 mW, taking 0.3 fF switched per cell per cycle, half the flops clocked, and the long spine wires at a quarter activity. This is an estimate only, and the power from the sign-off run with the workload activity replaces it.
+The total power is estimated at about 0.28 W at TT. The memories' 208 mW is most of it. The cells at synthesis (Levels and units) add about 70 mW, taking 0.3 fF switched per cell per cycle, half the flops clocked, and the long spine wires at a quarter activity. This is an estimate only, and the power from the sign-off run with the workload activity replaces it.
 
 Test
 ----

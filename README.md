@@ -18,7 +18,7 @@ The design is **not signed off** as a whole: the sign-off command passes at both
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of both levels of record |
 | mutants | the locked bars | slice 96.7% (29 of 30), control 95% (19 of 20, the survivor on the unreachable sixth entry queue place); top 100% and 100% (`--only mutants` on commit 6cb4247) | runs/mutants.rst, "Fourth round" |
-| cells | slice about 22,000, top about 17,000 | slice 21,920 at synthesis and 26,681 placed and routed; top 48,015 at synthesis | slice and top of record |
+| cells | slice about 22,000, top about 17,000 | slice 26,681 placed and routed; both levels at synthesis in doc/specification.rst (Levels and units) | slice and top of record |
 | slice utilization | 53% | 53.09% placed (`make check-slice-utilization`, PASS) | slice of record |
 | SLVT share | at most 28% | 9.96% in the slice and 3.47% at the top of record (`make check-slvt-share`, PASS) | slice and top of record |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
@@ -82,7 +82,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). Since the freeze the RTL has changed three times, each time with a report or a failing test as its reason: a reset register for each unit of the slice (commit cf23b67), the bridge's standing acknowledge across a core reset (commit f45758d) and the queue state's write register (commit 584e3af, from the sign-off slack reports of the routed slice).
-- The top synthesizes to 48,015 cells against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
+- The top synthesizes to far more cells than the estimate of 17,000 (doc/specification.rst, Levels and units), because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's IR drop came from the slices' M5 straps: the analysis feeds each slice's whole current into its straps on the slice's centre line, which lay midway between two M6 pairs. The grid now adds an M6 pair on each slice row's centre line (commit 7cd6ec3), and a copy of the routed top of record with only its grid built again reads 0.86% (VDD) and 0.85% (VSS) (runs/top_grid.rst). The top built again on that grid passes the IR check of its worktree sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. The slice's power in the analysis (63.29 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
 - Mutants survive at both levels within the bars (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
