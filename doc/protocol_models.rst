@@ -169,7 +169,7 @@ Decisions
 The models had to fix the following, which the specification and the interface document did not state.
 
 * Clear handshake. After a register reset the register side raises a request of its own that performs no access, with the next toggle tag. It discards whatever acknowledge answers it. An acknowledge whose tag differs from the request's is retired by lowering the request until the acknowledge falls, and then raising the same request again. A normal request follows the same rule.
-* A register access in flight across a core reset. A request whose acknowledge rose before the reset can complete with the response of the access performed before the reset, and the same access can be performed again on the reset state. A write under way when a core reset comes is therefore applied to the reset state or not, and software must repeat it after the reset if it needs it (a set-up write in particular). The register side ignores an acknowledge while it is idle, and the next request retires it by its tag.
+* A register access in flight across a core reset. An access that the core side has already acknowledged when the reset reaches it keeps its acknowledge until its request falls, completes with the response from before the reset and is not performed again, so the reset undoes an acknowledged write. An access not yet acknowledged then is performed on the reset state after the reset. Software cannot tell the two apart, so it must repeat a write after the reset if it needs it (a set-up write in particular). The register side takes no new request while it still sees an acknowledge. The message model still returns the core side to idle at a core reset, which lets an acknowledged access be performed again, and its register side retires such an acknowledge by its tag. The standing acknowledge is therefore checked by the bench's ``resets`` run and not by the model.
 * The doorbell head and the count. A doorbell is requested when the accepted count plus one is at least the threshold, so that a threshold lowered below the count rings on the next entry. A doorbell taken in the same cycle as a newer request sends the older head, and the flag stays set with the newer head.
 * A ``QCFG`` write in the same cycle as an accepted entry of its queue changes only its own fields, and the check's update of slot, phase, count and doorbell is kept. The rule that a set-up loses the check's update never applies, because a set-up needs a disabled queue, whose entry is dropped.
 * A set-up write relies on the entries of the disabled queue having left the slice. The register port's access time guarantees that.
