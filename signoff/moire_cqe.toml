@@ -149,7 +149,7 @@ reason = "the tag and the clear flag change on the edge that raises request_leve
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.echo_tag", "u_cfg_bridge.echo_rdata", "u_cfg_bridge.echo_error"]
-reason = "the response is loaded through u_echo_gate on the core_clk edge that raises acknowledge_level, and is held until the core side finishes another access, which normally needs the request to fall and rise again. The register side reads it only while the output of u_acknowledge_sync is high, in the respond term that opens u_response_gate and in the tag compare of the handshake state. A core reset that cuts an acknowledge short lets the core side repeat the access under the same request and tag, and the repeat can load echo_rdata and echo_error while the register side takes them, so a read that meets a core reset can return a mix of the two results"
+reason = "the response is loaded through u_echo_gate on the core_clk edge that raises acknowledge_level, and is held until the core side finishes another access. The register side reads it only while the output of u_acknowledge_sync is high, in the respond term that opens u_response_gate and in the tag compare of the handshake state. The core side starts an access only on a request that the register side raised after it saw the acknowledge low, so the next load comes while that output is low. A core reset leaves an acknowledged access standing until its request falls, and an access that it cuts short has raised no acknowledge, so its repeat after the reset also loads the registers while that output is low. An assertion in the bridge checks that they never load while it is high"
 
 # Code that no input reaches
 [[coverage.exclude]]
