@@ -113,7 +113,7 @@ bits        field
 159:142     reserved, zero
 ==========  ==========================================================
 
-A flushed completion has zero in the tag, DW0, SQ head, status, queue and vector fields.
+A flushed completion has zero in the tag, DW0, SQ head, status and vector fields, and its queue number is the number of its slice (local queue 0).
 
 Order. The completions of one stream of one slice leave in sequence order, counted over both lanes together: completion ``n + 1`` is never taken on either lane before completion ``n``. The completions of different streams, and of different slices, have no order between them.
 

@@ -277,7 +277,7 @@ package cqe_ref_model_pkg;
       if (rob_valid[slice][stream][head])
         return;
       result.beat_edge = -1;
-      result.word = lane_word('0, '0, '0, '0, 1, head, stream, 0, 0);
+      result.word = lane_word('0, '0, '0, '0, 1, head, stream, slice, 0);
       expected[slice][stream].push_back(result);
       rob_head[slice][stream] = (head + 1) % STREAMS;
       retire(slice, stream);
@@ -339,27 +339,19 @@ package cqe_ref_model_pkg;
       slice = -1;
       if (word[159:142] != '0)
         mismatch($sformatf("lane %0d: reserved bits set in %h", lane, word));
-      if (word[119]) begin
-        for (int s = 0; s < SLICES; s++)
-          if (slice < 0 && expected[s][stream].size() > 0 && expected[s][stream][0].word == word)
-            slice = s;
-      end else begin
-        slice = int'(word[130:128]);
-        if (!(expected[slice][stream].size() > 0 && expected[slice][stream][0].word == word))
-          slice = -1;
-      end
+      slice = int'(word[130:128]);
+      if (!(expected[slice][stream].size() > 0 && expected[slice][stream][0].word == word))
+        slice = -1;
       if (slice < 0) begin
         string where;
+        int    owner;
         where = "not predicted (lost order, repeated or corrupted)";
-        if (!word[119]) begin
-          int owner;
-          owner = int'(word[130:128]);
-          foreach (expected[owner][stream][i])
-            if (i > 0 && expected[owner][stream][i].word == word)
-              where = $sformatf("out of order, %0d earlier completions of its stream still due", i);
-          if (expected[owner][stream].size() > 0 && where.substr(0, 2) == "not")
-            where = $sformatf("%s; next due is %s", where, describe(expected[owner][stream][0].word));
-        end
+        owner = int'(word[130:128]);
+        foreach (expected[owner][stream][i])
+          if (i > 0 && expected[owner][stream][i].word == word)
+            where = $sformatf("out of order, %0d earlier completions of its stream still due", i);
+        if (expected[owner][stream].size() > 0 && where.substr(0, 2) == "not")
+          where = $sformatf("%s; next due is %s", where, describe(expected[owner][stream][0].word));
         mismatch($sformatf("lane %0d: completion %s %s", lane, describe(word), where));
         return -1;
       end

@@ -66,10 +66,11 @@ module cqe_gather
     logic [WORD_BITS-1:0]  word;
   } tracked_t;
 
-  // Insert the slice into the queue number, except for a flushed completion
+  // Insert the slice into the queue number. A flushed completion has local queue 0, so its
+  // queue number is its slice.
   function automatic tracked_t track(input logic [COMPLETION_BITS-1:0] completion, input logic [SLICE_BITS-1:0] slice);
     track.owner = slice;
-    track.word  = {completion[COMPLETION_BITS-1:128], completion[FLUSHED_BIT] ? SLICE_BITS'(0) : slice, completion[127:0]};
+    track.word  = {completion[COMPLETION_BITS-1:128], slice, completion[127:0]};
   endfunction
 
   function automatic logic [GATHER_INDEX_BITS-1:0] advance(input logic [GATHER_INDEX_BITS-1:0] index, input logic step);

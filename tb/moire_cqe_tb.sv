@@ -1541,6 +1541,15 @@ module moire_cqe_tb;
     cfg_sync();
     wait_quiet("flushes in every slice");
     cfg_read_check(slice_address(0, 'h500 + 4 * 11));
+
+    phase("flushed completions of one stream in two slices on stalled lanes");
+    set_readies(0, 0, 100, 100);
+    queue_write_check(slice_address(5, 'h410), 14);
+    queue_write_check(slice_address(0, 'h410), 14);
+    cfg_sync();
+    cycles(40);
+    set_readies(100, 100, 100, 100);
+    wait_quiet("flushed completions of slices 5 and 0");
     check_counters();
     check_queue(queue);
     check_queue(queue_b);
