@@ -204,9 +204,9 @@ Two slices that both have work therefore settle on different lanes, and eight sl
 Notifications
 ~~~~~~~~~~~~~
 
-A completion counts towards its queue's vector once it is taken on a lane, so a notification never announces a completion that the processor has not yet received. A completion taken in cycle n is in the count from cycle n + 3. Up to two completions count in one cycle. Flushed completions do not count. A vector becomes due when its count reaches its threshold, when its count reaches 255, or when its timer expires. The timer starts when the count leaves 0 and expires when it has run for the vector's timeout in units of 64 ``core_clk`` cycles. A threshold of 0 turns off the count trigger, and a timeout of 0 turns off the timer. A disabled vector counts nothing.
+A completion counts towards its queue's vector once it is taken on a lane, so a notification never announces a completion that the processor has not yet received. A completion taken in cycle n is in the count from cycle n + 3. Up to two completions count in one cycle. Flushed completions do not count. A vector becomes due when its count reaches its threshold, when its count reaches 255, or when its timer expires. The timer starts when the count leaves 0, restarts when a notification of the vector enters the output stage, and expires when it has run for the vector's timeout in units of 64 ``core_clk`` cycles. A threshold of 0 turns off the count trigger, and a timeout of 0 turns off the timer. A disabled vector counts nothing.
 
-Due vectors are sent in round-robin order. The notification carries the count at the moment it enters the output stage, and every completion not yet in that count goes to the vector's next notification. The output stage holds two notifications, so a notification can enter it, and take its count, while the one before it still waits on the port.
+Due vectors are sent in round-robin order. The notification carries the count at the moment it enters the output stage, up to 255. The rest of the count, and every completion not yet in it, goes to the vector's next notification. A count holds 8,192 completions, one for each context of the engine, which is enough as long as a command identifier is reused only after its completion has been handled. The output stage holds two notifications, so a notification can enter it, and take its count, while the one before it still waits on the port.
 
 Resets
 ~~~~~~

@@ -79,7 +79,6 @@ package cqe_ref_model_pkg;
 
     // notifications
     longint      notify_takes[VECTORS][$];
-    bit          notify_lenient[VECTORS];
     int          notifications_taken;
 
     // statistics
@@ -105,7 +104,6 @@ package cqe_ref_model_pkg;
       for (int v = 0; v < VECTORS; v++) begin
         notify_config[v] = '0;
         notify_takes[v].delete();
-        notify_lenient[v] = 0;
       end
       for (int s = 0; s < SLICES; s++) begin
         error_slot[s] = 0;
@@ -494,7 +492,7 @@ package cqe_ref_model_pkg;
       if (count > taken_before)
         mismatch($sformatf("notification vector %0d count %0d announces completions not yet taken (%0d taken)",
                            vector, count, taken_before));
-      if (!notify_lenient[vector] && count < taken_long_before && count < NOTIFY_COUNT_MAX)
+      if (count < taken_long_before && count < NOTIFY_COUNT_MAX)
         mismatch($sformatf("notification vector %0d count %0d, but %0d completions were taken before it", vector,
                            count, taken_long_before));
 
@@ -508,16 +506,9 @@ package cqe_ref_model_pkg;
                              load_edge - notify_takes[vector][0], timeout * TIMER_UNIT));
       end
 
+      // A notification of 255 leaves the rest of the count for the next one
       for (int i = 0; i < count && notify_takes[vector].size() > 0; i++)
         void'(notify_takes[vector].pop_front());
-      notify_lenient[vector] = 0;
-
-      // saturation loses the completions taken while the count stood at 255
-      if (count == NOTIFY_COUNT_MAX) begin
-        while (notify_takes[vector].size() > 0 && notify_takes[vector][0] <= load_edge - 3)
-          void'(notify_takes[vector].pop_front());
-        notify_lenient[vector] = 1;
-      end
     endfunction
 
     function int notify_pending(int vector);
@@ -533,7 +524,7 @@ package cqe_ref_model_pkg;
         threshold = int'(notify_config[v][7:0]);
         timeout = int'(notify_config[v][25:16]);
         pending = notify_takes[v].size();
-        if (!notify_config[v][31] || notify_lenient[v])
+        if (!notify_config[v][31])
           continue;
         if (timeout != 0 && pending != 0)
           mismatch($sformatf("vector %0d: %0d completions never notified, timeout %0d", v, pending, timeout));

@@ -26,6 +26,12 @@ module cqe_notify
   // Cycles since the count left zero, compared with the timeout in units of 64
   localparam int TIMER_BITS = 16;
 
+  // A count holds one completion for each context of the engine (8,192), which bounds the completions
+  // waiting on one vector while a command identifier is reused only after its completion is handled.
+  // A notification carries at most 255 of them.
+  localparam int COUNT_BITS = $clog2(SLICES * (1 << CID_BITS) + 1);
+  localparam int ANNOUNCE_MAX = 255;
+
   // The arbiter searches two copies of the vectors, the upper ones first
   localparam int SEARCH_BITS = 2 * VECTORS;
   localparam int SEARCH_STAGES = $clog2(SEARCH_BITS);
@@ -38,6 +44,7 @@ module cqe_notify
   logic [1:0][VECTOR_BITS-1:0] counted_vector_seen;
 
   logic [VECTORS-1:0][1:0]     increment;
+  logic [VECTORS-1:0][COUNT_BITS-1:0] totals;
   logic [VECTORS-1:0][7:0]     count;
   logic [VECTORS-1:0]          due;
   logic [VECTORS-1:0]          due_seen;
@@ -59,6 +66,8 @@ module cqe_notify
   logic                        offer_valid;
   logic [7:0]                  offer_count;
   logic [1:0]                  choice_increment;
+  logic [COUNT_BITS-1:0]       chosen_total;
+  logic [COUNT_BITS-1:0]       chosen_rest;
 
   logic [CREDIT_BITS-1:0]      credits;
   logic                        credit_return;
@@ -66,7 +75,7 @@ module cqe_notify
   logic                        handover;
   logic                        handover_seen;
   logic [VECTOR_BITS-1:0]      offer_vector_seen;
-  logic [1:0]                  offer_increment_seen;
+  logic [COUNT_BITS-1:0]       offer_rest_seen;
   logic                        loaded;
 
   logic                        output_clk;
@@ -90,8 +99,7 @@ module cqe_notify
   // Count and time each vector
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_vector
     logic                  vector_clk;
-    logic [7:0]            total;
-    logic [8:0]            sum;
+    logic [COUNT_BITS-1:0] total;
     logic [TIMER_BITS-1:0] timer;
     logic                  expired;
 
@@ -99,10 +107,9 @@ module cqe_notify
     assign reload[vector]    = loaded && (offer_vector_seen == VECTOR_BITS'(vector));
     assign chosen[vector]    = choice_valid && (choice_vector == VECTOR_BITS'(vector));
 
-    assign sum     = {1'b0, total} + 9'(increment[vector]);
     assign expired = (vector_timeout[vector] != '0) && (timer[TIMER_BITS-1:6] >= vector_timeout[vector]);
 
-    assign due[vector] = vector_enable[vector] && (total != '0) && (((vector_threshold[vector] != '0) && (total >= vector_threshold[vector])) || (total == 8'hFF) || expired);
+    assign due[vector] = vector_enable[vector] && (total != '0) && (((vector_threshold[vector] != '0) && (total >= COUNT_BITS'(vector_threshold[vector]))) || (total >= COUNT_BITS'(ANNOUNCE_MAX)) || expired);
 
     cqe_clock_gate u_vector_gate (
       .clk         (clk),
@@ -111,22 +118,31 @@ module cqe_notify
       .gated_clk   (vector_clk)
     );
 
-    // Restart a loaded vector from the completions taken since its load. The load is
-    // known a cycle late, so those of the load cycle come from the register below.
+    // Restart a loaded vector from what its notification left and the completions taken since
+    // its load. The load is known a cycle late, so those of the load cycle come with the rest.
     always_ff @(posedge vector_clk) begin
       if (!rst_n || !vector_enable[vector]) begin
         total <= '0;
         timer <= '0;
       end else if (reload[vector]) begin
-        total <= 8'(offer_increment_seen) + 8'(increment[vector]);
+        total <= offer_rest_seen + COUNT_BITS'(increment[vector]);
         timer <= '0;
       end else begin
-        total <= sum[8] ? 8'hFF : sum[7:0];
+        total <= total + COUNT_BITS'(increment[vector]);
         timer <= (total == '0) ? '0 : timer + TIMER_BITS'(!expired);
       end
     end
 
-    assign count[vector] = total;
+    // Announce at most 255, ahead of the select to keep the path to the output stage short
+    assign totals[vector] = total;
+    assign count[vector] = total[7:0] | {8{|total[COUNT_BITS-1:8]}};
+
+    // Check the count against its bound
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (total <= COUNT_BITS'(SLICES * (1 << CID_BITS)));
+      end
+    end
   end
 
   // Hold the due flags for the arbiter, less the vector just loaded
@@ -167,6 +183,10 @@ module cqe_notify
   assign offer_count      = count[choice_vector];
   assign choice_increment = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == choice_vector)) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == choice_vector));
 
+  // Keep the part of the offered count above 255 for the vector's next notification
+  assign chosen_total = totals[choice_vector];
+  assign chosen_rest  = (chosen_total > COUNT_BITS'(ANNOUNCE_MAX)) ? chosen_total - COUNT_BITS'(ANNOUNCE_MAX) : '0;
+
   // Hand the offer over while a place is free, taking a returned credit at once
   assign credit_open = (credits != '0) || credit_return;
   assign handover    = offer_valid && credit_open;
@@ -203,8 +223,8 @@ module cqe_notify
       credit_return <= taken;
       handover_seen <= handover;
     end
-    offer_vector_seen    <= choice_vector;
-    offer_increment_seen <= choice_increment;
+    offer_vector_seen <= choice_vector;
+    offer_rest_seen   <= chosen_rest + COUNT_BITS'(choice_increment);
   end
 
   assign loaded = handover_seen;

@@ -1983,7 +1983,16 @@ module moire_cqe_tb;
     return found;
   endfunction
 
-  // Notifications by count and timer, after their completions, and saturation
+  function automatic string notification_counts(int vector);
+    string text;
+    text = "";
+    foreach (notifications[i])
+      if (notifications[i].vector == vector)
+        text = {text, $sformatf(" %0d", notifications[i].count)};
+    return text;
+  endfunction
+
+  // Notifications by count and timer, after their completions, and counts above 255
   task automatic test_notify();
     int     queue_count;
     int     queue_timer;
@@ -1991,8 +2000,12 @@ module moire_cqe_tb;
     int     queue_disabled;
     int     queue_saturate[4];
     int     queue_round[4];
+    int     queue_over[4];
+    int     queue_one;
+    int     queue_other;
     int     found;
     int     total;
+    int     waited;
     longint first_take;
     watchdog_edges = 80000;
     start_engine();
@@ -2076,7 +2089,7 @@ module moire_cqe_tb;
       fail("vector 0 announced flushed completions");
     set_vector(0, 0, 0, 1'b0);
 
-    phase("saturation at 255 with ntf_ready low, 600 completions");
+    phase("notifications of at most 255 with ntf_ready low, 600 completions");
     set_readies(100, 100, 100, 0);
     for (int n = 0; n < 75; n++)
       for (int i = 0; i < 4; i++)
@@ -2152,6 +2165,59 @@ module moire_cqe_tb;
       if (total != 160)
         fail($sformatf("vector %0d announced %0d of 160 completions", 6 + i, total));
     end
+
+    phase("a count past 255 with ntf_ready low, 300 completions at threshold 4");
+    for (int i = 0; i < 4; i++) begin
+      queue_over[i] = global_queue(i, 3);
+      setup_queue(queue_over[i], 63, 16, 14);
+    end
+    set_vector(14, 4, 0, 1'b1);
+    set_readies(100, 100, 100, 0);
+    for (int n = 0; n < 25; n++)
+      for (int i = 0; i < 4; i++)
+        post_entries(queue_over[i], 3);
+    while (model.outstanding() > 0 || beat_queue.size() > 0)
+      @(negedge core_clk);
+    cycles(40);
+    set_readies(100, 100, 100, 100);
+    cycles(100);
+    found = notifications_for(14, total);
+    phase($sformatf("vector 14: notifications of%s", notification_counts(14)));
+    if (total != 300)
+      fail($sformatf("vector 14 announced %0d of 300 completions taken while ntf_ready was low", total));
+
+    phase("two completions in one cycle take a count from 254 to 256, timeout 20");
+    queue_one = global_queue(4, 2);
+    queue_other = global_queue(5, 2);
+    setup_queue(queue_one, 255, 16, 30);
+    setup_queue(queue_other, 255, 16, 30);
+    set_vector(30, 0, 20, 1'b1);
+    post_entries(queue_one, 254);
+    while (model.outstanding() > 0 || beat_queue.size() > 0)
+      @(negedge core_clk);
+    cycles(10);
+    set_readies(0, 0, 100, 100);
+
+    // Post the second entry once the first is on a lane, so that its slice goes to the other lane
+    post_entries(queue_one, 1);
+    waited = 0;
+    while (!(cpl0_valid || cpl1_valid) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    post_entries(queue_other, 1);
+    while (!(cpl0_valid && cpl1_valid) && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 400 || model.notify_pending(30) != 254 || notifications_for(30, total) != 0)
+      fail($sformatf("bench: lanes %b%b and %0d completions pending on vector 30 before the last two", cpl0_valid,
+                     cpl1_valid, model.notify_pending(30)));
+    set_readies(100, 100, 100, 100);
+    finish_notifications(20);
+    phase($sformatf("vector 30: notifications of%s", notification_counts(30)));
+    if (notification_counts(30) != " 255 1")
+      fail($sformatf("vector 30 announced%s of 256 completions, expected 255 and then 1", notification_counts(30)));
     finish_doorbells();
     check_counters();
   endtask
