@@ -183,7 +183,7 @@ A context write that meets a lookup on the same bank in the same cycle waits for
 Flushing a stream
 ~~~~~~~~~~~~~~~~~
 
-A completion that will never come (an aborted command, a failed SSD) blocks its stream. You unblock it by writing the stream number to ``STREAM_FLUSH`` of its slice. If the head position of that stream holds no result when the slice acts on the request, the slice retires a flushed completion for it and advances the head. If it holds a result, the write has no effect, and the result retires normally. One write skips one position. You must make sure that the completion for a flushed position never arrives, because it would be taken for the command that next uses that position.
+A completion that will never come (an aborted command, a failed SSD) blocks its stream. You unblock it by writing the stream number to ``STREAM_FLUSH`` of its slice. The write acts on the first position of that stream after the flushed completions that have not yet retired, which is the head position when there are none. If that position holds no result when the slice acts on the request, the slice places a flushed completion there, which retires in order like a result. If it holds a result, the write has no effect, and the result retires normally. One write skips one position, also while the slice cannot retire. You must make sure that the completion for a flushed position never arrives, because it would be taken for the command that next uses that position.
 
 Reconfiguring a queue
 ~~~~~~~~~~~~~~~~~~~~~

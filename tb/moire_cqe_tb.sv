@@ -1432,7 +1432,10 @@ module moire_cqe_tb;
   task automatic test_reorder();
     int          queue;
     int          queue_b;
+    int          queue_c;
     int          head;
+    int          held;
+    int          cids[$];
     logic [15:0] present;
     watchdog_edges = 60000;
     start_engine();
@@ -1542,6 +1545,36 @@ module moire_cqe_tb;
     wait_quiet("flushes in every slice");
     cfg_read_check(slice_address(0, 'h500 + 4 * 11));
 
+    phase("two flushes of an idle stream while the slice holds no completion credit");
+    queue_c = global_queue(7, 0);
+    setup_queue(queue_c, 255, 16, 0);
+    for (int n = 0; n < 24; n++) begin
+      int stream;
+      stream = 1 + n % 15;
+      write_context(7, 700 + n, stream, (model.rob_head[7][stream] + n / 15) % STREAMS);
+      cids.push_back(700 + n);
+    end
+    write_context(7, 724, 0, 2);
+    wait_contexts_written();
+    set_readies(0, 0, 100, 100);
+    post_cids(queue_c, cids);
+    cycles(80);
+    held = 0;
+    for (int stream = 1; stream < STREAMS; stream++) begin
+      read_stream(7, stream, head, present);
+      held += $countones(present);
+    end
+    phase($sformatf("slice 7 holds %0d results with the lanes stalled", held));
+    if (held == 0)
+      fail("bench: slice 7 retired every result with the lanes stalled, so it still holds completion credits");
+    cfg_write_check(slice_address(7, 'h410), 0);
+    cfg_write_check(slice_address(7, 'h410), 0);
+    post_cids(queue_c, '{724});
+    cycles(40);
+    set_readies(100, 100, 100, 100);
+    wait_quiet("stream 0 of slice 7 after two flushes");
+    cfg_read_check(slice_address(7, 'h500));
+
     phase("flushed completions of one stream in two slices on stalled lanes");
     set_readies(0, 0, 100, 100);
     queue_write_check(slice_address(5, 'h410), 14);
@@ -1553,6 +1586,7 @@ module moire_cqe_tb;
     check_counters();
     check_queue(queue);
     check_queue(queue_b);
+    check_queue(queue_c);
   endtask
 
   // Context writes meeting lookups on one bank, and the 16-cycle visibility rule
