@@ -302,7 +302,7 @@ register                                               end    loads
 ``choice_valid``, ``choice_vector``, ``last_vector``   west   with a credit, or while the choice is not due
 ``credits``                                            west   every cycle, 2 after reset
 ``credit_return``                                      west   from ``taken``
-``handover_seen``, ``offer_vector_seen``               west   every cycle
+``handover_vectors``, ``offer_full_seen``              west   every cycle
 ``ntf_valid``, ``ntf_vector``, ``ntf_count``           east   while ``ntf_ready`` is high or ``ntf_valid`` is low
 ``queued_vector``, ``queued_count``                    east   while ``ntf_ready`` is high or the place is empty
 ``queued_valid``                                       east   every cycle

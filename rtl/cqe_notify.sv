@@ -44,7 +44,6 @@ module cqe_notify
   logic [1:0][VECTOR_BITS-1:0] counted_vector_seen;
 
   logic [VECTORS-1:0][1:0]     increment;
-  logic [VECTORS-1:0][COUNT_BITS-1:0] totals;
   logic [VECTORS-1:0][7:0]     count;
   logic [VECTORS-1:0]          due;
   logic [VECTORS-1:0]          due_seen;
@@ -66,17 +65,14 @@ module cqe_notify
   logic                        offer_valid;
   logic [7:0]                  offer_count;
   logic [1:0]                  choice_increment;
-  logic [COUNT_BITS-1:0]       chosen_total;
-  logic [COUNT_BITS-1:0]       chosen_rest;
 
   logic [CREDIT_BITS-1:0]      credits;
   logic                        credit_return;
   logic                        credit_open;
   logic                        handover;
-  logic                        handover_seen;
-  logic [VECTOR_BITS-1:0]      offer_vector_seen;
-  logic [COUNT_BITS-1:0]       offer_rest_seen;
-  logic                        loaded;
+  logic [VECTORS-1:0]          handover_vectors;
+  logic [1:0]                  offer_increment_seen;
+  logic                        offer_full_seen;
 
   logic                        output_clk;
   logic                        queue_clk;
@@ -100,11 +96,13 @@ module cqe_notify
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_vector
     logic                  vector_clk;
     logic [COUNT_BITS-1:0] total;
+    logic [COUNT_BITS-1:0] start;
+    logic                  take_full;
+    logic [1:0]            step;
     logic [TIMER_BITS-1:0] timer;
     logic                  expired;
 
     assign increment[vector] = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == VECTOR_BITS'(vector))) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == VECTOR_BITS'(vector)));
-    assign reload[vector]    = loaded && (offer_vector_seen == VECTOR_BITS'(vector));
     assign chosen[vector]    = choice_valid && (choice_vector == VECTOR_BITS'(vector));
 
     assign expired = (vector_timeout[vector] != '0) && (timer[TIMER_BITS-1:6] >= vector_timeout[vector]);
@@ -118,23 +116,34 @@ module cqe_notify
       .gated_clk   (vector_clk)
     );
 
-    // Restart a loaded vector from what its notification left and the completions taken since
-    // its load. The load is known a cycle late, so those of the load cycle come with the rest.
+    // Restart a loaded vector from the completions taken since its load, or take 255 off a count
+    // that stood at 255 or more. The load is known a cycle late, so those of the load cycle come
+    // from the register below. The 255 are taken as 256 off the upper bits and one added back
+    // with the increment, so that one adder serves every case.
+    assign take_full = reload[vector] && offer_full_seen;
+    assign step      = increment[vector] + 2'(take_full);
+
+    always_comb begin
+      if (take_full) begin
+        start = {total[COUNT_BITS-1:8] - 1'b1, total[7:0]};
+      end else if (reload[vector]) begin
+        start = COUNT_BITS'(offer_increment_seen);
+      end else begin
+        start = total;
+      end
+    end
+
     always_ff @(posedge vector_clk) begin
       if (!rst_n || !vector_enable[vector]) begin
         total <= '0;
         timer <= '0;
-      end else if (reload[vector]) begin
-        total <= offer_rest_seen + COUNT_BITS'(increment[vector]);
-        timer <= '0;
       end else begin
-        total <= total + COUNT_BITS'(increment[vector]);
-        timer <= (total == '0) ? '0 : timer + TIMER_BITS'(!expired);
+        total <= start + COUNT_BITS'(step);
+        timer <= (reload[vector] || total == '0) ? '0 : timer + TIMER_BITS'(!expired);
       end
     end
 
     // Announce at most 255, ahead of the select to keep the path to the output stage short
-    assign totals[vector] = total;
     assign count[vector] = total[7:0] | {8{|total[COUNT_BITS-1:8]}};
 
     // Check the count against its bound
@@ -183,10 +192,6 @@ module cqe_notify
   assign offer_count      = count[choice_vector];
   assign choice_increment = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == choice_vector)) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == choice_vector));
 
-  // Keep the part of the offered count above 255 for the vector's next notification
-  assign chosen_total = totals[choice_vector];
-  assign chosen_rest  = (chosen_total > COUNT_BITS'(ANNOUNCE_MAX)) ? chosen_total - COUNT_BITS'(ANNOUNCE_MAX) : '0;
-
   // Hand the offer over while a place is free, taking a returned credit at once
   assign credit_open = (credits != '0) || credit_return;
   assign handover    = offer_valid && credit_open;
@@ -212,22 +217,23 @@ module cqe_notify
     choice_vector <= winner;
   end
 
-  // Count credits and record each handover for the count restart
+  // Count credits and record the vector of each handover for its count restart, one-hot so that
+  // the restart comes straight from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits       <= CREDIT_BITS'(STAGE_CREDITS);
-      credit_return <= 1'b0;
-      handover_seen <= 1'b0;
+      credits          <= CREDIT_BITS'(STAGE_CREDITS);
+      credit_return    <= 1'b0;
+      handover_vectors <= '0;
     end else begin
-      credits       <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(handover);
-      credit_return <= taken;
-      handover_seen <= handover;
+      credits          <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(handover);
+      credit_return    <= taken;
+      handover_vectors <= chosen & {VECTORS{handover}};
     end
-    offer_vector_seen <= choice_vector;
-    offer_rest_seen   <= chosen_rest + COUNT_BITS'(choice_increment);
+    offer_increment_seen <= choice_increment;
+    offer_full_seen      <= offer_count == 8'(ANNOUNCE_MAX);
   end
 
-  assign loaded = handover_seen;
+  assign reload = handover_vectors;
 
   // Output stage at the east end. The ready pin reaches only the registers below, each
   // through one gate, and the credits keep a handover from meeting a full stage.
