@@ -150,7 +150,7 @@ module cqe_entry_queue
     end else begin : g_last
       assign take_next = 1'b0;
 
-      always_ff @(posedge slot_clk[slot]) begin
+      always_ff @(posedge slot_clk[DEPTH-1]) begin
         stored_queue <= input_queue;
         stored_pair <= input_pair;
         stored_mask <= push_mask;

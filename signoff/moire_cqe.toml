@@ -154,8 +154,8 @@ reason = "the response is loaded through u_echo_gate on the core_clk edge that r
 # Code that no input reaches
 [[coverage.exclude]]
 module = "cqe_entry_queue"
-text = ["always_ff @(posedge slot_clk[slot]) begin"]
-reason = "the sixth place of the entry queue is loaded only when a beat arrives with five beats queued and none leaving in that cycle. A beat credit comes back to the slice five cycles after its beat leaves, so that needs five cycles in a row with no beat leaving, but the next beat leaves at most five cycles after the one before (two entries, each held one cycle by a context write, and one cycle for a stream flush, whose register writes are more than five cycles apart). The text also names the block of the other places, which every run reaches"
+text = ["always_ff @(posedge slot_clk[DEPTH-1]) begin"]
+reason = "the sixth place of the entry queue (the g_last block) is loaded only when a beat arrives with five beats queued and none leaving in that cycle. A beat credit comes back to the slice five cycles after its beat leaves, so that needs five cycles in a row with no beat leaving, but the next beat leaves at most five cycles after the one before (two entries, each held one cycle by a context write, and one cycle for a stream flush, whose register writes are more than five cycles apart). The block names its clock by the index DEPTH-1, so that the text matches this block alone and not the blocks of the five places before it"
 
 [[coverage.exclude]]
 module = "cqe_cfg_bridge"
