@@ -287,7 +287,7 @@ A top register read takes two cycles on the core side. The addressed notificatio
 Notification choice
 ~~~~~~~~~~~~~~~~~~~
 
-``cqe_notify`` chooses the next due vector a cycle ahead. A round robin of logarithmic depth (a prefix OR over two copies of the due flags) loads the chosen vector into a choice register. The choice is handed to the output stage while the unit holds a credit, and the count of its vector is selected on the way. From the edge of the handover, the vector's count keeps only what the notification leaves above 255, as the interface document states. The counts have 14 bits, and each is capped at 255 ahead of the select, so the select and the path to the output stage stay 8 bits wide. The choice register loads again after every handover and whenever its vector is no longer due, and it leaves out the vector just handed over, so a vector is never offered twice. A notification leaves one cycle later after its vector becomes due, because the choice and the count select do not share a cycle.
+``cqe_notify`` chooses the next due vector a cycle ahead. A round robin of logarithmic depth (a prefix OR over two copies of the due flags) loads the chosen vector into a choice register. The choice is handed to the output stage while the unit holds a credit, and the count of its vector is selected on the way. From the edge of the handover, the vector's count keeps what the notification leaves above 255 and counts on from there, as the interface document states. The counts have 14 bits, and each is capped at 255 ahead of the select, so the select and the path to the output stage stay 8 bits wide. The choice register loads again after every handover and whenever its vector is no longer due, and it leaves out the vector just handed over, so a vector is never offered twice. A notification leaves one cycle later after its vector becomes due, because the choice and the count select do not share a cycle.
 
 The counters, the due flags, the choice register and the credit count are placed between slice columns 0 and 1, beside the bridge that writes the vector settings. The output stage is placed at the east end beside the ``ntf_`` pins, 450 to 700 um away, too far for ``ntf_ready`` to reach the choice within the cycle. The stage therefore holds two notifications, the output register and one queued place, and the unit holds 2 credits. ``ntf_ready`` drives only the clock gate enables of the output register and the queued place and the ``taken`` register. Every other signal between the two ends goes from a register to a register, except the handover itself, which loads the output stage straight from the choice and the counters.
 

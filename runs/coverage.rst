@@ -28,7 +28,7 @@ Both exclusions are in the ``[[coverage.exclude]]`` entries of the level's confi
 module           text                              reason
 ===============  ================================  ==============================================================================
 cqe_entry_queue  ``always_ff @(posedge slot_clk``  The sixth place is loaded only when a beat arrives with five beats queued and
-                 ``[slot]) begin``                 none leaving in that cycle. A beat credit is back in the slice input register
+                 ``[DEPTH-1]) begin``              none leaving in that cycle. A beat credit is back in the slice input register
                                                    five cycles after its beat leaves, so this needs five cycles in a row with no
                                                    beat leaving. After a beat leaves, the next leaves within five cycles: two
                                                    entries, each followed by at most one cycle of context write hold, and at
@@ -37,7 +37,7 @@ cqe_cfg_bridge   ``default: begin``                Both handshake state register
                                                    and from every arm of their case, so the default arms are never taken.
 ===============  ================================  ==============================================================================
 
-The entry queue text also matches the ``always_ff`` line of the five shifting places, which every run covers, so one covered line leaves the count with it. The bound on the entry queue was also tried in a scratch copy of the ``context`` run that kept bank 1 busy with lookups, wrote 256 and then 1,024 contexts to it back to back and flushed an unused stream all the while. The slice then held five beats in the queue and one in the input register many times, but a beat always left in the same cycle, and the sixth place was never loaded.
+The sixth place's block names its clock by the index ``DEPTH-1``, so that the text matches that block alone. The sign-off tool matches an exclusion on the source text of a point, not on its file and line: the text ``rtl/cqe_entry_queue.sv:153`` matched no point (``this exclusion matches 0 points``). Before commit a3a4ecf the block named its clock ``slot_clk[slot]``, like the block of the five shifting places, and the exclusion left that block and its branch between the input beat and the next place out of the count as well. The bound on the entry queue was also tried in a scratch copy of the ``context`` run that kept bank 1 busy with lookups, wrote 256 and then 1,024 contexts to it back to back and flushed an unused stream all the while. The slice then held five beats in the queue and one in the input register many times, but a beat always left in the same cycle, and the sixth place was never loaded.
 
 Results
 -------
@@ -59,3 +59,19 @@ Not reached
 The three error counters saturate at 65,535. Reaching that takes 65,535 refused entries in one slice, and the slice checks one entry per cycle, so each counter needs more than 65,000 cycles, about 15 s of simulation under coverage. That is beyond the short runs that the mutant and netlist checks repeat, so these three branches stay uncovered. They are reachable, so they are not excluded.
 
 The sixth place of the entry queue shows that the beat credit loop never fills the queue that ``BEAT_CREDITS`` sizes. The slice holds at most six beats, one in the input register and five in the queue, so one place of the queue serves nothing. This is the same kind of finding as the context write buffer entry that four credits never reach (see the mutant record). The RTL was not changed.
+
+Sixth place excluded alone
+--------------------------
+
+With the exclusion matching only the sixth place, both levels meet the bars with every other place counted. The figures are from ``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants`` and the same for ``signoff/moire_cqe.toml``, on commit a3a4ecf. The row without any exclusion of the entry queue is a coverage run (``--only design,coverage``) of the slice RTL of commit a1ed37a, which differs only in that block's clock index, with the entry queue's exclusion taken out of a scratch copy of the configuration.
+
+========  ==================================  ======================
+level     lines                               branches
+========  ==================================  ======================
+slice     98.7% (389 of 394), no exclusion    97.7% (130 of 133)
+slice     100% (389 of 389)                   97.7% (130 of 133)
+top       100% (943 of 943)                   99.1% (333 of 336)
+========  ==================================  ======================
+
+The exclusion matches one point at each level, and the bridge's matches two at the top. The points not reached are the saturation branches of the three slice error counters (see Not reached).
+
