@@ -111,7 +111,7 @@ bits        field
 159:142     reserved, zero
 ==========  ==========================================================
 
-A flushed completion has zero in the tag, DW0, SQ head, status, queue and vector fields.
+A flushed completion has zero in the tag, DW0, SQ head, status and vector fields, and its queue number is the number of its slice (local queue 0).
 
 Order. The completions of one stream of one slice leave in sequence order, counted over both lanes together: completion ``n + 1`` is never taken on either lane before completion ``n``. The completions of different streams, and of different slices, have no order between them.
 
@@ -181,7 +181,7 @@ A context write that meets a lookup on the same bank in the same cycle waits for
 Flushing a stream
 ~~~~~~~~~~~~~~~~~
 
-A completion that will never come (an aborted command, a failed SSD) blocks its stream. You unblock it by writing the stream number to ``STREAM_FLUSH`` of its slice. If the head position of that stream holds no result when the slice acts on the request, the slice retires a flushed completion for it and advances the head. If it holds a result, the write has no effect, and the result retires normally. One write skips one position. You must make sure that the completion for a flushed position never arrives, because it would be taken for the command that next uses that position.
+A completion that will never come (an aborted command, a failed SSD) blocks its stream. You unblock it by writing the stream number to ``STREAM_FLUSH`` of its slice. The write acts on the first position of that stream after the flushed completions that have not yet retired, which is the head position when there are none. If that position holds no result when the slice acts on the request, the slice places a flushed completion there, which retires in order like a result. If it holds a result, the write has no effect, and the result retires normally. One write skips one position, also while the slice cannot retire. You must make sure that the completion for a flushed position never arrives, because it would be taken for the command that next uses that position.
 
 Reconfiguring a queue
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,9 +202,9 @@ Two slices that both have work therefore settle on different lanes, and eight sl
 Notifications
 ~~~~~~~~~~~~~
 
-A completion counts towards its queue's vector once it is taken on a lane, so a notification never announces a completion that the processor has not yet received. A completion taken in cycle n is in the count from cycle n + 3. Up to two completions count in one cycle. Flushed completions do not count. A vector becomes due when its count reaches its threshold, when its count reaches 255, or when its timer expires. The timer starts when the count leaves 0 and expires when it has run for the vector's timeout in units of 64 ``core_clk`` cycles. A threshold of 0 turns off the count trigger, and a timeout of 0 turns off the timer. A disabled vector counts nothing.
+A completion counts towards its queue's vector once it is taken on a lane, so a notification never announces a completion that the processor has not yet received. A completion taken in cycle n is in the count from cycle n + 3. Up to two completions count in one cycle. Flushed completions do not count. A vector becomes due when its count reaches its threshold, when its count reaches 255, or when its timer expires. The timer starts when the count leaves 0, restarts when a notification of the vector enters the output stage, and expires when it has run for the vector's timeout in units of 64 ``core_clk`` cycles. A threshold of 0 turns off the count trigger, and a timeout of 0 turns off the timer. A disabled vector counts nothing.
 
-Due vectors are sent in round-robin order. The notification carries the count at the moment it enters the output stage, and every completion not yet in that count goes to the vector's next notification. The output stage holds two notifications, so a notification can enter it, and take its count, while the one before it still waits on the port.
+Due vectors are sent in round-robin order. The notification carries the count at the moment it enters the output stage, up to 255. The rest of the count, and every completion not yet in it, goes to the vector's next notification. A count holds 8,192 completions, one for each context of the engine, which is enough as long as a command identifier is reused only after its completion has been handled. The output stage holds two notifications, so a notification can enter it, and take its count, while the one before it still waits on the port.
 
 A vector is due while its count is at or above its threshold, so a threshold lowered to or below a waiting count makes it due at once. Disabling a vector clears its count and timer, and the completions in that count are not announced. The timer runs while the count is not 0, whatever the timeout, so a timeout written while a count waits expires at the latest one new timeout after the write.
 

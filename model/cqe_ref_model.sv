@@ -79,7 +79,6 @@ package cqe_ref_model_pkg;
 
     // notifications
     longint      notify_takes[VECTORS][$];
-    bit          notify_lenient[VECTORS];
     int          notifications_taken;
 
     // statistics
@@ -105,7 +104,6 @@ package cqe_ref_model_pkg;
       for (int v = 0; v < VECTORS; v++) begin
         notify_config[v] = '0;
         notify_takes[v].delete();
-        notify_lenient[v] = 0;
       end
       for (int s = 0; s < SLICES; s++) begin
         error_slot[s] = 0;
@@ -277,7 +275,7 @@ package cqe_ref_model_pkg;
       if (rob_valid[slice][stream][head])
         return;
       result.beat_edge = -1;
-      result.word = lane_word('0, '0, '0, '0, 1, head, stream, 0, 0);
+      result.word = lane_word('0, '0, '0, '0, 1, head, stream, slice, 0);
       expected[slice][stream].push_back(result);
       rob_head[slice][stream] = (head + 1) % STREAMS;
       retire(slice, stream);
@@ -339,27 +337,19 @@ package cqe_ref_model_pkg;
       slice = -1;
       if (word[159:142] != '0)
         mismatch($sformatf("lane %0d: reserved bits set in %h", lane, word));
-      if (word[119]) begin
-        for (int s = 0; s < SLICES; s++)
-          if (slice < 0 && expected[s][stream].size() > 0 && expected[s][stream][0].word == word)
-            slice = s;
-      end else begin
-        slice = int'(word[130:128]);
-        if (!(expected[slice][stream].size() > 0 && expected[slice][stream][0].word == word))
-          slice = -1;
-      end
+      slice = int'(word[130:128]);
+      if (!(expected[slice][stream].size() > 0 && expected[slice][stream][0].word == word))
+        slice = -1;
       if (slice < 0) begin
         string where;
+        int    owner;
         where = "not predicted (lost order, repeated or corrupted)";
-        if (!word[119]) begin
-          int owner;
-          owner = int'(word[130:128]);
-          foreach (expected[owner][stream][i])
-            if (i > 0 && expected[owner][stream][i].word == word)
-              where = $sformatf("out of order, %0d earlier completions of its stream still due", i);
-          if (expected[owner][stream].size() > 0 && where.substr(0, 2) == "not")
-            where = $sformatf("%s; next due is %s", where, describe(expected[owner][stream][0].word));
-        end
+        owner = int'(word[130:128]);
+        foreach (expected[owner][stream][i])
+          if (i > 0 && expected[owner][stream][i].word == word)
+            where = $sformatf("out of order, %0d earlier completions of its stream still due", i);
+        if (expected[owner][stream].size() > 0 && where.substr(0, 2) == "not")
+          where = $sformatf("%s; next due is %s", where, describe(expected[owner][stream][0].word));
         mismatch($sformatf("lane %0d: completion %s %s", lane, describe(word), where));
         return -1;
       end
@@ -502,7 +492,7 @@ package cqe_ref_model_pkg;
       if (count > taken_before)
         mismatch($sformatf("notification vector %0d count %0d announces completions not yet taken (%0d taken)",
                            vector, count, taken_before));
-      if (!notify_lenient[vector] && count < taken_long_before && count < NOTIFY_COUNT_MAX)
+      if (count < taken_long_before && count < NOTIFY_COUNT_MAX)
         mismatch($sformatf("notification vector %0d count %0d, but %0d completions were taken before it", vector,
                            count, taken_long_before));
 
@@ -516,16 +506,9 @@ package cqe_ref_model_pkg;
                              load_edge - notify_takes[vector][0], timeout * TIMER_UNIT));
       end
 
+      // A notification of 255 leaves the rest of the count for the next one
       for (int i = 0; i < count && notify_takes[vector].size() > 0; i++)
         void'(notify_takes[vector].pop_front());
-      notify_lenient[vector] = 0;
-
-      // saturation loses the completions taken while the count stood at 255
-      if (count == NOTIFY_COUNT_MAX) begin
-        while (notify_takes[vector].size() > 0 && notify_takes[vector][0] <= load_edge - 3)
-          void'(notify_takes[vector].pop_front());
-        notify_lenient[vector] = 1;
-      end
     endfunction
 
     function int notify_pending(int vector);
@@ -541,7 +524,7 @@ package cqe_ref_model_pkg;
         threshold = int'(notify_config[v][7:0]);
         timeout = int'(notify_config[v][25:16]);
         pending = notify_takes[v].size();
-        if (!notify_config[v][31] || notify_lenient[v])
+        if (!notify_config[v][31])
           continue;
         if (timeout != 0 && pending != 0)
           mismatch($sformatf("vector %0d: %0d completions never notified, timeout %0d", v, pending, timeout));

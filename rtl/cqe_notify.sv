@@ -26,6 +26,12 @@ module cqe_notify
   // Cycles since the count left zero, compared with the timeout in units of 64
   localparam int TIMER_BITS = 16;
 
+  // A count holds one completion for each context of the engine (8,192), which bounds the completions
+  // waiting on one vector while a command identifier is reused only after its completion is handled.
+  // A notification carries at most 255 of them.
+  localparam int COUNT_BITS = $clog2(SLICES * (1 << CID_BITS) + 1);
+  localparam int ANNOUNCE_MAX = 255;
+
   // The arbiter searches two copies of the vectors, the upper ones first
   localparam int SEARCH_BITS = 2 * VECTORS;
   localparam int SEARCH_STAGES = $clog2(SEARCH_BITS);
@@ -64,10 +70,9 @@ module cqe_notify
   logic                        credit_return;
   logic                        credit_open;
   logic                        handover;
-  logic                        handover_seen;
-  logic [VECTOR_BITS-1:0]      offer_vector_seen;
+  logic [VECTORS-1:0]          handover_vectors;
   logic [1:0]                  offer_increment_seen;
-  logic                        loaded;
+  logic                        offer_full_seen;
 
   logic                        output_clk;
   logic                        queue_clk;
@@ -90,19 +95,19 @@ module cqe_notify
   // Count and time each vector
   for (genvar vector = 0; vector < VECTORS; vector++) begin : g_vector
     logic                  vector_clk;
-    logic [7:0]            total;
-    logic [8:0]            sum;
+    logic [COUNT_BITS-1:0] total;
+    logic [COUNT_BITS-1:0] start;
+    logic                  take_full;
+    logic [1:0]            step;
     logic [TIMER_BITS-1:0] timer;
     logic                  expired;
 
     assign increment[vector] = 2'(counted_valid_seen[0] && (counted_vector_seen[0] == VECTOR_BITS'(vector))) + 2'(counted_valid_seen[1] && (counted_vector_seen[1] == VECTOR_BITS'(vector)));
-    assign reload[vector]    = loaded && (offer_vector_seen == VECTOR_BITS'(vector));
     assign chosen[vector]    = choice_valid && (choice_vector == VECTOR_BITS'(vector));
 
-    assign sum     = {1'b0, total} + 9'(increment[vector]);
     assign expired = (vector_timeout[vector] != '0) && (timer[TIMER_BITS-1:6] >= vector_timeout[vector]);
 
-    assign due[vector] = vector_enable[vector] && (total != '0) && (((vector_threshold[vector] != '0) && (total >= vector_threshold[vector])) || (total == 8'hFF) || expired);
+    assign due[vector] = vector_enable[vector] && (total != '0) && (((vector_threshold[vector] != '0) && (total >= COUNT_BITS'(vector_threshold[vector]))) || (total >= COUNT_BITS'(ANNOUNCE_MAX)) || expired);
 
     cqe_clock_gate u_vector_gate (
       .clk         (clk),
@@ -111,22 +116,42 @@ module cqe_notify
       .gated_clk   (vector_clk)
     );
 
-    // Restart a loaded vector from the completions taken since its load. The load is
-    // known a cycle late, so those of the load cycle come from the register below.
+    // Restart a loaded vector from the completions taken since its load, or take 255 off a count
+    // that stood at 255 or more. The load is known a cycle late, so those of the load cycle come
+    // from the register below. The 255 are taken as 256 off the upper bits and one added back
+    // with the increment, so that one adder serves every case.
+    assign take_full = reload[vector] && offer_full_seen;
+    assign step      = increment[vector] + 2'(take_full);
+
+    always_comb begin
+      if (take_full) begin
+        start = {total[COUNT_BITS-1:8] - 1'b1, total[7:0]};
+      end else if (reload[vector]) begin
+        start = COUNT_BITS'(offer_increment_seen);
+      end else begin
+        start = total;
+      end
+    end
+
     always_ff @(posedge vector_clk) begin
       if (!rst_n || !vector_enable[vector]) begin
         total <= '0;
         timer <= '0;
-      end else if (reload[vector]) begin
-        total <= 8'(offer_increment_seen) + 8'(increment[vector]);
-        timer <= '0;
       end else begin
-        total <= sum[8] ? 8'hFF : sum[7:0];
-        timer <= (total == '0) ? '0 : timer + TIMER_BITS'(!expired);
+        total <= start + COUNT_BITS'(step);
+        timer <= (reload[vector] || total == '0) ? '0 : timer + TIMER_BITS'(!expired);
       end
     end
 
-    assign count[vector] = total;
+    // Announce at most 255, ahead of the select to keep the path to the output stage short
+    assign count[vector] = total[7:0] | {8{|total[COUNT_BITS-1:8]}};
+
+    // Check the count against its bound
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (total <= COUNT_BITS'(SLICES * (1 << CID_BITS)));
+      end
+    end
   end
 
   // Hold the due flags for the arbiter, less the vector just loaded
@@ -192,22 +217,23 @@ module cqe_notify
     choice_vector <= winner;
   end
 
-  // Count credits and record each handover for the count restart
+  // Count credits and record the vector of each handover for its count restart, one-hot so that
+  // the restart comes straight from a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits       <= CREDIT_BITS'(STAGE_CREDITS);
-      credit_return <= 1'b0;
-      handover_seen <= 1'b0;
+      credits          <= CREDIT_BITS'(STAGE_CREDITS);
+      credit_return    <= 1'b0;
+      handover_vectors <= '0;
     end else begin
-      credits       <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(handover);
-      credit_return <= taken;
-      handover_seen <= handover;
+      credits          <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(handover);
+      credit_return    <= taken;
+      handover_vectors <= chosen & {VECTORS{handover}};
     end
-    offer_vector_seen    <= choice_vector;
     offer_increment_seen <= choice_increment;
+    offer_full_seen      <= offer_count == 8'(ANNOUNCE_MAX);
   end
 
-  assign loaded = handover_seen;
+  assign reload = handover_vectors;
 
   // Output stage at the east end. The ready pin reaches only the registers below, each
   // through one gate, and the credits keep a handover from meeting a full stage.
