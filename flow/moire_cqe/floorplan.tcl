@@ -104,25 +104,15 @@ foreach band [list [list $edge_channel_y $spine_bottom] [list $spine_top [expr {
 }
 puts [format "floorplan: spine from %.3f to %.3f um, %.3f um high" $spine_bottom $spine_top $spine_height]
 
-# Open the lane window over the north-east slice and the east channel
-# The rev A lane wires drop through it from the north edge to the east end of the spine.
-set window_left [expr {$die_width - $lane_window_width}]
-set window_bottom $spine_top
-puts [format "routing: lane window on %s from x %.3f to %.3f, y %.3f to %.3f" \
-  $chip_bus_layer $window_left $die_width $window_bottom $die_height]
-
-# Block one band every pitch over the full height, or up to the window
+# Block one band every pitch over the full height
 set bus_layer [[ord::get_db_tech] findLayer $chip_bus_layer]
 set bands 0
 for {set left $chip_bus_offset} {$left < $die_width} {set left [expr {$left + $chip_bus_pitch}]} {
   set right [expr {min($left + $chip_bus_width, $die_width)}]
-  set top $die_height
-  if {($left + $right) / 2.0 > $window_left} {
-    set top $window_bottom
-  }
-  odb::dbObstruction_create $block $bus_layer [to_dbu $left] 0 [to_dbu $right] [to_dbu $top]
+  odb::dbObstruction_create $block $bus_layer [to_dbu $left] 0 [to_dbu $right] [to_dbu $die_height]
   incr bands
 }
-puts "routing: $bands chip bus bands, $chip_bus_width um every $chip_bus_pitch um"
+puts "routing: $bands chip bus bands on $chip_bus_layer, $chip_bus_width um every $chip_bus_pitch um"
+puts [format "routing: lane window from x %.3f to %.3f" [expr {$die_width - $lane_window_width}] $die_width]
 
 source flow/moire_cqe/regions.tcl

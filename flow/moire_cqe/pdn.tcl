@@ -59,10 +59,8 @@ foreach centre [lsort -real -unique $slice_centres] {
   add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $offset -number_of_straps 1
 }
 
-# Keep the M7 pairs inside the gaps between the chip bus bands
-foreach offset $m7_pair_offsets {
-  add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $chip_bus_pitch -offset $offset
-}
+# Put one M7 pair in each gap between the chip bus bands
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $chip_bus_pitch -offset $m7_pair_offset
 
 # Join the layers
 # The M6 to M7 cuts are spread to 78 nm, because the generator's own via arrays break the V6 spacing rule.

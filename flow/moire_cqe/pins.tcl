@@ -4,18 +4,13 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
 # List M7 tracks clear of the chip bus bands and the supply straps
-# Bands are skipped only outside the lane window, which has none.
-proc free_vertical_tracks {left right in_window} {
-  global block tech chip_bus_offset chip_bus_width chip_bus_pitch m7_pair_offsets m7_pair_width vertical_pin_layer vertical_pin_step
+proc free_vertical_tracks {left right} {
+  global block tech chip_bus_offset chip_bus_width chip_bus_pitch m7_pair_offset m7_pair_width vertical_pin_layer vertical_pin_step
   set clearance 0.1
   set keepouts {}
   for {set start 0.0} {$start < $right} {set start [expr {$start + $chip_bus_pitch}]} {
-    if {!$in_window} {
-      lappend keepouts [list [expr {$start + $chip_bus_offset}] [expr {$start + $chip_bus_offset + $chip_bus_width}]]
-    }
-    foreach offset $m7_pair_offsets {
-      lappend keepouts [list [expr {$start + $offset}] [expr {$start + $offset + $m7_pair_width}]]
-    }
+    lappend keepouts [list [expr {$start + $chip_bus_offset}] [expr {$start + $chip_bus_offset + $chip_bus_width}]]
+    lappend keepouts [list [expr {$start + $m7_pair_offset}] [expr {$start + $m7_pair_offset + $m7_pair_width}]]
   }
   set grid [$block findTrackGrid [$tech findLayer $vertical_pin_layer]]
   lassign [$grid getGridPatternX 0] origin count step
@@ -106,13 +101,15 @@ set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 
 # Snoop and context write on the south edge, centred under the ingress
 set names [ports_by_prefix {ctx_* snp_*}]
-set positions [nearest_positions [free_vertical_tracks 0 $die_width 0] [expr {$die_width / 2}] [llength $names]]
+set positions [nearest_positions [free_vertical_tracks 0 $die_width] [expr {$die_width / 2}] [llength $names]]
 place_edge $names $positions south
 
 # Rev A lanes on the north edge inside the lane window
 set window_left [expr {$die_width - $lane_window_width}]
 set names [ports_by_prefix {cpl0_* cpl1_*}]
-set positions [nearest_positions [free_vertical_tracks $window_left $die_width 1] [expr {($window_left + $die_width) / 2}] [llength $names]]
+set tracks [free_vertical_tracks $window_left $die_width]
+puts "pins: [llength $tracks] free M7 positions in the lane window for [llength $names] lane pins"
+set positions [nearest_positions $tracks [expr {($window_left + $die_width) / 2}] [llength $names]]
 place_edge $names $positions north
 
 # Doorbells and notifications on the east edge beside the spine

@@ -43,13 +43,14 @@ set die_height [expr {2 * $edge_channel_y + 2 * $slice_height + $spine_height}]
 # Inset the core by one row, so that the outer rails and their vias stay inside the die
 set core_margin 0.27
 
-# Chip buses across the block, 4 um of M7 every 12 um
-# The lane window over the north-east slice and the east channel is left open.
+# Chip buses across the block, 4 um of M7 every 12 um over the full height
 set chip_bus_layer M7
 set chip_bus_width 4.0
 set chip_bus_pitch 12.0
 set chip_bus_offset 0.0
-set lane_window_width 60.0
+
+# Lane window, the east 96 um of the outline, where the rev A lane pins stand between the bands
+set lane_window_width 96.0
 
 # Supply grid
 # M3 straps tie the spine and channel rails to the M6 straps, and stay off M5, where the slice pins are.
@@ -66,14 +67,9 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.224
 set m7_cut_pitch 0.078
 
-# Put one M7 pair against each side of every gap between the chip bus bands
-# A single pair in each gap left about 2% of drop between the M8 feeds in the estimate at 33 mW
-# a slice, against the top's 1.5%, and two pairs halve it.
+# Put one M7 pair in the middle of every gap between the chip bus bands
 set m7_pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
-set m7_strap_inset 0.128
-set m7_pair_offsets [list \
-  [expr {$chip_bus_offset + $chip_bus_width + $m7_strap_inset}] \
-  [expr {$chip_bus_offset + $chip_bus_pitch - $m7_strap_inset - $m7_pair_width}]]
+set m7_pair_offset [expr {$chip_bus_offset + $chip_bus_width + ($chip_bus_pitch - $chip_bus_width - $m7_pair_width) / 2}]
 
 # Pins, two tracks apart on M7 and four on M4
 set vertical_pin_layer M7
