@@ -152,6 +152,26 @@ check-floorplan-bad: build/cqe_slice/3_gplace.odb
 	  grep -q "$$expected" build/ci/damaged.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
 	@echo "The floorplan check refused the damaged slice"
 
+# Chip bus bands, lane window, pins and scan chains of the top, on the routed top unless TOP_FINAL_ODB
+# names an earlier checkpoint, and the same check refusing a damaged copy
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top:
+	LEVEL=moire_cqe ODB=$(TOP_FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top-bad:
+	@mkdir -p build/checks/bad
+	ODB=$(TOP_FINAL_ODB) DAMAGED=build/checks/bad/floorplan-top.odb $(OPENROAD) scripts/damage_floorplan_top.tcl \
+	  > build/checks/bad/floorplan-top.damage.log 2>&1
+	@if LEVEL=moire_cqe ODB=build/checks/bad/floorplan-top.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/checks/bad/floorplan-top.log 2>&1; then echo "The floorplan check passed a damaged top"; exit 1; fi
+	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 only from y 0 to 117.990 um" \
+	  "pin cpl0_valid at x 709.984 um lies on the chip bus band at 708.000 to 712.000 um" \
+	  "lane pin cpl1_valid at x 630.484 um is outside the lane window" \
+	  "um lies on the chip bus band at 720.000 to 724.000 um" \
+	  "supply shape of VDD at x 301.000 to 302.000 um lies on the chip bus band at 300.000 to 304.000 um"; do \
+	  grep -qF "$$expected" build/checks/bad/floorplan-top.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
+	@echo "The floorplan check refused the damaged top: a band cut short, a lane pin on a band, one outside the window, a wire and a strap on bands"
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -34,6 +34,9 @@ array set target {
   moire_cqe,top_layer M7
   moire_cqe,pin_layer {M4 M7}
   moire_cqe,chains {32 33 34 35}
+  moire_cqe,chip_bus {M7 4.0 12.0}
+  moire_cqe,lane_window 96.0
+  moire_cqe,lane_pins {cpl0_* cpl1_*}
 }
 set utilization_tolerance 0.02
 set channel_limit 12.0
@@ -137,7 +140,10 @@ pass "$pins_checked pins checked for edge and layer"
 
 # Check the keep-out around each macro, its edge and its orientation
 # No placement row may reach into the halo that the flow's settings give, so no cell can stand there.
+# Beside a slice the halo runs along the rows only: a row that abuts the slice is cut over the slice
+# and its halo, and the next row out may run on.
 set halo [expr {round($macro_halo * $dbu) - 1}]
+set halo_y [expr {$level eq "moire_cqe" ? 1 : $halo}]
 foreach inst $macro_insts {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -145,7 +151,7 @@ foreach inst $macro_insts {
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] > [$box xMin] - $halo && [$row_box xMin] < [$box xMax] + $halo &&
-        [$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo} {
+        [$row_box yMax] > [$box yMin] - $halo_y && [$row_box yMin] < [$box yMax] + $halo_y} {
       incr intruders
     }
   }
@@ -251,8 +257,187 @@ if {$level eq "moire_cqe"} {
   pass "channels beside [llength $boxes] slices checked"
 }
 
+# Check the chip bus bands, band k from x = 12k to 12k + 4 um over the full height
+# The top may put no pin, strap, via or wire of its own on a band, and the rev A lane pins stand
+# between the bands in the lane window.
+if {$level eq "moire_cqe"} {
+  lassign $target($level,chip_bus) bus_layer_name band_width band_pitch
+  set bus_layer [[ord::get_db_tech] findLayer $bus_layer_name]
+  set bands {}
+  for {set left 0.0} {round($left * $dbu) < [$die xMax]} {set left [expr {$left + $band_pitch}]} {
+    lappend bands [list [expr {round($left * $dbu)}] [expr {min(round(($left + $band_width) * $dbu), [$die xMax])}]]
+  }
+
+  # Find the band under a shape on the bus layer
+  proc band_under {left right} {
+    foreach band $::bands {
+      if {$right > [lindex $band 0] && $left < [lindex $band 1]} {
+        return [format "%.3f to %.3f um" [um [lindex $band 0]] [um [lindex $band 1]]]
+      }
+    }
+    return ""
+  }
+
+  # Measure how far up each band is blocked from the south edge
+  set blockages {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $bus_layer && [$obstruction getInstance] eq "NULL"} {
+      lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set open_bands 0
+  foreach band $bands {
+    lassign $band left right
+    set spans {}
+    foreach blockage $blockages {
+      lassign $blockage x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    set reach [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span bottom top
+      if {$bottom > $reach} break
+      set reach [expr {max($reach, $top)}]
+    }
+    if {$reach < [$die yMax]} {
+      miss [format "chip bus band at x %.3f to %.3f um is blocked on %s only from y 0 to %.3f um" \
+        [um $left] [um $right] $bus_layer_name [um $reach]]
+      incr open_bands
+    }
+  }
+  if {$open_bands == 0} {
+    pass "[llength $bands] chip bus bands blocked on $bus_layer_name over the full height"
+  }
+
+  # Check every pin on the bus layer, and the lane pins against the window
+  set window_left [expr {[$die xMax] - round($target($level,lane_window) * $dbu)}]
+  set lane_pins 0
+  set lane_span {}
+  set pins_on_bands 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set lane 0
+    foreach pattern $target($level,lane_pins) {
+      if {[string match $pattern $name]} {
+        set lane 1
+      }
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {$lane} {
+          incr lane_pins
+          lappend lane_span [$box xMin] [$box xMax]
+          if {[$box xMin] < $window_left} {
+            miss [format "lane pin %s at x %.3f um is outside the lane window from x %.3f um" $name [um [$box xMin]] [um $window_left]]
+          }
+        }
+        if {[$box getTechLayer] ne $bus_layer} continue
+        set band [band_under [$box xMin] [$box xMax]]
+        if {$band ne ""} {
+          miss [format "pin %s at x %.3f um lies on the chip bus band at %s" $name [um [$box xMin]] $band]
+          incr pins_on_bands
+        }
+      }
+    }
+  }
+  if {$lane_pins == 0} {
+    miss "no lane pin matches $target($level,lane_pins)"
+  } else {
+    set lane_span [lsort -integer $lane_span]
+    pass [format "%d lane pin shapes from x %.3f to %.3f um, the lane window from x %.3f um" $lane_pins \
+      [um [lindex $lane_span 0]] [um [lindex $lane_span end]] [um $window_left]]
+  }
+  if {$pins_on_bands == 0} {
+    pass "no pin on a chip bus band"
+  }
+
+  # Give the shapes of a via on one layer as {xMin xMax} pairs
+  proc via_spans {via origin layer} {
+    lassign $origin x y
+    set spans {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend spans [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+      }
+    }
+    return $spans
+  }
+
+  # Check the supply straps and their vias on the bus layer
+  set shapes 0
+  set shapes_on_bands 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set spans [via_spans $via [$box getViaXY] $bus_layer]
+        } elseif {[$box getTechLayer] eq $bus_layer} {
+          set spans [list [list [$box xMin] [$box xMax]]]
+        } else {
+          continue
+        }
+        foreach span $spans {
+          incr shapes
+          set band [band_under {*}$span]
+          if {$band ne ""} {
+            miss [format "supply shape of %s at x %.3f to %.3f um lies on the chip bus band at %s" \
+              [$net getName] [um [lindex $span 0]] [um [lindex $span 1]] $band]
+            incr shapes_on_bands
+          }
+        }
+      }
+    }
+  }
+
+  # Check the signal wires, where the database is routed
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set spans [via_spans $via [$shape getViaXY] $bus_layer]
+        } elseif {[$shape getTechLayer] eq $bus_layer} {
+          set spans [list [list [$shape xMin] [$shape xMax]]]
+        } else {
+          continue
+        }
+        foreach span $spans {
+          incr shapes
+          set band [band_under {*}$span]
+          if {$band ne ""} {
+            miss [format "wire of %s at x %.3f to %.3f um lies on the chip bus band at %s" \
+              [$net getName] [um [lindex $span 0]] [um [lindex $span 1]] $band]
+            incr shapes_on_bands
+          }
+        }
+      }
+    }
+  }
+  if {$shapes_on_bands == 0} {
+    pass "$shapes wire and via shapes on $bus_layer_name, none on a chip bus band"
+  }
+}
+
 # Find the next scan flop or the output port behind a net, through repair buffers
-# Repair can split a flop's output net with buffers, so every buffer branch is searched.
+# Repair can split a flop's output net with buffers, so every buffer branch is searched. A top chain
+# can end on a flop 600 um from its port, behind 13 repeaters in the placed top.
 proc next_hop {net {depth 0}} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -265,7 +450,7 @@ proc next_hop {net {depth 0}} {
       return [list port $bterm]
     }
   }
-  if {$depth >= 6} {
+  if {$depth >= 32} {
     return {}
   }
   foreach iterm [$net getITerms] {

@@ -35,6 +35,8 @@ for check in slvt-share slice-utilization channel-widths scan-shift scan-false-p
   step "check_${check}_bad_input" make "check-$check-bad"
 done
 step floorplan_targets make check-floorplan
+step top_floorplan_targets make check-floorplan-top
+step top_floorplan_targets_bad_input make check-floorplan-top-bad
 step fourstate make fourstate
 
 echo "signoff: ${#failed_steps[@]} steps failed${failed_steps[*]:+: ${failed_steps[*]}}"
