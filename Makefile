@@ -167,7 +167,7 @@ check-floorplan-top-bad:
 	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 only from y 0 to 117.990 um" \
 	  "pin cpl0_valid at x 709.984 um lies on the chip bus band at 708.000 to 712.000 um" \
 	  "lane pin cpl1_valid at x 630.484 um is outside the lane window" \
-	  "um lies on the chip bus band at 720.000 to 724.000 um" \
+	  "wire of band_probe at x 721.984 to 722.016 um lies on the chip bus band at 720.000 to 724.000 um" \
 	  "supply shape of VDD at x 301.000 to 302.000 um lies on the chip bus band at 300.000 to 304.000 um"; do \
 	  grep -qF "$$expected" build/checks/bad/floorplan-top.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
 	@echo "The floorplan check refused the damaged top: a band cut short, a lane pin on a band, one outside the window, a wire and a strap on bands"

@@ -37,13 +37,7 @@ move_pin cpl0_valid 710.0
 move_pin cpl1_valid 630.5
 
 # Run a signal wire and a supply strap along two bands
-set net ""
-foreach candidate [$block getNets] {
-  if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] eq "NULL"} {
-    set net $candidate
-    break
-  }
-}
+set net [odb::dbNet_create $block band_probe]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
