@@ -81,19 +81,19 @@ clocks and resets               west          west          none            none
 
 In ``shift`` mode every port is timed, the functional ports on the 3.0 ns scan budget. In ``func`` mode the scan ports carry nothing: setup from ``scan_in`` and to ``scan_out`` is a false path there, since ``scan_en`` is low and every scan flop that a scan input reaches then takes its functional input, while hold stays timed on a 100 ps budget. ``make check-scan-false-path`` proves this on the final netlists of both levels (every endpoint of a scan input is a scan flop's SI pin with SE held low, or a slice's scan input, and every scan output is driven only from one flop or one slice's scan output).
 
-Every input goes to a register through buffers only, and every output comes from a register through buffers only. The readies of the output streams (``cplN_ready``, ``db_ready``, ``ntf_ready``) are the exception, since each also drives the load enable of its output register through one level of logic. The rev A lane pins are on the east 96 um of the north edge. In rev B they are on the east edge above the spine, and every other pin stays where it is. The snoop and context pins are on the south edge below the middle of the block, and the other pins are beside the spine on the west and east edges. The exact positions are in the LEF of each revision.
+Every input goes to a register through buffers only, and every output comes from a register through buffers only. The readies of the output streams (``cplN_ready``, ``db_ready``, ``ntf_ready``) are the exception, since each also drives the load enable of its output register through one level of logic. The rev A lane pins are on the east 96 um of the north edge, the lane window from x = 642.944 um, on M7 two tracks (0.128 um) apart between the chip-bus bands, from x = 652.752 to 729.168 um. In rev B they are on the east edge above the spine, and every other pin stays where it is. The snoop and context pins are on the south edge below the middle of the block, and the other pins are beside the spine on the west and east edges. The exact positions are in the LEF of each revision.
 
 A beat on the ``snp_`` pins reaches the lane pins in at most 13 cycles without contention.
 
 Chip buses over the block
 -------------------------
 
-A third of the M7 tracks across the block are left to your buses from north to south. The block keeps M7 bands 4 um wide every 12 um free over its full height, band k covering x = 12k to 12k + 4 um from the block's west edge. Route your buses inside these bands only. Above M7 the block has no wiring.
+A third of the M7 tracks across the block are left to your buses from north to south. The block keeps M7 bands 4 um wide every 12 um free over its full height, band k covering x = 12k to 12k + 4 um from the block's west edge, 62 bands in all. This holds in the lane window too, where the lane pins stand between the bands. Route your buses inside these bands only. Above M7 the block has no wiring.
 
 Supply
 ------
 
-The block's supply pins are its M7 straps, one VDD and VSS pair in each gap between the bus bands. Feed them from M8 straps at most 50 um apart that cross them, because the block's IR analysis is fed at those crossings. The block keeps its static drop within 3% of the supply on each rail, measured from those crossings, and your grid's drop to them comes on top. The block's power is estimated at about 0.28 W at TT, most of it in its 64 memories. The figure from the sign-off run with the workload activity replaces that estimate.
+The block's supply pins are its M7 straps, one VDD and VSS pair in the middle of each gap between the bus bands, VSS at x = 12k + 7.342 to 12k + 7.886 um and VDD at x = 12k + 8.110 to 12k + 8.654 um. Feed them from M8 straps at most 50 um apart that cross them, because the block's IR analysis is fed at those crossings. The block keeps its static drop within 3% of the supply on each rail, measured from those crossings, and your grid's drop to them comes on top. The block's power is estimated at about 0.28 W at TT, most of it in its 64 memories. The figure from the sign-off run with the workload activity replaces that estimate.
 
 Revision B
 ----------

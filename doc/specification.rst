@@ -488,13 +488,13 @@ The port budgets of each edge are listed in the Moire-CQE integration notes, sec
 Chip buses and the lane window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A third of the M7 tracks across the outline belong to chip buses that cross the block from north to south. They are modelled as M7 routing blockages 4 um wide every 12 um over the full height, band k covering x = 12k to 12k + 4 um. The top's M7 straps are one pair in each 8 um gap between the bands (two 0.544 um straps 0.224 um apart, 1.312 um in all). Over the slices the top therefore has two thirds of M7, less its straps:
+A third of the M7 tracks across the outline belong to chip buses that cross the block from north to south. They are modelled as M7 routing blockages 4 um wide every 12 um over the full height of the outline, band k covering x = 12k to 12k + 4 um, 62 bands in all. The top puts no pin, strap, via or wire of its own on a band. Its M7 straps are one pair in the middle of each 8 um gap between the bands, 61 pairs in all: two 0.544 um straps 0.224 um apart, 1.312 um in all, with VSS at x = 12k + 7.342 to 12k + 7.886 um and VDD at x = 12k + 8.110 to 12k + 8.654 um. Over the slices the top therefore has two thirds of M7, less its straps:
 
     15.6 tracks per um x (8 - 1.312) / 12 = 8.7 tracks per um, or 6.1 at 70%
 
-An M7 pin needs 0.1 um of clearance from a band or a strap, which leaves about 6.3 um of each 12 um for pins, or 49 pins two tracks (0.128 um) apart. The 406 south pins therefore take 8.3 periods (about 100 um), and their wires about 67 um of width over the south row. The 324 rev A lane pins take 6.6 periods (84 um).
+The M7 tracks are 0.064 um apart. A pin is centred on a track at least 0.1 um from a band or a strap, which leaves two stretches of 3.144 um in each gap, or 50 pin positions two tracks (0.128 um) apart. The 406 south pins therefore take 8.1 periods (x = 321.168 to 417.808 um in the layout), and their wires about 67 um of width over the south row.
 
-The lane window is the east 96 um of the outline above the spine, over the east channel and the east end of the north-east slice. The top routes nothing there on M6 and M7 except the lane wires and its straps, and it serves the rev A wires to the north edge and the rev B wires to the east edge alike. The chip-bus bands stay in the window, because the chip is promised a third of M7 across the whole outline. The window holds 96 x 6.1 = 586 usable M7 tracks for the 324 lane wires.
+The lane window is the east 96 um of the outline, x = 642.944 to 738.944 um, over the east channel and the east end of the north-east slice. It holds bands 54 to 61, which are blocked over the full height like every other band, and eight strap pairs. The rev A lane pins stand between them on the north edge, and the rev B ECO takes its lane wires to the east edge through the same window. The window has 400 pin positions two tracks apart, and the 324 lane pins take the positions nearest its middle, x = 652.752 to 729.168 um. The pin pitch is two tracks because a pitch of three would leave only 272 positions. Two strap pairs in each gap would leave 312 positions two tracks apart, fewer than the lane pins, so each gap has one pair. The window holds 96 x 6.1 = 586 usable M7 tracks for the 324 lane wires.
 
 Slice port budgets
 ------------------
