@@ -30,7 +30,7 @@ endef
 define level_rules
 $(1)_out := build/$(2)
 $(1)_session := flow/platform.tcl flow/open.tcl flow/$(2)/settings.tcl $$(wildcard constraints/$(2).*.sdc) /opt/signoff/sdc.tcl
-$(1)_views := $(foreach block,$(3),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_ff.lib)
+$(1)_views := $(foreach block,$(3),build/$(block)/$(block).lef $(foreach corner,ss ff tt,build/$(block)/$(block)_$(corner).lib))
 
 $$($(1)_out)/1_synth.hash: FORCE flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl flow/$(2)/rtl.f \
   $$(shell cat flow/$(2)/rtl.f 2>/dev/null) $(foreach block,$(3),flow/$(block)/rtl.f $$(shell cat flow/$(block)/rtl.f))

@@ -6,20 +6,20 @@ Moire-CQE is a hardened block of 738.944 um by 235.98 um that you place once for
 Views
 -----
 
-``make`` builds every view from a clean checkout and the installed tools. The views of rev A are under ``build/moire_cqe/``, named after the block, and the SDC files are the committed ``constraints/moire_cqe.func.sdc`` and ``constraints/moire_cqe.shift.sdc``. The views of rev B come from the ECO on the signed-off rev A database, in a build folder of their own.
+``make signoff`` builds every view from a clean checkout and the installed tools, and fails if it cannot. Once the top is routed, ``make top-abstract top-gds`` builds its LEF, Liberty and GDS alone. The views of rev A are under ``build/moire_cqe/``, and the SDC files are the committed ``constraints/moire_cqe.func.sdc`` and ``constraints/moire_cqe.shift.sdc``. The views of rev B come from the ECO on the signed-off rev A database, in a build folder of their own.
 
-==========  ==============================================================  ===================================
-view        contents                                                        file
-==========  ==============================================================  ===================================
-GDS         the full layout, slices included                                ``moire_cqe.gds``
-LEF         abstract with signal pins on M4 and M7, supply pins on M7       ``moire_cqe.lef``
-Liberty     one view for SS and one for FF                                  ``moire_cqe_ss.lib``, ``_ff.lib``
-netlist     the final Verilog of the top, with the slices as instances      ``moire_cqe.v``
-SPEF        parasitics of the top for each corner                           ``moire_cqe_ss.spef``, ``_ff.spef``
-SDC         the ``func`` and ``shift`` constraints                          in ``constraints/``
-==========  ==============================================================  ===================================
+==========  ===============================================================  ==============================================
+view        contents                                                         file
+==========  ===============================================================  ==============================================
+GDS         the full layout, slices included                                 ``6_final.gds``
+LEF         pins on M4 and M7, supply pins on M7, M7 open on the bands       ``moire_cqe.lef``
+Liberty     one view for each of SS, FF and TT                               ``moire_cqe_ss.lib``, ``_ff.lib``, ``_tt.lib``
+netlist     the final Verilog of the top, with the slices as instances       ``6_final.v``
+SPEF        parasitics of the top, one file for every corner                 ``6_final.spef``
+SDC         the ``func`` and ``shift`` constraints                           in ``constraints/``
+==========  ===============================================================  ==============================================
 
-The Liberty views are written without a driving cell on the clock port, so that their arcs do not carry the clock driver twice. Time the chip's hold paths into the block against the FF view.
+The Liberty views are written without a driving cell on any port, so that their arcs do not carry the clock driver twice. Time the chip's hold paths into the block against the FF view. The LEF blocks every layer that the block uses over the whole outline, except the chip-bus bands on M7 (see Chip buses over the block).
 
 Clocks
 ------

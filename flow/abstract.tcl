@@ -5,16 +5,19 @@ set view $::env(VIEW)
 
 # Drop every driving cell from the constraints
 # write_timing_model would count the clock port's driving cell into every arc of the view, and the
-# view's tables take the input slew from the top's own drivers, so none is kept.
+# view's tables take the input slew from the level above's own drivers, so none is kept.
 set channel [open $sdc_files(func)]
 set lines [split [read $channel] \n]
 close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell }]
-if {![llength [lsearch -all -regexp $lines "^set_driving_cell .*get_ports $clock_port\\\]"]]} {
-  error "$sdc_files(func) sets no driving cell on $clock_port on a line of its own"
-}
-if {[llength [lsearch -all -inline -regexp $kept {set_driving_cell}]]} {
-  error "$sdc_files(func) sets a driving cell that this script cannot drop"
+set kept {}
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    if {[regexp {\\\s*$} $line]} {
+      error "$sdc_files(func) continues a set_driving_cell command on the next line, which this script cannot drop"
+    }
+    continue
+  }
+  lappend kept $line
 }
 set sdc $out/abstract_$view.sdc
 set channel [open $sdc w]
@@ -25,12 +28,22 @@ load_checkpoint $out/6_final.odb $sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Stop on a driving cell that the constraints as read still give a port
+write_sdc $out/abstract_$view.read.sdc
+set channel [open $out/abstract_$view.read.sdc]
+set driven [regexp -all -line -inline {^set_driving_cell .*$} [read $channel]]
+close $channel
+if {[llength $driven]} {
+  error "the constraints of the view still set a driving cell: [lindex $driven 0]"
+}
+
 # Write the LEF with every occupied layer blocked
 # The writer blocks each layer over the bounding box of its shapes, whose edges moved with the placement
 # and routing: the north edge at 86.027, 85.907 and 86.003 um on three slice runs, and the west edge at
 # 1.08 and 1.075 um on two. A level above keeps the master that it was placed with, so every edge of an
 # obstruction that lies within two microns of the die's edge is taken to it, and the LEF changes only when
-# the floorplan does.
+# the floorplan does. On a level with chip bus bands, the band layer is blocked only between the bands,
+# which are left to the chip.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef.raw
   set die [$block getDieArea]
@@ -39,17 +52,26 @@ if {$view eq "lef"} {
   foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
     lappend edges [expr {$value / double($dbu)}]
   }
+  set bands {}
+  if {[info exists chip_bus_layer]} {
+    for {set left $chip_bus_offset} {$left < [lindex $edges 2]} {set left [expr {$left + $chip_bus_pitch}]} {
+      lappend bands [list $left [expr {min($left + $chip_bus_width, [lindex $edges 2])}]]
+    }
+  }
   set channel [open $out/$design.lef.raw]
   set lines [split [read $channel] \n]
   close $channel
   set inside 0
+  set layer ""
   set moved 0
+  set band_rects 0
   set written {}
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set inside 1
     } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
       set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> lead x0 y0 x1 y1]} {
       set box {}
       foreach value [list $x0 $y0 $x1 $y1] edge $edges index {0 1 2 3} {
@@ -60,21 +82,45 @@ if {$view eq "lef"} {
         if {abs($value - $edge) < 2.0} {
           set value $edge
         }
-        lappend box [format %.3f $value]
+        lappend box $value
       }
-      set line "$lead[join $box { }] ;"
       incr moved
+      if {[llength $bands] && $layer eq $chip_bus_layer} {
+        # Cut the bands out of the obstruction
+        lassign $box left bottom right top
+        foreach band $bands {
+          lassign $band band_left band_right
+          if {$band_left > $left} {
+            lappend written [format "%s%.3f %.3f %.3f %.3f ;" $lead $left $bottom [expr {min($band_left, $right)}] $top]
+            incr band_rects
+          }
+          set left [expr {max($left, $band_right)}]
+          if {$left >= $right} break
+        }
+        if {$left < $right} {
+          lappend written [format "%s%.3f %.3f %.3f %.3f ;" $lead $left $bottom $right $top]
+          incr band_rects
+        }
+        continue
+      }
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $lead {*}$box]
     }
     lappend written $line
   }
   if {$moved == 0} {
     error "no obstruction found in $out/$design.lef.raw"
   }
+  if {[llength $bands] && $band_rects == 0} {
+    error "no obstruction on $chip_bus_layer found in $out/$design.lef.raw"
+  }
   set channel [open $out/$design.lef w]
   puts -nonewline $channel [join $written \n]
   close $channel
   file delete $out/$design.lef.raw
   puts "Abstract: $moved obstructions written with the die's edges [format {%.3f %.3f %.3f %.3f} {*}$edges] um"
+  if {[llength $bands]} {
+    puts "Abstract: $chip_bus_layer blocked in $band_rects pieces between [llength $bands] chip bus bands"
+  }
   exit
 }
 

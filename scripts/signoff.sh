@@ -25,8 +25,9 @@ step() {
 step slice_layout make slice-final slice-abstract slice-gds
 step slice_signoff signoff run signoff/cqe_slice.toml --record
 
-# Top to GDS on the slice's views, then its sign-off
+# Top to GDS on the slice's views, its own LEF and Liberty, then its sign-off
 step top_layout make top-final top-gds
+step top_views make top-abstract
 step top_signoff signoff run signoff/moire_cqe.toml --record
 
 # Own checks on the final databases, each beside the bad input that it must refuse

@@ -17,6 +17,7 @@ set hard_block_parameters(cqe_slice) {PAYLOAD_BITS QUEUES_PER_SLICE QUEUES_PER_R
 lappend macro_lefs build/cqe_slice/cqe_slice.lef
 lappend libraries(ss) build/cqe_slice/cqe_slice_ss.lib
 lappend libraries(ff) build/cqe_slice/cqe_slice_ff.lib
+lappend libraries(tt) build/cqe_slice/cqe_slice_tt.lib
 
 # Slices, two rows of four beside the spine
 set slice_master cqe_slice
