@@ -124,6 +124,78 @@ if {$view eq "lef"} {
   exit
 }
 
-# Write the Liberty of this session's one corner
+# Check the input limit against the block's own input wires
+# The view gives every input but the clock the limit below. At that slew on the pins, no cell behind
+# them may see more than the library's limit.
+set limited_inputs {}
+if {[info exists view_input_max_transition]} {
+  foreach port [all_inputs] {
+    if {[get_name $port] ne $clock_port} {
+      lappend limited_inputs $port
+    }
+  }
+}
 read_spef $out/6_final.spef
-write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
+if {[llength $limited_inputs]} {
+  set_input_transition $view_input_max_transition $limited_inputs
+  set worst_pin ""
+  set worst_slew 0.0
+  foreach port $limited_inputs {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {$worst_pin eq ""} {
+    error "no cell found behind the inputs"
+  }
+  puts [format "Abstract: at %.1f ps on the inputs, the worst cell input behind them sees %.1f ps (%s)" \
+    $view_input_max_transition $worst_slew $worst_pin]
+  if {$worst_slew > $library_max_transition} {
+    error [format "%s sees %.1f ps, over the library's %.1f ps, with %.1f ps on the inputs" \
+      $worst_pin $worst_slew $library_max_transition $view_input_max_transition]
+  }
+
+  # Take a sharp edge on the inputs again for the view's arcs
+  set_input_transition 0 $limited_inputs
+}
+
+# Write the Liberty of this session's one corner
+write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib.raw
+
+# Give every limited input its max_transition
+set channel [open $out/${design}_$view.lib.raw]
+set lines [split [read $channel] \n]
+close $channel
+set names {}
+foreach port $limited_inputs {
+  dict set names [get_name $port] 1
+}
+set written {}
+set limited 0
+foreach line $lines {
+  lappend written $line
+  if {[regexp {^(\s*)pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> indent name] && [dict exists $names $name]} {
+    lappend written "$indent  max_transition : [format %.1f $view_input_max_transition];"
+    incr limited
+  }
+}
+if {$limited != [llength $limited_inputs]} {
+  error "$limited of the [llength $limited_inputs] limited inputs found in the written view"
+}
+set channel [open $out/${design}_$view.lib w]
+puts -nonewline $channel [join $written \n]
+close $channel
+file delete $out/${design}_$view.lib.raw
+if {$limited} {
+  puts "Abstract: max_transition [format %.1f $view_input_max_transition] ps on $limited input pins"
+}

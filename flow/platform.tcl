@@ -47,6 +47,9 @@ set memory_clock_buffer_offset 2.0
 set memory_channel_buffer BUFx4_ASAP7_75t_R
 set memory_channel_buffer_rise 1.0
 
+# Slew limit of every cell pin in the kit's Liberty, in ps
+set library_max_transition 320
+
 # Cells kept out of mapping and repair
 # DFFHQx4 has no scan twin, and scan and clock gate cells are placed only on purpose.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}

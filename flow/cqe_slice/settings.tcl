@@ -57,3 +57,8 @@ set repair_design_options {-slew_margin 50 -cap_margin 20}
 
 # After the tree, setup keeps a little in hand for the routed wires
 set cts_setup_margin 10
+
+# Slew limit of every input pin but the clock in the Liberty views, in ps
+# The abstract stage stops if, at this slew on the pins, the extracted input wires give a cell behind
+# them more than the library's limit.
+set view_input_max_transition 315
