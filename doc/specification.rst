@@ -634,7 +634,7 @@ utilization              placed slice before the clock tree                     
 channel widths           plain channels of the top                                   12 um at most
 =======================  ==========================================================  ===============================
 
-A short script in CI also holds the placed design and the flow's settings to the floorplan and scan plan: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+A short script in CI also holds the placed design and the flow's settings to the floorplan and scan plan: utilization, keep-outs, pin sides, macro orientation, chains and routing layers. The same script holds the top, in ``make signoff``, to its chip-bus bands and lane window: every band blocked on M7 over the full height, no pin, strap, via or wire of the top's on a band, and every lane pin inside the window.
 
 RTL freeze
 ----------

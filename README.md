@@ -40,10 +40,11 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make ci` | the test command: the checks run on every landing (see below) |
 | `make slice-place`, `make top-place` | a level through synthesis, floorplan, power grid, placement and repair; outputs in `build/<level>/` |
 | `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-fix`, `slice-final` | the slice's clock tree, global route with repair, detailed route and fill, timing ECO on the routed block, the fix stage (repairs on the ECO's extracted wires and a route among the kept wires, in rounds, then at the top a touch-up of flavour swaps on the routed wires), extraction and final reports (the same targets exist for the top) |
-| `make slice-abstract`, `make slice-gds` | the routed slice's LEF, Liberty (one corner a session) and GDS; the netlist, SPEF and SDC are written by `slice-final` |
+| `make slice-abstract`, `make slice-gds`, `make top-abstract`, `make top-gds` | a routed level's LEF, Liberty (SS, FF and TT, one corner a session) and GDS; the netlist, SPEF and SDC are written by `slice-final` and `top-final` |
 | `make signoff` | every level to GDS, `signoff run` of each level and every own check with its bad input (hours, outside CI) |
 | `make check-NAME`, `make check-NAME-bad` | an own check, and the bad input that it must refuse: `slvt-share`, `slice-utilization`, `channel-widths`, `scan-shift`, `scan-false-path`, `flat-timing`, `core-skew`, `insertion-delay`; results in `build/checks/` |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
+| `make check-floorplan-top`, `make check-floorplan-top-bad` | holds the top (the routed one, or `TOP_FINAL_ODB`) to its chip-bus bands, lane window, pins and scan chains, and the damaged copy that it must refuse |
 | `make top-picture` | the placed top drawn by unit |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi protocol models (outside CI) |
@@ -73,7 +74,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The cause was found after the run of record, by a probe on its final database at SS: the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read. The flow's sessions read them before the extracted wires and pick `u_ingress.buffer[1068]`, and sign-off picks `u_gather.g_slice[5].entries[756]`; with the constraints read again after the SPEF, the probe picks sign-off's register and `queued_valid`'s setup falls from 39.4 to 26.7 ps. The fix and touch-up sessions do not read the constraints again yet, so the 40 ps margin stands in for it. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
-- The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew that the top's wires give the cells behind those pins. `make check-flat-timing` now counts the pins over their limit in its flat sessions, and fails: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run.
+- The slice views of record carry no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins. `make check-flat-timing` counts the pins over their limit in its flat sessions, and fails on the top of record: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. The abstract stage now gives every slice input but the clock a limit of 315 ps (specification, Slice port budgets). A top placed on provisional views with that limit reads 213.6 ps at worst at the slice pins; no top has been routed on them yet.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
 - The rev B I/O ECO (lane pins to the east edge, snoop and lane budgets of 490 ps) has not been started: it works on the signed-off routed rev A top, which this top of record now is at the sign-off command, and its script, patch folder and sign-off configuration do not exist yet (doc/integration.rst, Revision B).
 - The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
@@ -83,6 +84,6 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). Since the freeze the RTL has changed three times, each time with a report or a failing test as its reason: a reset register for each unit of the slice (commit cf23b67), the bridge's standing acknowledge across a core reset (commit f45758d) and the queue state's write register (commit 584e3af, from the sign-off slack reports of the routed slice).
 - The top synthesizes to 48,015 cells against the estimate of 17,000, because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
-- The top's IR drop came from the slices' M5 straps: the analysis feeds each slice's whole current into its straps on the slice's centre line, which lay midway between two M6 pairs. The grid now adds an M6 pair on each slice row's centre line (commit 7cd6ec3), and a copy of the routed top of record with only its grid built again reads 0.86% (VDD) and 0.85% (VSS) (runs/top_grid.rst). The top built again on that grid passes the IR check of its worktree sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. The slice's power in the analysis (63.29 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
+- The top's IR drop came from the slices' M5 straps: the analysis feeds each slice's whole current into its straps on the slice's centre line, which lay midway between two M6 pairs. The grid now adds an M6 pair on each slice row's centre line (commit 7cd6ec3), and a copy of the routed top of record with only its grid built again reads 0.86% (VDD) and 0.85% (VSS) (runs/top_grid.rst). The top built again on that grid passes the IR check of its worktree sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. These figures were measured with two M7 strap pairs in each gap between the chip-bus bands; the grid now has one, as the specification states, and has not been analysed since. The slice's power in the analysis (63.29 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
 - Mutants survive at both levels within the bars (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
