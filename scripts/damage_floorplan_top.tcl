@@ -44,6 +44,7 @@ $encoder begin $wire
 $encoder newPath $m7 ROUTED
 $encoder addPoint [expr {722 * $dbu}] [expr {150 * $dbu}]
 $encoder addPoint [expr {722 * $dbu}] [expr {160 * $dbu}]
+$encoder addTechVia [[ord::get_db_tech] findVia VIA67]
 $encoder end
 puts "M7 wire of [$net getName] put on the band at x 720 um"
 
