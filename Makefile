@@ -164,7 +164,7 @@ check-floorplan-top-bad:
 	  > build/checks/bad/floorplan-top.damage.log 2>&1
 	@if LEVEL=moire_cqe ODB=build/checks/bad/floorplan-top.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > build/checks/bad/floorplan-top.log 2>&1; then echo "The floorplan check passed a damaged top"; exit 1; fi
-	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 only from y 0 to 117.990 um" \
+	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 from the south edge only up to y 117.990 um" \
 	  "pin cpl0_valid at x 709.984 um lies on the chip bus band at 708.000 to 712.000 um" \
 	  "lane pin cpl1_valid at x 630.484 um is outside the lane window" \
 	  "wire of band_probe at x 721.984 to 722.016 um lies on the chip bus band at 720.000 to 724.000 um" \

@@ -303,7 +303,7 @@ if {$level eq "moire_cqe"} {
       set reach [expr {max($reach, $top)}]
     }
     if {$reach < [$die yMax]} {
-      miss [format "chip bus band at x %.3f to %.3f um is blocked on %s only from y 0 to %.3f um" \
+      miss [format "chip bus band at x %.3f to %.3f um is blocked on %s from the south edge only up to y %.3f um" \
         [um $left] [um $right] $bus_layer_name [um $reach]]
       incr open_bands
     }
