@@ -26,8 +26,10 @@ step slice_layout make slice-final slice-abstract slice-gds
 step slice_signoff signoff run signoff/cqe_slice.toml --record
 
 # Top to GDS on the slice's views, its own LEF and Liberty, then its sign-off
+# The views are written from the top's final database as the step before left it, so that a top that
+# failed there is not laid out again here.
 step top_layout make top-final top-gds
-step top_views make top-abstract
+step top_views make -o build/moire_cqe/6_final.odb top-abstract
 step top_signoff signoff run signoff/moire_cqe.toml --record
 
 # Own checks on the final databases, each beside the bad input that it must refuse
