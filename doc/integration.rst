@@ -93,7 +93,7 @@ A third of the M7 tracks across the block are left to your buses from north to s
 Supply
 ------
 
-The block's supply pins are its M7 straps, one VDD and VSS pair in the middle of each gap between the bus bands, VSS at x = 12k + 7.342 to 12k + 7.886 um and VDD at x = 12k + 8.110 to 12k + 8.654 um. Feed them from M8 straps at most 50 um apart that cross them, because the block's IR analysis is fed at those crossings. The block keeps its static drop within 3% of the supply on each rail, measured from those crossings, and your grid's drop to them comes on top. The block's power is estimated at about 0.28 W at TT, most of it in its 64 memories. The figure from the sign-off run with the workload activity replaces that estimate.
+The block's supply pins are its M7 straps, one VDD and VSS pair in the middle of each gap between the bus bands, VSS at x = 12k + 7.342 to 12k + 7.886 um and VDD at x = 12k + 8.110 to 12k + 8.654 um. Feed them from M8 straps at most 50 um apart that cross them. The block keeps its static drop within 3% of the supply on each rail, measured from its M7 straps, which the block's IR analysis feeds over their whole length. The drop along the M7 straps between your M8 crossings has not been analysed, and your grid's drop comes on top. The block's power is estimated at about 0.28 W at TT, most of it in its 64 memories. The figure from the sign-off run with the workload activity replaces that estimate.
 
 Revision B
 ----------
