@@ -517,7 +517,7 @@ Every slice port is registered on both sides. The slice's constraints give each 
 
 The beat, context and completion paths have far shorter wires than the worst case. Sign-off times the top with the slice's Liberty view and does not judge whether the two levels' budgets match, so the flat timing script times both levels' netlists with their parasitics and checks these paths across the boundary.
 
-The slice's Liberty views give every input pin but ``core_clk`` a ``max_transition`` of 315 ps, so that the top's repair and sign-off hold the slew of the top's wires at the slice pins. Every input pin that is read drives one buffer a few microns inside the slice, placed by the port buffering or the hold repair, and every input of the kit's cells has a limit of 320 ps. On the slice of commit 45cac9f after its clock tree stage, on placement estimates, the slice's own input wires add at most 0.5 ps of slew between a pin and the buffer behind it (0.2 ps on half the inputs), at any slew on the pin up to 320 ps and at both corners. The limit is 320 ps less that, rounded down to 315 ps, which keeps 4.5 ps for the routed wires. Before it writes each Liberty view, the abstract stage puts 315 ps on the inputs of the routed slice and stops if a cell behind them then sees more than 320 ps on the extracted wires. The views' setup and hold values are written for a sharp edge at the pin, so the top's timing of a slice input leaves out the extra delay of the input buffer at a slow edge (a ``BUFx2`` at SS is about 55 ps slower with 320 ps than with 5 ps at its input), which flat timing includes.
+The slice's Liberty views give every input pin but ``core_clk`` a ``max_transition`` of 315 ps, so that the top's repair and sign-off hold the slew of the top's wires at the slice pins. Every input pin that is read drives one buffer a few microns inside the slice, placed by the port buffering or the hold repair, and every input of the kit's cells has a limit of 320 ps. On the slice of commit 2556e7b after detailed routing, on its extracted wires, the slice's own input wires add at most 1.2 ps of slew between a pin and the buffer behind it (0.3 ps on half the inputs), at any slew on the pin up to 320 ps and at both SS and FF (0.5 ps on the placement estimates of the slice of commit 45cac9f after its clock tree stage). The limit is 320 ps less that, rounded down to 315 ps, which keeps 3.8 ps in hand for later slice runs. Before it writes each Liberty view, the abstract stage puts 315 ps on the inputs of the routed slice and stops if a cell behind them then sees more than 320 ps on the extracted wires. The views' setup and hold values are written for a sharp edge at the pin, so the top's timing of a slice input leaves out the extra delay of the input buffer at a slow edge (a ``BUFx2`` at SS is about 55 ps slower with 320 ps than with 5 ps at its input), which flat timing includes.
 
 Clocking
 --------
