@@ -74,7 +74,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The cause was found after the run of record, by a probe on its final database at SS: the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read. The flow's sessions read them before the extracted wires and pick `u_ingress.buffer[1068]`, and sign-off picks `u_gather.g_slice[5].entries[756]`; with the constraints read again after the SPEF, the probe picks sign-off's register and `queued_valid`'s setup falls from 39.4 to 26.7 ps. The fix and touch-up sessions do not read the constraints again yet, so the 40 ps margin stands in for it. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
-- The slice views of record carry no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins. `make check-flat-timing` counts the pins over their limit in its flat sessions, and fails on the top of record: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. The abstract stage now gives every slice input but the clock a limit of 315 ps (specification, Slice port budgets). A top placed on provisional views with that limit reads 213.6 ps at worst at the slice pins; no top has been routed on them yet.
+- The slice views of record carry no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins. `make check-flat-timing` counts the pins over their limit in its flat sessions, and fails on the top of record: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. The abstract stage now gives every slice input but the clock a limit of 315 ps (specification, Slice port budgets). A top placed with that limit, on views written from a routed slice of commit 2556e7b, reads at most 212.6 ps at the slice pins on placement estimates; no top has been routed on them yet.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
 - The rev B I/O ECO (lane pins to the east edge, snoop and lane budgets of 490 ps) has not been started: it works on the signed-off routed rev A top, which this top of record now is at the sign-off command, and its script, patch folder and sign-off configuration do not exist yet (doc/integration.rst, Revision B).
 - The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
