@@ -30,7 +30,7 @@ endef
 define level_rules
 $(1)_out := build/$(2)
 $(1)_session := flow/platform.tcl flow/open.tcl flow/$(2)/settings.tcl $$(wildcard constraints/$(2).*.sdc) /opt/signoff/sdc.tcl
-$(1)_views := $(foreach block,$(3),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_ff.lib)
+$(1)_views := $(foreach block,$(3),build/$(block)/$(block).lef $(foreach corner,ss ff tt,build/$(block)/$(block)_$(corner).lib))
 
 $$($(1)_out)/1_synth.hash: FORCE flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl flow/$(2)/rtl.f \
   $$(shell cat flow/$(2)/rtl.f 2>/dev/null) $(foreach block,$(3),flow/$(block)/rtl.f $$(shell cat flow/$(block)/rtl.f))
@@ -103,7 +103,7 @@ $$($(1)_out)/6_final.odb: $$($(1)_out)/6_final.hash | $$($(1)_out)/6_4_fix.odb
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/final.tcl 2>&1 | tee $$($(1)_out)/6_final.log
 
 # Abstract views from the routed block, each Liberty in a session with its corner alone
-$$($(1)_out)/abstract.hash: FORCE $$($(1)_out)/6_final.hash $$($(1)_session) flow/abstract.tcl
+$$($(1)_out)/abstract.hash: FORCE $$($(1)_out)/6_final.hash $$($(1)_session) flow/abstract.tcl $(wildcard flow/$(2)/views.tcl)
 	$$(stamp)
 $$($(1)_out)/$(2).lef: $$($(1)_out)/abstract.hash | $$($(1)_out)/6_final.odb
 	LEVEL=$(2) OUT=$$($(1)_out) VIEW=lef $(OPENROAD) flow/abstract.tcl 2>&1 | tee $$($(1)_out)/abstract_lef.log
@@ -151,6 +151,26 @@ check-floorplan-bad: build/cqe_slice/3_gplace.odb
 	@for expected in "is not on the south edge" "is at R180" "does not reach scan_out"; do \
 	  grep -q "$$expected" build/ci/damaged.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
 	@echo "The floorplan check refused the damaged slice"
+
+# Chip bus bands, lane window, pins and scan chains of the top, on the routed top unless TOP_FINAL_ODB
+# names an earlier checkpoint, and the same check refusing a damaged copy
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top:
+	LEVEL=moire_cqe ODB=$(TOP_FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top-bad:
+	@mkdir -p build/checks/bad
+	ODB=$(TOP_FINAL_ODB) DAMAGED=build/checks/bad/floorplan-top.odb $(OPENROAD) scripts/damage_floorplan_top.tcl \
+	  > build/checks/bad/floorplan-top.damage.log 2>&1
+	@if LEVEL=moire_cqe ODB=build/checks/bad/floorplan-top.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/checks/bad/floorplan-top.log 2>&1; then echo "The floorplan check passed a damaged top"; exit 1; fi
+	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 from the south edge only up to y 117.990 um" \
+	  "pin cpl0_valid at x 709.984 um lies on the chip bus band at 708.000 to 712.000 um" \
+	  "lane pin cpl1_valid at x 630.484 um is outside the lane window" \
+	  "wire of band_probe at x 721.984 to 722.016 um lies on the chip bus band at 720.000 to 724.000 um" \
+	  "supply shape of VDD at x 301.000 to 302.000 um lies on the chip bus band at 300.000 to 304.000 um"; do \
+	  grep -qF "$$expected" build/checks/bad/floorplan-top.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
+	@echo "The floorplan check refused the damaged top: a band cut short, a lane pin on a band, one outside the window, a wire and a strap on bands"
 
 # Protocol models, outside CI
 .PHONY: model

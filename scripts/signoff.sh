@@ -25,8 +25,11 @@ step() {
 step slice_layout make slice-final slice-abstract slice-gds
 step slice_signoff signoff run signoff/cqe_slice.toml --record
 
-# Top to GDS on the slice's views, then its sign-off
+# Top to GDS on the slice's views, its own LEF and Liberty, then its sign-off
+# The views are written from the top's final database as the step before left it, so that a top that
+# failed there is not laid out again here.
 step top_layout make top-final top-gds
+step top_views make -o build/moire_cqe/6_final.odb top-abstract
 step top_signoff signoff run signoff/moire_cqe.toml --record
 
 # Own checks on the final databases, each beside the bad input that it must refuse
@@ -35,6 +38,8 @@ for check in slvt-share slice-utilization channel-widths scan-shift scan-false-p
   step "check_${check}_bad_input" make "check-$check-bad"
 done
 step floorplan_targets make check-floorplan
+step top_floorplan_targets make check-floorplan-top
+step top_floorplan_targets_bad_input make check-floorplan-top-bad
 step fourstate make fourstate
 
 echo "signoff: ${#failed_steps[@]} steps failed${failed_steps[*]:+: ${failed_steps[*]}}"
