@@ -643,11 +643,13 @@ RTL freeze
 
 The RTL is frozen at commit 90315a8. Its last two changes are at the top: the notification output stage with its credits, and the register of the lane report beside the notification counters (see Notification choice). At freeze the slice RTL had not changed since commit b89953d, the testbench passed 16 of 16 runs at the top with 100% of lines and 99.1% of branches covered, and the slice reached 100% of lines and 97.7% of branches (run record "Code coverage"). A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
-The slice RTL has changed twice since the freeze, at commits cf23b67 and 584e3af. The sixth slice run ended at -94.3 ps setup at SS (674 endpoints, -12.79 ns in all), and its worst path ran from the slice's one reset register through a five-level buffer tree into the enables of the queue state's clock gates (run record "Slice clock tree and routing", section "Sixth run, ECO with slew repair"). The slice now has 14 reset registers (see Clocks, modes and resets), each loaded from ``core_rst_n`` on the same edge as the one register before. Every copy therefore holds the old register's value in every cycle, and a lockstep simulation of the slice before and after the change found no difference at its ports (run record "Slice clock tree and routing", section "Seventh run: per-unit reset registers"). On that commit the slice's bench passes 15 of 15 items, and coverage stays at 100% of lines and 97.7% of branches (``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants``). The mutant check caught 28 of 30 over all modules and 20 of 20 in control logic, and two new bench phases at commit b77af77 raise that to 29 of 30 at the slice and 30 of 30 at the top (run record "Mutants", section "Third round").
+The slice RTL has changed three times since the freeze, at commits cf23b67, 584e3af and 321798c. The sixth slice run ended at -94.3 ps setup at SS (674 endpoints, -12.79 ns in all), and its worst path ran from the slice's one reset register through a five-level buffer tree into the enables of the queue state's clock gates (run record "Slice clock tree and routing", section "Sixth run, ECO with slew repair"). The slice now has 14 reset registers (see Clocks, modes and resets), each loaded from ``core_rst_n`` on the same edge as the one register before. Every copy therefore holds the old register's value in every cycle, and a lockstep simulation of the slice before and after the change found no difference at its ports (run record "Slice clock tree and routing", section "Seventh run: per-unit reset registers"). On that commit the slice's bench passes 15 of 15 items, and coverage stays at 100% of lines and 97.7% of branches (``signoff run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants``). The mutant check caught 28 of 30 over all modules and 20 of 20 in control logic, and two new bench phases at commit b77af77 raise that to 29 of 30 at the slice and 30 of 30 at the top (run record "Mutants", section "Third round").
 
 The second slice change, at commit 584e3af, added the queue state's write register (see Check stage). The routed slice at half the slew limit missed setup at SS by 60.0 ps, at 219 count and 77 expected slot endpoints, all through the state select and the broadcast of the new state to every queue (run record "Slice clock tree and routing", section "Write stage of the queue state"). The accept, the error flags, the doorbell request and head, and every register read keep their cycles, and only a ``QSTATE`` read in the write cycle can return the state from before the entry. On that commit the slice's bench passes 15 of 15 items and the top's 16 of 16, coverage stays at 100% of lines and 97.7% of branches at the slice, and the mutant checks pass at both levels (29 of 30 and 19 of 20 at the slice, 30 of 30 and 20 of 20 at the top with the bench of commit 6cb4247; run record "Mutants", section "Fourth round").
 
-The top RTL has changed once since the freeze, in the register bridge at commit f45758d. A read whose acknowledge had risen when a core reset began was performed again after the reset, and the echo registers were reloaded while the register side could still take them on the old acknowledge, so on silicon the response could mix two values (run record "Register reads across a core reset"). The core side now leaves an acknowledged access standing through a core reset. On that commit the top's bench passes 16 of 16 items, and its coverage and mutant checks pass (``signoff run signoff/moire_cqe.toml --only bench`` and ``--only coverage,mutants``).
+The first top RTL change after the freeze is in the register bridge, at commit f45758d. A read whose acknowledge had risen when a core reset began was performed again after the reset, and the echo registers were reloaded while the register side could still take them on the old acknowledge, so on silicon the response could mix two values (run record "Register reads across a core reset"). The core side now leaves an acknowledged access standing through a core reset. On that commit the top's bench passes 16 of 16 items, and its coverage and mutant checks pass (``signoff run signoff/moire_cqe.toml --only bench`` and ``--only coverage,mutants``).
+
+Three later changes mend faults that bench runs found, each with a run that fails before the change and passes after it. In the slice, a second stream flush while the slice holds no completion credit now takes the position after the first (commit 321798c, ``reorder`` run), and the slice synthesizes to 22,244 cells and places at 53.2%. At the top, a notification count keeps every completion past 255 (commit c881be6, ``notify`` run), and a flushed completion carries its slice in the queue field (commit 4d4dc7c, ``reorder`` run).
 
 The outline is fixed at freeze from the placed slice. At 53% utilization the slice is 170 um by 86.4 um, so the outline is 738.944 um wide and 235.98 um high, 174,376 um2.
 
