@@ -102,6 +102,15 @@ a0d19e6 fix stage        top    final       -73.0     -207.0     met        --  
 24b067c port buffers     top    final       -19.2     -59.7      +9.5       --        --     --      173,848 core         top_fix.rst
 e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --        --     --      173,848 core         top_fix.rst
 7af32db touch-up 40 ps   top    final       +6.4      0          +9.5       --        0      --      173,848 core         top_fix.rst
+45cac9f flush count      slice  placement   +41.1     0          +10.2      --        --     --      14,138 core, 53.9%   mended_rtl.rst
+321798c flush tail       slice  placement   +40.1     0          +10.3      --        --     23,335  14,138 core, 53.2%   mended_rtl.rst
+321798c flush tail       slice  clock tree  +10.9     0          +9.9       --        --     25,306  14,138 core, 54.9%   mended_rtl.rst
+321798c flush tail       slice  global rte  -7.4      -8.6       -2.5       0         --     --      --                   mended_rtl.rst
+321798c flush tail       slice  det. route  --        --         --         --        0      --      --                   mended_rtl.rst
+7105a10 flush tail       slice  ECO         +8.6      0          +8.6       --        65     --      --                   mended_rtl.rst
+7105a10 flush tail       slice  final       +8.6      0          +8.6       --        0      26,362  14,138 core          mended_rtl.rst
+8bf8e2f lane window      top    placement   +42.3     0          +10.7      --        --     --      173,848 core, 73.3%  mended_rtl.rst
+8bf8e2f lane window      top    clock tree  +10.5     0          +9.6       --        --     --      173,848 core         mended_rtl.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:

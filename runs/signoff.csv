@@ -1,18 +1,18 @@
 name,figure,value
 cqe_slice,bench_completions_per_cycle,2
 cqe_slice,bench_latency_cycles,12
-cqe_slice,cell_area_um2,3899.6
+cqe_slice,cell_area_um2,3907.98
 cqe_slice,core_area_um2,14138.2
 cqe_slice,die_area_um2,14688
 cqe_slice,excepted_endpoints,0
 cqe_slice,exceptions,2
-cqe_slice,hold_slack_ns,0.007535
+cqe_slice,hold_slack_ns,0.001866
 cqe_slice,period_ns,0.941
-cqe_slice,power_mw,64.156
-cqe_slice,setup_slack_ns,0.007908
-cqe_slice,synth_cells,21920
-cqe_slice,timed_endpoints,20582
-cqe_slice,wire_length_um,285829
+cqe_slice,power_mw,64.0348
+cqe_slice,setup_slack_ns,0.008553
+cqe_slice,synth_cells,22244
+cqe_slice,timed_endpoints,20830
+cqe_slice,wire_length_um,273334
 moire_cqe,bench_completions_per_cycle,2
 moire_cqe,bench_latency_cycles,12
 moire_cqe,cell_area_um2,10353.1

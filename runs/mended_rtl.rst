@@ -1,0 +1,69 @@
+Layout of the mended RTL
+========================
+
+Three faults found by new bench runs were mended after the layouts of record: a second stream flush while a slice holds no completion credit was lost (slice, ``rtl/cqe_reorder.sv``), a notification count stopped at 255 and lost the completions past it (top, ``rtl/cqe_notify.sv``), and a flushed completion carried no slice in its queue field (top, ``rtl/cqe_gather.sv``). The same change set moved the lane window to the east 96 um with every chip-bus band blocked over the full height and one M7 strap pair a gap, gave the slice views a transition limit on their inputs, and made the abstract stage write the top's views. Both levels were laid out again from synthesis on a new machine, whose build folder started empty.
+
+Slice: the flush position
+-------------------------
+
+The first mend kept a count of waiting flushed words for each stream and added it to the head, with the occupancy of the flush position looked up in every stream. It synthesized to 22,847 cells and 6,949.3 um2 with the memories, against 21,928 cells and 6,829.3 um2 before, and the slice placed at 53.9%, outside the 52.5% to 53.5% that ``make check-slice-utilization`` allows::
+
+    Cell area 3690.9 um2, memory area 3932.5 um2, core 14138.2 um2, utilization 53.9%
+
+That run was stopped in its detailed route. Each stream now keeps a tail and a waiting flag in place of the count, and the flush position is taken once, from the flush register's stream, so that only the one looked-up position goes into every stream's present-bit select (commit 321798c). A flag is needed beside the tail because a tail equal to the head means either no flushed word or all 16 positions flushed. Two other codings were synthesized in a scratch copy and not kept:
+
+===============================================  ========  ==============
+coding                                           cells     um2 (memories)
+===============================================  ========  ==============
+before the mend                                  21,928    6,829.3
+count per stream, flush position in each stream  22,847    6,949.3
+count per stream, one flush position             22,563    6,915.9
+tail and flag, one flush position (kept)         22,244    6,890.6
+tail and flag, one shared tail increment         22,641    6,922.4
+===============================================  ========  ==============
+
+The last row has less logic than the kept one but mapped larger, so the kept coding is the smallest of those tried and not a proven minimum.
+
+Slice run
+---------
+
+``make slice-gds slice-abstract`` on commit 321798c, with the ECO stage of commit 7105a10 (see below), 4 threads for placement, tree and global route and 8 for routing:
+
+=============  ========  =========  ==========  ==========  ===========================
+stage          WNS (ps)  TNS (ps)   hold (ps)   violations  note
+=============  ========  =========  ==========  ==========  ===========================
+placement      +40.1     0          +10.3       --          53.2% utilization
+clock tree     +10.9     0          +9.9        --          4,580 registers, 127 to 206 ps
+global route   -7.4      -8.6       -2.5        0 overflow
+detailed route --        --         --          0           41 minutes
+ECO            +8.6      0          +8.6        65          -49.0 ps before repair
+fix            +8.6      0          +8.6        0           no edit, one route round
+=============  ========  =========  ==========  ==========  ===========================
+
+The ECO stage stopped at its first try with signal 11 in ``sta::CheckFanouts::check``: the detailed route had ended with no violation, so the stage's test for keeping the route read the fanout violation count, which the fix stage had already been found to crash. The test no longer reads it (commit 7105a10), and fanout is left to sign-off's check. Repair then added 102 cells (33 buffers, 65 hold buffers and 4 for slew) and routed 25,814 nets again on the kept guides, which left 65 violations; the fix stage found nothing to repair and its route round cleared them.
+
+The views carry a max_transition of 315 ps on the 304 inputs other than ``core_clk``. At that slew on the pins, the slice's extracted input wires bring the worst cell behind them to 316.3 ps (``hold6075/A``), under the library's 320 ps.
+
+``signoff run signoff/cqe_slice.toml -j 6 --record`` ended **SIGNOFF PASS** with 28 checks passed:
+
+==========================  ==================================================
+figure                      value
+==========================  ==================================================
+setup at SS                 +8.6 ps, ``result_flush_stream[2]`` to ``sequence_error``
+hold at FF                  +1.9 ps, ``bt_entry[110]`` to ``u_entry_queue.input_entry[110]``
+clock slew at TT            51.3 ps
+port-register skew at SS    28.5 ps over 490 registers
+IR drop                     0.337% (VSS), supplies ideal at the M5 pins
+power at TT                 64.03 mW on the workload test
+synthesized cells           22,244
+mutants                     93.3% (28 of 30), control 95% (19 of 20)
+==========================  ==================================================
+
+The worst setup path is the new one from the flush register's stream through the tail select into the present bits. Hold at FF is 6.7 ps below the flow's own reading of the same database (+8.6 ps), and flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone; it has not been run on this slice. ``make check-slice-utilization`` passes at 53.24% and ``make check-floorplan`` with 0 misses.
+
+The mutant check drew a new survivor in the tail logic (``u_reorder.g_stream[2].stored_tail[2]`` inverted at the input of the tail's increment), which puts the tail of stream 2 out of step with its head after a retire, so that a later flush of that stream lands on the wrong position. The bench's flush tests flush streams that have retired little. The other survivor is the one of earlier rounds, a clock gate input of a context bank.
+
+Top
+---
+
+The top was synthesized on the mended RTL (49,093 cells in the flow's count, against 48,015 at the sign-off of the top of record; the 14-bit notification counts account for most of the rise) and started from its floorplan on the new slice views. Placement read +42.3 ps at SS and the tree +10.5 ps. Its first global route needed more than 20 congestion rounds at about 1.5 minutes each, as on the earlier tops, so the top has not reached detailed routing, and no top sign-off has run on the mended RTL.
