@@ -37,10 +37,10 @@ clock tree     +10.9     0          +9.9        --          4,580 registers, 127
 global route   -7.4      -8.6       -2.5        0 overflow
 detailed route --        --         --          0           41 minutes
 ECO            +8.6      0          +8.6        65          -49.0 ps before repair
-fix            +8.6      0          +8.6        0           no edit, one route round
+fix            +8.6      0          +8.6        0           no repair edit, one round
 =============  ========  =========  ==========  ==========  ===========================
 
-The ECO stage stopped at its first try with signal 11 in ``sta::CheckFanouts::check``: the detailed route had ended with no violation, so the stage's test for keeping the route read the fanout violation count, which the fix stage had already been found to crash. The test no longer reads it (commit 7105a10), and fanout is left to sign-off's check. Repair then added 102 cells (33 buffers, 65 hold buffers and 4 for slew) and routed 25,814 nets again on the kept guides, which left 65 violations; the fix stage found nothing to repair and its route round cleared them.
+The ECO stage stopped at its first try with signal 11 in ``sta::CheckFanouts::check``: the detailed route had ended with no violation, so the stage's test for keeping the route read the fanout violation count, which the fix stage had already been found to crash. The test no longer reads it (commit 7105a10), and fanout is left to sign-off's check. Repair then added 102 cells (33 buffers, 65 hold buffers and 4 for slew) and routed 25,814 nets again on the kept guides, which left 65 violations. The fix stage found nothing to repair, took out 296 via and landing shapes of the supply straps in three hotspots beside those violations, and its one route round among the kept wires cleared them.
 
 The views carry a max_transition of 315 ps on the 304 inputs other than ``core_clk``. At that slew on the pins, the slice's extracted input wires bring the worst cell behind them to 316.3 ps (``hold6075/A``), under the library's 320 ps.
 

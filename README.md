@@ -2,32 +2,32 @@
 
 Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built in ASAP7 for a 1.0625 GHz core clock (941 ps). It snoops the completion entries that SSDs write into host memory, checks slot and phase tag per queue, looks up each command's context, restores submission order per stream, and delivers the results to the processor complex on two 160-bit lanes. It also requests the SSDs' head doorbells and coalesces notifications on 32 vectors. The engine is eight identical hardened slices (`cqe_slice`, 42 queues, four context banks and four reorder memories each) under a top level (`moire_cqe`) that holds the ingress, the broadcast, the gather and lane merge, the doorbell merge, the notification unit and the register bridge in a spine between two rows of slices.
 
-![Placed top level, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
+![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off** as a whole: the sign-off command passes at both levels, but three of the project's own checks fail (core skew and insertion delay through the hierarchy, and slew inside the slices behind their input pins in the flat timing check), and the databases of record were not all built in one `make signoff` run from a clean checkout. The slice of record is the write-stage run (commit 584e3af) with the ECO stage's extracted-wire margins (commit 1d4e4e0), taken through the fix stage, which takes out the M2-to-M5 via stacks of the supply strap pairs beside the ECO route's violations and routes again among the kept wires (commit 2a73ce3). Its sign-off ends **SIGNOFF PASS** with 27 checks passed, among them setup (+7.9 ps at SS), hold (+7.5 ps at FF), routing, LVS, DRC, the grid and IR drop (0.337%) (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"). The top of record is the one built on the write-stage slice's views (runs/top_clock_rework.rst, "Top of record on the write-stage slice"), with setup through the scan ports false in functional mode (commit f2be460, proved by `make check-scan-false-path`), taken through the top's fix stage of commit 7af32db: repairs judged on the ECO stage's extracted wires, a buffer of its own at the port for each ready's clock gate enable, a far clock sink moved next to its buffer, a route of every net to 0 router violations, and a touch-up on the routed, extracted database that changes cells on the worst paths and at the drivers of nets over the slew limit to a faster flavour of the same outline, resizes the few drivers that swaps cannot help and buffers one input port's net. Its sign-off (`signoff run ... --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +6.4 ps at SS, hold +9.5 ps at FF, no pin over the slew limit, clock slew 47.1 ps at TT, port-register skew 38.6 ps at SS, DRC, LVS, routing and IR drop (0.86% and 0.87%) (runs/top_fix.rst, "Top of record after the touch-up"). The table gives each target of the specification against the latest measured figure and the run that gave it.
+The design is **not signed off**. After the layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed: setup +8.6 ps at SS, hold +1.9 ps at FF, IR drop 0.337%, routing, DRC and LVS (runs/mended_rtl.rst). The top is being laid out again on that slice's views and the new floorplan. It has been placed (+42.3 ps at SS) and its clock tree built (+10.5 ps), but it has not been routed or signed off, so no top of the mended RTL is signed off. The top figures in the table below are those of the earlier top of record, built on the RTL and floorplan before these changes (runs/top_fix.rst, "Top of record after the touch-up": SIGNOFF PASS with 29 checks passed on that design), and they are marked as such. The databases were not built in one `make signoff` run from a clean checkout.
 
-![Routed slice, drawn by the final stage](runs/pictures/cqe_slice_final.png)
+![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
-![Routed top, drawn by the final stage](runs/pictures/moire_cqe_final.png)
+![Routed top before the RTL mends and the lane window change, drawn by its final stage](runs/pictures/moire_cqe_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +7.9 ps (sign-off of the slice of record); top met, +6.4 ps (sign-off of the top of record); flat through the hierarchy +3.2 ps, but `make check-flat-timing` FAILs on slew: 769 pins inside the slices over their transition limit at SS | runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/top_fix.rst, "Top of record after the touch-up" |
-| hold at FF, 8 ps uncertainty | met | slice met, +7.5 ps; top met in both modes at every corner, +9.5 ps (sign-off of the top of record); flat +7.1 ps | same |
-| throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of both levels of record; seeds: runs/lane_balance.rst |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +8.6 ps (sign-off of the slice of record); earlier top met, +6.4 ps; flat through the earlier hierarchy +3.2 ps, but `make check-flat-timing` FAILs there on slew: 769 pins inside the slices over their transition limit at SS, behind slice inputs whose views then had no limit (they now have 315 ps) | runs/mended_rtl.rst; earlier top: runs/top_fix.rst, "Top of record after the touch-up"; runs/flat_timing.rst |
+| hold at FF, 8 ps uncertainty | met | slice met, +1.9 ps; earlier top met in both modes at every corner, +9.5 ps; flat +7.1 ps on the earlier hierarchy | same |
+| throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
-| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of both levels of record |
-| mutants | the locked bars | slice 96.7% (29 of 30), control 95% (19 of 20, the survivor on the unreachable sixth entry queue place); top 100% and 100% (`--only mutants` on commit 6cb4247) | runs/mutants.rst, "Fourth round" |
-| cells | slice about 22,000, top about 17,000 | slice 26,681 placed and routed; both levels at synthesis in doc/specification.rst (Levels and units) | slice and top of record |
-| slice utilization | 53% | 53.09% placed (`make check-slice-utilization`, PASS) | slice of record |
-| SLVT share | at most 28% | 9.96% in the slice and 3.47% at the top of record (`make check-slvt-share`, PASS) | slice and top of record |
-| plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
-| scan shift through every chain | every chain | 40 of 40 (`make check-scan-shift`, PASS) | top and slice of record |
-| skew through the hierarchy | 100 ps | not met: 163.9 ps flat over every core register (`make check-core-skew`), 146.9 ps among the top's registers, 107.1 ps inside a slice; slice clock skew 71.8 ps and port-register skew 28.3 ps (sign-off, met); top port-register skew 38.6 ps at SS over 625 registers in functional mode (sign-off, met) | top and slice of record |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 895.6 ps to the top's registers, 610.1 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | top of record |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.86% VDD and 0.87% VSS (sign-off of the top of record, M7 straps fed over their whole length) | slice and top of record |
-| power | none set | slice 64.16 mW and top 525.0 mW at TT on the workload test (sign-off) | slice and top of record |
-| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; top: no router violation, LVS PASS, DRC PASS (3 of 3 items), after the fix stage's route of every net and the touch-up's route of 10 nets | slice and top of record |
+| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of the slice of record; top: runs/coverage.rst |
+| mutants | the locked bars | MUTANTS_ROW | MUTANTS_RUN |
+| cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; both levels at synthesis in doc/specification.rst (Levels and units) | slice of record |
+| slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
+| SLVT share | at most 28% | 10.6% of the slice's cells (final stage's report); 9.96% in the slice and 3.47% at the earlier top (`make check-slvt-share`, PASS), not run on the slice of record, which it judges with the top | runs/mended_rtl.rst; earlier top |
+| plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS, earlier top; the slice positions are unchanged) | earlier top |
+| scan shift through every chain | every chain | 40 of 40 on the earlier top and its slice (`make check-scan-shift`, PASS); not run on the slice of record | earlier top |
+| skew through the hierarchy | 100 ps | not met on the earlier top: 163.9 ps flat over every core register (`make check-core-skew`), 146.9 ps among the top's registers, 107.1 ps inside a slice; slice of record: port-register skew 28.5 ps (sign-off, met); earlier top port-register skew 38.6 ps at SS over 625 registers (sign-off, met) | earlier top; slice of record |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met on the earlier top: 895.6 ps to the top's registers, 610.1 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | earlier top |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); earlier top 0.86% VDD and 0.87% VSS with two M7 strap pairs a gap (the grid now has one) | slice of record; earlier top |
+| power | none set | slice 64.03 mW at TT on the workload test (sign-off); earlier top 525.0 mW | slice of record; earlier top |
+| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; earlier top: no router violation, LVS PASS, DRC PASS (3 of 3 items) | slice of record; earlier top |
 
 ## Tools
 
@@ -69,16 +69,16 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 What is not met or not yet run, each with its record. The failing sign-off items of both levels stand in `signoff/pending` with the same figures and causes.
 
-- The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (236 shapes in two hotspots of the slice of record, about 8.8 um of rows under two strap pairs), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects").
+- The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (296 via and landing shapes in three hotspots of the slice of record), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/mended_rtl.rst).
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The cause was found after the run of record, by a probe on its final database at SS: the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read. The flow's sessions read them before the extracted wires and pick `u_ingress.buffer[1068]`, and sign-off picks `u_gather.g_slice[5].entries[756]`; with the constraints read again after the SPEF, the probe picks sign-off's register and `queued_valid`'s setup falls from 39.4 to 26.7 ps. The fix and touch-up sessions do not read the constraints again yet, so the 40 ps margin stands in for it. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
-- The slice views of record carry no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins. `make check-flat-timing` counts the pins over their limit in its flat sessions, and fails on the top of record: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. The abstract stage now gives every slice input but the clock a limit of 315 ps (specification, Slice port budgets). A top placed with that limit, on views written from a routed slice of commit 2556e7b, reads at most 212.6 ps at the slice pins on placement estimates; no top has been routed on them yet.
+- The earlier slice views carried no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins, and `make check-flat-timing` failed on the earlier top: 769 pins over their limit at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A`, mostly on the broadcast buses from the spine to four slices each (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the top placed on them reads no slice pin over it on placement estimates. The flat check has not been run on a top built on them. The views' timing arcs still assume a sharp edge at the slice pins, so the top's reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
 - The rev B I/O ECO (lane pins to the east edge, snoop and lane budgets of 490 ps) has not been started: it works on the signed-off routed rev A top, which this top of record now is at the sign-off command, and its script, patch folder and sign-off configuration do not exist yet (doc/integration.rst, Revision B).
-- The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
-- The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
+- The earlier top's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage, and its stages before the fix stage were marked current for the slice views that its fix stage read, not run again (runs/top_fix.rst, "Top of record after the touch-up"). The top now being laid out runs every stage from synthesis on the slice of record's views.
+- The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`). Flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone, so the flat check may find slice input hold paths short once the top is routed (runs/mended_rtl.rst).
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
