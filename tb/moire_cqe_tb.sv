@@ -1583,10 +1583,143 @@ module moire_cqe_tb;
     cycles(40);
     set_readies(100, 100, 100, 100);
     wait_quiet("flushed completions of slices 5 and 0");
+
+    flush_after_runs();
     check_counters();
     check_queue(queue);
     check_queue(queue_b);
     check_queue(queue_c);
+  endtask
+
+  // Flushes of every stream of slice 6 after runs of results, written with and without a completion credit
+  // Each round gives a stream one of four patterns: one flush without a credit, one with a credit, two without a
+  // credit, and one without followed by one with a credit. The second round moves every stream on to the next
+  // pattern. A flush must land where the head stands after the run, and the next result must follow it.
+  task automatic flush_after_runs();
+    int flushes_stalled[4] = '{1, 0, 2, 1};
+    int flushes_running[4] = '{0, 1, 0, 1};
+    int filler_results;
+    int slice;
+    int queue;
+    int cid;
+    filler_results = 14;
+    slice = 6;
+    queue = global_queue(slice, 0);
+    cid = 100;
+    setup_queue(queue, 255, 16, 2);
+
+    for (int round = 0; round < 2; round++) begin
+      int          pattern[STREAMS];
+      int          head[STREAMS];
+      int          results[STREAMS];
+      int          flush_position[STREAMS];
+      int          filler;
+      int          run_cids[$];
+      int          filler_cids[$];
+      int          stalled_cids[$];
+      int          running_cids[$];
+      int          filler_head;
+      logic [15:0] present;
+      string       runs;
+
+      // Hold the credits with a stream that is flushed only while a credit is held
+      filler = round == 0 ? 9 : 12;
+
+      // Choose each stream's run of results, odd so that a tail that counts out of step with the head shows
+      // A tail that gains 8 on an increment from below position 8 meets the head again at positions 9 to 15. The
+      // first round therefore flushes at positions 9 to 15, after a run that sets every sequence bit, and the
+      // second round at positions 1 to 7.
+      runs = "";
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        int extra;
+        pattern[stream] = (stream + round) % 4;
+        head[stream] = model.rob_head[slice][stream];
+        extra = stream == filler ? filler_results : 0;
+        results[stream] = 0;
+        for (int option = 0; option < 6 && results[stream] == 0; option++) begin
+          int run;
+          int covered;
+          int position;
+          run = 5 + 2 * ((5 * stream + 3 * round + option) % 6);
+          covered = 0;
+          for (int n = 0; n < run + extra; n++)
+            covered |= (head[stream] + n) % STREAMS;
+          position = (head[stream] + run + extra) % STREAMS;
+          if (round == 0 ? covered == STREAMS - 1 && position >= 9 : position >= 1 && position <= 7)
+            results[stream] = run;
+        end
+        if (results[stream] == 0)
+          fail($sformatf("bench: no run of slice %0d stream %0d from head %0d suits round %0d", slice, stream,
+                         head[stream], round));
+        flush_position[stream] = (head[stream] + results[stream] + extra) % STREAMS;
+        runs = {runs, $sformatf(" %0d", results[stream])};
+      end
+
+      // Write the contexts of the runs, interleaved over the streams
+      for (int n = 0; n < STREAMS; n++)
+        for (int stream = 0; stream < STREAMS; stream++)
+          if (n < results[stream]) begin
+            write_context(slice, cid, stream, (head[stream] + n) % STREAMS);
+            run_cids.push_back(cid);
+            cid++;
+          end
+      for (int n = 0; n < filler_results; n++) begin
+        write_context(slice, cid, filler, (head[filler] + results[filler] + n) % STREAMS);
+        filler_cids.push_back(cid);
+        cid++;
+      end
+
+      // Write the contexts of the results after the flushes
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        write_context(slice, cid, stream,
+                      (flush_position[stream] + flushes_stalled[pattern[stream]] + flushes_running[pattern[stream]]) % STREAMS);
+        if (flushes_running[pattern[stream]] == 0)
+          stalled_cids.push_back(cid);
+        else
+          running_cids.push_back(cid);
+        cid++;
+      end
+      wait_contexts_written();
+
+      phase($sformatf("round %0d: slice %0d retires runs of%s results on streams 0 to 15", round, slice, runs));
+      post_cids(queue, run_cids);
+      wait_quiet($sformatf("round %0d runs", round), 4000);
+
+      phase($sformatf("round %0d: flushes while slice %0d holds no completion credit", round, slice));
+      set_readies(0, 0, 100, 100);
+      post_cids(queue, filler_cids);
+      cycles(80);
+      read_stream(slice, filler, filler_head, present);
+      phase($sformatf("round %0d: slice %0d holds %0d results of stream %0d with the lanes stalled", round, slice,
+                      $countones(present), filler));
+      if (!present[filler_head])
+        fail($sformatf("bench: slice %0d stream %0d head %0d not held with the lanes stalled (%h)", slice, filler,
+                       filler_head, present));
+      for (int count = 1; count <= 2; count++)
+        for (int stream = 0; stream < STREAMS; stream++)
+          if (flushes_stalled[pattern[stream]] >= count)
+            queue_write_check(slice_address(slice, 'h410), stream);
+      cfg_sync();
+      post_cids(queue, stalled_cids);
+      cycles(40);
+      set_readies(100, 100, 100, 100);
+      wait_quiet($sformatf("round %0d flushes without a credit", round), 2000);
+
+      phase($sformatf("round %0d: flushes while slice %0d holds a completion credit", round, slice));
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (flushes_running[pattern[stream]] > 0)
+          queue_write_check(slice_address(slice, 'h410), stream);
+      cfg_sync();
+      post_cids(queue, running_cids);
+      wait_quiet($sformatf("round %0d flushes with a credit", round), 2000);
+
+      // Check that the model placed the flushes at the planned positions
+      for (int stream = 0; stream < STREAMS; stream++)
+        if (model.rob_head[slice][stream] != (flush_position[stream] + flushes_stalled[pattern[stream]] +
+                                              flushes_running[pattern[stream]] + 1) % STREAMS)
+          fail($sformatf("bench: slice %0d stream %0d head %0d in the model after round %0d", slice, stream,
+                         model.rob_head[slice][stream], round));
+    end
   endtask
 
   // Context writes meeting lookups on one bank, and the 16-cycle visibility rule
