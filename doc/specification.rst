@@ -607,7 +607,7 @@ The reference model is a SystemVerilog model of the engine at its ports, built f
    * - ``missing``
      - entries for queues that don't exist or are disabled, beats outside the window, empty masks
    * - ``reorder``
-     - sequences out of order filling a queue, duplicates, stream flush, reconfiguration with entries in flight
+     - sequences out of order filling a queue, duplicates, stream flush, reconfiguration with entries in flight, and flushes of every stream of a slice after runs of results, with and without a completion credit
    * - ``context``
      - context writes meeting lookups on one bank, when a written context is seen, and the completion rate with a context write for every command (one per cycle expected)
    * - ``doorbell``
