@@ -76,3 +76,25 @@ Without a reset, slice 0's doorbell unit keeps its waiting doorbells and has no 
     BENCH FAIL: queue 0 reads 01000100 after the core reset, expected 00000100 (core cycle 22151)
 
 With it the top's check (``signoff run signoff/moire_cqe.toml --only lock,design,bench,coverage,mutants``) catches 30 of 30 and 20 of 20, the new mutant in the ``doorbell`` run. The slice's check on the same bench again catches 29 of 30 and 19 of 20, with the two survivors above.
+
+Fifth round
+-----------
+
+The mended reorder buffer (commit 321798c) changed the slice's netlist and draw. The sign-off of the slice of record caught 28 of 30 over all modules and 19 of 20 in control logic. Two survivors were new, both in the flush tracking:
+
+==============================================================  ==================================================================
+survivor                                                        answer
+==============================================================  ==================================================================
+slice: ``g_stream[2].stored_tail[2]`` inverted at the tail's    ``reorder`` run: every stream of slice 6 retires an odd run of 5 to
+increment                                                       15 results and then takes one or two flushes, with and without a
+                                                                completion credit held, in two rounds that flush at positions 9 to
+                                                                15 and then 1 to 7
+slice: ``g_stream[12].flush_set`` stuck at 1                    the same run
+slice: context write buffer entry 2 clock inverted              out of reach through the interface, as in the rounds above
+==============================================================  ==================================================================
+
+The earlier flush tests flushed streams that had retired little, so a tail out of step with its head went unseen. With the tail's bit 2 inverted for stream 2 by hand in a scratch copy, the new run stops with the stream waiting at a flushed position::
+
+    engine not idle after 2000 cycles ... next queue 6 stream 2 sequence 13 flushed 1
+
+and it passes on the design. Each input bit of that increment inverted, stuck at 0 and stuck at 1, for every stream (192 copies, ``reorder`` run alone), is caught by the new run, against 16 by the old one. ``signoff run signoff/cqe_slice.toml --only design,bench,mutants`` on the bench of commit 5434e22 drew the same mutants and caught 29 of 30 and 20 of 20, the context write buffer's clock the one survivor. The top's check on commit a3a4ecf, which holds the top's mends, caught 30 of 30 and 20 of 20. The reorder run grows from 6,003 to 9,621 core cycles, and the bench's runs take about 45 s together.

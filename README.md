@@ -17,7 +17,7 @@ The design is **not signed off**. After the layouts of record, three faults that
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of the slice of record; top: runs/coverage.rst |
-| mutants | the locked bars | MUTANTS_ROW | MUTANTS_RUN |
+| mutants | the locked bars | slice 96.7% (29 of 30), control 100% (20 of 20), the survivor a context write buffer's clock that no input reaches; top 100% and 100% | `--only design,bench,mutants` on the slice of record's RTL with the bench of commit 5434e22; top `--only mutants` on commit a3a4ecf; runs/mutants.rst, "Fifth round" |
 | cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; both levels at synthesis in doc/specification.rst (Levels and units) | slice of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
 | SLVT share | at most 28% | 10.6% of the slice's cells (final stage's report); 9.96% in the slice and 3.47% at the earlier top (`make check-slvt-share`, PASS), not run on the slice of record, which it judges with the top | runs/mended_rtl.rst; earlier top |
