@@ -176,6 +176,7 @@ fourstate-bad:
 	@echo "The four-state check refused the run without reset"
 -include mk/checks.mk
 -include mk/gds.mk
+-include mk/revb.mk
 
 # Every level to GDS, the sign-off of each and the project's own checks, outside CI (hours)
 .PHONY: signoff

@@ -29,6 +29,10 @@ step slice_signoff signoff run signoff/cqe_slice.toml --record
 step top_layout make top-final top-gds
 step top_signoff signoff run signoff/moire_cqe.toml --record
 
+# Rev B by its ECO on the rev A database, with its views, then its sign-off
+step top_revb_layout make top-revb top-revb-abstract top-revb-gds
+step top_revb_signoff signoff run signoff/moire_cqe_revb.toml --record
+
 # Own checks on the final databases, each beside the bad input that it must refuse
 for check in slvt-share slice-utilization channel-widths scan-shift scan-false-path flat-timing core-skew insertion-delay; do
   step "check_$check" make "check-$check"

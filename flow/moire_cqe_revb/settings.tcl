@@ -1,0 +1,33 @@
+# Revision B settings
+
+source flow/moire_cqe/settings.tcl
+
+# Constraints by mode, with the rev B budgets in the functional mode
+set sdc_files(func) constraints/moire_cqe_revb.func.sdc
+set sdc_files(shift) constraints/moire_cqe.shift.sdc
+
+# Signed-off rev A database and its parasitics
+set revb_start_db build/moire_cqe/6_final.odb
+set revb_start_spef build/moire_cqe/6_final.spef
+
+# Lane pins on the east edge above the spine, four M4 tracks apart
+# The readies come first, nearest the spine, since each drives its output stage's clock gate enable.
+set revb_pin_layer M4
+set revb_pin_step 4
+set revb_pin_clearance 0.1
+set revb_pin_groups {cpl0_ready cpl1_ready cpl0_valid cpl0_data* cpl1_valid cpl1_data*}
+
+# Buffers of a lane port's chain that stand above the spine are moved next to the new pin
+# In rev A they serve the north pins from the north channel and the lane window.
+set revb_chain_masters {BUF* HB* INV*}
+
+# Instances added or moved, at most
+set revb_instance_limit 2000
+
+# Repairs on the rev B paths only, with the slew, load and setup margins of the rev A fix stage
+set revb_setup_margin 25
+set revb_repair_design_options {-slew_margin 30 -cap_margin 10}
+
+# Route threads of the ECO's detailed route
+set revb_route_threads 4
+set revb_route_end_iteration 16
