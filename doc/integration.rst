@@ -99,3 +99,21 @@ Revision B
 ----------
 
 Rev B moves the 324 lane pins to the east edge and raises the snoop and lane budgets to 490 ps. The slices, the clock tree, the outline, every other pin and the latency bound are unchanged. Both revisions are signed off against the same limits, each with its own constraints and views.
+
+The lane pins are on M4, 0.4 um long, on every fourth M4 track (0.192 um apart) upward from the top edge of the spine at y = 144.45 um. A track is skipped where the pin, or its way west across the east channel to the north-east slice, would come within 0.1 um of the block's supply vias there, which stand under each M6 strap pair. The pins take the lowest free tracks in this order: ``cpl0_ready``, ``cpl1_ready``, ``cpl0_valid``, ``cpl0_data[0]`` to ``cpl0_data[159]``, ``cpl1_valid``, ``cpl1_data[0]`` to ``cpl1_data[159]``. The readies come first because each drives its output stage's clock gate enable. The exact positions are in the rev B LEF.
+
+``make top-revb`` runs the ECO script ``eco/revb.tcl`` on the rev A database, and ``make top-revb-abstract`` and ``make top-revb-gds`` write the views. They are under ``build/moire_cqe_revb/``.
+
+==========  ==============================================================  ==================================================
+view        contents                                                        file
+==========  ==============================================================  ==================================================
+GDS         the full layout, slices included                                ``6_final.gds``
+LEF         abstract with signal pins on M4 and M7, supply pins on M7       ``moire_cqe.lef``
+Liberty     one view for each of SS, FF and TT                              ``moire_cqe_ss.lib``, ``_ff.lib``, ``_tt.lib``
+netlist     the final Verilog of the top, with the slices as instances      ``6_final.v``
+SPEF        parasitics of the top for SS and FF                             ``moire_cqe_ss.spef``, ``_ff.spef``
+SDC         the ``func`` and ``shift`` constraints                          ``constraints/moire_cqe_revb.func.sdc`` and
+                                                                            ``constraints/moire_cqe.shift.sdc``
+==========  ==============================================================  ==================================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same extraction.

@@ -481,7 +481,7 @@ edge   interface                                   pins   layer                 
 south  ``snp_``, ``ctx_``                          406    M7, two tracks apart   about 100 um, centred below the ingress
 north  ``cpl0_``, ``cpl1_`` (rev A)                324    M7, two tracks apart   the lane window, the east 96 um of the edge
 east   ``db_``, ``ntf_``                           34     M4, four tracks apart  beside the spine
-east   ``cpl0_``, ``cpl1_`` (rev B)                324    M4, four tracks apart  about 62 um between the spine and the north edge
+east   ``cpl0_``, ``cpl1_`` (rev B)                324    M4, four tracks apart  about 74 um upward from the spine's top edge
 west   ``cfg_``, clocks, resets, ``scan_``         161    M4, four tracks apart  beside the spine, ``core_clk`` at its middle
 =====  ==========================================  =====  =====================  ==================================================
 
@@ -652,6 +652,17 @@ The outline is fixed at freeze from the placed slice. At 53% utilization the sli
 Revision B
 ----------
 
-Revision B moves the 324 lane pins to the east edge above the spine and raises the snoop and lane budgets from 400 ps and 375 ps to 490 ps. It is an ECO on the signed-off routed rev A top. It moves the lane pins, reroutes the nets between the lane output registers and the pins, and adds buffers where needed, within 2,000 added or moved instances. It keeps the slices untouched, the top's clock tree frozen (buffers, gates and sink assignment), the outline, the other pins, the lane output registers in place and the latency bound. It has its own sign-off configuration with the same limits, a table of what is frozen, and its own targets.
+Revision B moves the 324 lane pins to the east edge above the spine and raises the snoop and lane budgets from 400 ps and 375 ps to 490 ps. It is an ECO on the signed-off routed rev A top. The ECO script, ``eco/revb.tcl``, opens ``build/moire_cqe/6_final.odb`` with its SPEF and writes the rev B database and views to ``build/moire_cqe_revb/`` (``make top-revb``, ``top-revb-abstract`` and ``top-revb-gds``). It changes no RTL, so ``eco/`` holds no patch, and the frozen design's scripts still rebuild rev A. It keeps the slices untouched, the top's clock tree frozen (buffers, gates and sink assignment), the outline, the other pins, the lane output registers in place and the latency bound, and it adds or moves at most 2,000 instances. Its sign-off configuration, ``signoff/moire_cqe_revb.toml``, includes the same limits, times the rev B constraints (``constraints/moire_cqe_revb.func.sdc``), and holds the ports, the clock tree, the logic, the outline and every pin but the lanes' to the rev A database in its ``[frozen]`` table. Its own targets are the two budgets, the east-edge lane pins and the 2,000 instances.
 
-Rev A is built so that the rev B paths already close. The snoop input register is about 110 um from the south pins, and the lane output registers are about 100 um from the rev B pins. At 490 ps the lane output path has 423 ps for the clock-to-output, buffers and that wire, and the ready path has the same for the input buffers, the fan-out to the output stage's enables and the one level of logic. If the rerouted lane paths still cannot close, the ECO may use the spare cycle for one register stage near the east edge. That stage needs an RTL patch in ``eco/``, must keep the lane protocol, and must hang on existing leaves of the frozen tree. The latency run must then still show 13 cycles at most.
+The pin plan is derived from the M4 track grid of the east edge, as the integration notes give it (section Revision B). M4 is the layer of the other east pins, and four tracks (0.192 um) is their pitch too. Above the spine the edge has 91.5 um, and the east channel between the north-east slice and the edge carries the block's supply vias from M3 to M6 under each M6 strap pair, which the pins and their wires must clear. On the rev A grid that leaves 401 free tracks for the 324 pins, which then span about 74 um from the spine's top edge.
+
+The ECO runs in this order.
+
+#. It moves each lane pin onto its track.
+#. Rev A serves the north pins from buffers in the north channel and the lane window. Every buffer between a lane pin and its register that stands above the spine is moved next to the new pin and legalized there with every other cell locked.
+#. It routes the moved nets globally and times every net on its global route. A SPEF read in the same session would leave the moved nets without parasitics, and the global routes read setup worse than the extracted wires, as at rev A's stages.
+#. It repairs slew, load, setup (to a 25 ps margin) and hold on the paths between the snoop and lane ports and their registers. Every other signal net is do-not-touch for the repairs, so that they leave the other paths of rev A alone. Hold repair may not cost setup here, since a ready's clock gate enable and its registers share the stretch from the port.
+#. It legalizes the new and resized cells with every other cell locked, counts the instances added or moved against the rev A database, and stops if they are over 2,000 or if any rev A instance is gone.
+#. It routes the nets whose pins changed or moved among the kept wires, fills the rows and writes the database, netlist, SDC and SPEF. The abstract views are written by ``flow/abstract.tcl``, one corner a session, and the GDS by ``flow/gds.py``, as for rev A.
+
+Rev A is built so that the rev B paths already close. The snoop input register is about 110 um from the south pins, and the lane output registers are about 100 um from the rev B pins. At 490 ps the lane output path has 423 ps for the clock-to-output, buffers and that wire, and the ready path has the same for the input buffers, the fan-out to the output stage's enables and the one level of logic. The output stage's clock gate is clocked ahead of the registers, by about 210 ps at SS on the top after its tree, so the ready path keeps about 140 ps of the 423 ps once the gate's setup of about 67 ps is taken (run record "Revision B ECO"). If the rerouted lane paths still cannot close, the ECO may use the spare cycle for one register stage near the east edge. That stage needs an RTL patch in ``eco/``, must keep the lane protocol, and must hang on existing leaves of the frozen tree. The latency run must then still show 13 cycles at most.

@@ -41,13 +41,14 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make slice-place`, `make top-place` | a level through synthesis, floorplan, power grid, placement and repair; outputs in `build/<level>/` |
 | `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-fix`, `slice-final` | the slice's clock tree, global route with repair, detailed route and fill, timing ECO on the routed block, the fix stage (repairs on the ECO's extracted wires and a route among the kept wires, in rounds, then at the top a touch-up of flavour swaps on the routed wires), extraction and final reports (the same targets exist for the top) |
 | `make slice-abstract`, `make slice-gds` | the routed slice's LEF, Liberty (one corner a session) and GDS; the netlist, SPEF and SDC are written by `slice-final` |
-| `make signoff` | every level to GDS, `signoff run` of each level and every own check with its bad input (hours, outside CI) |
+| `make top-revb`, `make top-revb-abstract`, `make top-revb-gds` | revision B: the I/O ECO (`eco/revb.tcl`) on the routed rev A top, then its LEF, Liberty (one corner a session) and GDS, all in `build/moire_cqe_revb/`; the ECO also writes the netlist, SPEF and SDC |
+| `make signoff` | every level to GDS, rev B included, `signoff run` of each level and of rev B, and every own check with its bad input (hours, outside CI) |
 | `make check-NAME`, `make check-NAME-bad` | an own check, and the bad input that it must refuse: `slvt-share`, `slice-utilization`, `channel-widths`, `scan-shift`, `scan-false-path`, `flat-timing`, `core-skew`, `insertion-delay`; results in `build/checks/` |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make top-picture` | the placed top drawn by unit |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `signoff run signoff/<level>.toml` | the sign-off of a level |
+| `signoff run signoff/<level>.toml` | the sign-off of a level (`moire_cqe_revb` for rev B) |
 
 `make ci` runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`; the slice flow through global placement; the top's synthesis, with the slices as black boxes; `signoff run --early` on the placed slice and on the top's netlist; the floorplan target check, which must also refuse a damaged copy of the slice; and the four-state run, which must also refuse a run without reset. It ends with a line `ci: N passed, N failed`. On a fresh clone of commit 58de282, through `.ci/run` with an empty HOME and an environment of PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT only, it took 6 minutes after the package step (10 passed, 0 failed). Each partial sign-off run in it writes to a folder of its own under `build/ci/`.
 
@@ -59,6 +60,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `tb/`, `model/` | the self-checking testbench, the reference model and the Murphi models |
 | `constraints/` | SDC for `func` and `shift` at each level |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and each level's settings, floorplan, pins and power grid |
+| `eco/` | the rev B ECO script, which runs on the rev A database (no RTL patch) |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the design descriptions |
 | `scripts/` | the project's own checks and the CI script |
 | `doc/` | the specification, the interface, the integration notes, the design review and the protocol models |
@@ -75,7 +77,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
 - The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew that the top's wires give the cells behind those pins. `make check-flat-timing` now counts the pins over their limit in its flat sessions, and fails: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
-- The rev B I/O ECO (lane pins to the east edge, snoop and lane budgets of 490 ps) has not been started: it works on the signed-off routed rev A top, which this top of record now is at the sign-off command, and its script, patch folder and sign-off configuration do not exist yet (doc/integration.rst, Revision B).
+- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top built in a worktree, not on the top of record, and rev B has not been signed off (runs/top_revb.rst).
 - The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
 - The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
