@@ -234,8 +234,6 @@ puts "ECO: [dict size $moved_cells] lane chain buffers moved next to their pins"
 # Route the moved nets globally, and time every net on its global route
 # A SPEF read in this session drops the estimates of every net that it lacks: with the moved nets left
 # out of the start's SPEF, the trial on the provisional top found their 649 drivers without parasitics.
-# The repairs below are therefore judged on global routes, which read setup worse than the extracted
-# wires on the rev A stages.
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -288,7 +286,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $revb_setup_margin -skip_buff
 # Hold repair may not cost setup here, unlike rev A's at global route: a trial on the top after its
 # tree put two hold buffers ahead of the fork of cpl0_ready, and its clock gate enable lost 25 ps of
 # setup on them.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $revb_hold_margin
 foreach object $untouchable {
   $object setDoNotTouch 0
 }

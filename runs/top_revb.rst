@@ -1,0 +1,64 @@
+Revision B ECO
+==============
+
+The rev B ECO (``eco/revb.tcl``, ``make top-revb``) has not yet run on a signed-off rev A top, because none had been built from this commit when it was written. It was developed on a provisional top built in its own worktree: the top's flow of commit 2556e7b, run up to its detailed route on slice views that were written from the slice's tree database of the same commit (an abstract LEF and a Liberty view for each corner, on placement estimates), with the route stages on 4 threads. That top's own setup and hold were not closed, so every figure below is a trial figure and none is a sign-off of rev B.
+
+Trial on the top after its tree
+-------------------------------
+
+The first half of the script (pin plan, moves and repairs, no route) ran on the provisional top's tree database, ``5_cts.odb``, with the global route left out and every net timed on placement estimates. The pin plan found 401 free M4 tracks above the spine, clear of the 82 via landings of the supply stacks in the east channel, and put the 324 lane pins on the lowest of them, from y = 144.588 to 218.652 um::
+
+    ECO rev A wires at ss, worst setup on the rev B ports: snoop 1.1 ps, lanes -96.3 ps
+    ECO: 323 lane chain buffers moved next to their pins
+    ECO pins moved at ss, worst setup on the rev B ports: snoop 1.1 ps, lanes -10.0 ps
+    ECO repaired at ss, worst setup on the rev B ports: snoop 49.6 ps, lanes 38.5 ps
+    ECO: 81 instances added, 329 moved, 68 resized, 0 removed
+
+The 323 moved cells were the 286 output buffers of the north pins, 36 buffers of the reserved lane bits and one repair buffer, all in the north channel and the lane window. With the rev B budgets and the north pins, the worst lane path was ``cpl0_ready`` into the lane 0 output stage's clock gate enable. The gate's clock arrived 213 ps before the reference register of the port budgets, and the gate needs 67 ps of setup at SS, so the path from the pin to the enable had 143 ps.
+
+Hold repair with ``-allow_setup_violations``, as at rev A's global route, put two hold buffers between ``cpl0_ready`` and the fork to its registers and its clock gate, and the enable fell to -35.1 ps. Without that option the repair left the enable at +38.5 ps, and the script now repairs hold so. The hold misses came from the moves: the north pins' long wires had given the readies' registers their hold, and the pins next to the lane stage took it away (-19.5 ps at SS and -29.9 ps at FF after the moves, +18.3 and +8.4 ps after the repair).
+
+Slew repair, with every net outside the rev B paths do-not-touch, added 42 buffers in 26 nets. Setup repair first stopped on a pin swap that would have moved a gate's other input, whose net was do-not-touch (ODB-0372), and now runs without pin swaps and clones. Marking the cells outside those paths do-not-touch as well stopped slew repair (RSZ-3006, a register input), so only nets are marked.
+
+Trial on the provisional routed top
+-----------------------------------
+
+The provisional top's detailed route (``flow/droute.tcl`` on 4 threads, about an hour) ended with no violations. Its database and its extraction stood in for the rev A database and SPEF (``build/moire_cqe/6_final.odb`` and ``6_final.spef`` in that worktree), and ``make top-revb`` ran the script on them. On the extracted wires, that top read setup at -52.3 ps at SS and hold at -7.4 ps at FF with its rev A budgets, so the rev B figures below carry those misses too.
+
+The first run kept the extracted wires for every net that the moves did not touch: it left the 649 moved nets out of the SPEF and read it after the global route's estimates. The read dropped those estimates, and the parasitic annotation report counted 2,043 drivers without parasitics against 1,394 at the start, which is exactly the 649. Connecting one pin of each moved net again, to have repair estimate them afresh, then stopped repair with EST-0104 (inconsistent parasitics state). The script now times every net on its global route for the repairs::
+
+    ECO rev A wires at ss, worst setup on the rev B ports: snoop -47.7 ps, lanes -132.7 ps
+    ECO: 325 lane chain buffers moved next to their pins
+    ECO pins moved at ss, worst setup on the rev B ports: snoop -29.6 ps, lanes -57.0 ps
+    ECO repaired at ss, worst setup on the rev B ports: snoop 29.2 ps, lanes 8.0 ps
+    ECO: 43 instances added, 327 moved, 92 resized, 0 removed
+    ECO: 1062 nets to route again among the kept wires
+
+The first line is on the extracted wires and the others on global routes.
+
+The repairs added 25 slew buffers in 16 nets, one setup buffer and 17 hold buffers, and resized 103 cells (87 of them to a faster flavour of the same size). Legalization moved two of the resized cells, so 43 instances were added and 327 moved, against the limit of 2,000. The route among the kept wires (1,062 nets, 4 threads) left 2,724 violations after its first iteration, 85, 29 and 1 after the next three, and none after its fifth, in about 23 minutes; the whole script took 33 minutes. On the extracted wires::
+
+    ECO routed at ss: setup worst -52.1 ps, total -293.7 ps; hold worst -1.7 ps, total -1.7 ps
+    ECO routed at ff: setup worst 161.9 ps, total 0.0 ps; hold worst -7.4 ps, total -60.5 ps
+    ECO routed at ss, worst setup on the rev B ports: snoop -1.6 ps, lanes -0.2 ps
+    ECO detailed route violations: 0, see build/moire_cqe_revb/revb.drc.rpt
+
+The worst setup and hold of the whole top are the provisional top's own (-52.3 ps and -7.4 ps before the ECO, the hold at ``snp_data[235]`` into ``u_ingress.arriving[139]`` both times). On the rev B ports the extracted wires read 8.2 ps worse than the global routes on the lanes and 30.8 ps worse on the snoop paths, so the 25 ps setup margin, which the repairs reached on neither, left both just short.
+
+``signoff run signoff/moire_cqe_revb.toml --only frozen,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,routing,goals -j 4`` on that database was stopped after 8 minutes, during its routing check, to free the cores for the second trial. Of the checks that had ended:
+
+==================  ======  ==============================================================================
+check               result  figures
+==================  ======  ==============================================================================
+placement           PASS    4 of 4 items
+frozen              PASS    7 of 7 items (ports, clock tree, logic, outline, pins and pin order but the
+                            324 lane pins)
+parasitics          PASS    3 of 3 items
+corners             PASS    11 of 11 items
+slack               FAIL    setup -52.1 ps at SS (``u_notify.queued_valid``, 24 endpoints, -300.1 ps in
+                            all), hold -6.6 ps at FF (``snp_data[235]``, 23 endpoints), both the
+                            provisional top's own
+electrical          FAIL    255 pins over the slew limit at SS (284 on the provisional top before the ECO)
+==================  ======  ==============================================================================
+
+Routing, clocks, sdc, constrained, exceptions and goals did not end. Among the endpoints of the rev B ports, sign-off's timing tables read the worst setup at SS at -4.8 ps (``snp_addr[35]`` into ``u_ingress.input_addr[35]``) and -3.4 ps (``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``), and the worst hold at FF at -6.6 ps (``snp_data[235]``). The lane outputs kept at least 163 ps of setup at FF. The script's margins were therefore raised to 40 ps for setup and 20 ps for hold.
