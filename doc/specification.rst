@@ -661,7 +661,7 @@ The ECO runs in this order.
 #. It moves each lane pin onto its track.
 #. Rev A serves the north pins from buffers in the north channel and the lane window. Every buffer between a lane pin and its register that stands above the spine is moved next to the new pin and legalized there with every other cell locked.
 #. It routes the moved nets globally and times every net on its global route, since a SPEF read in the same session would leave the moved nets without parasitics.
-#. It repairs slew, load, setup and hold (to margins of 40 ps and 20 ps) on the paths between the snoop and lane ports and their registers. Every other signal net is do-not-touch for the repairs, so that they leave the other paths of rev A alone. Hold repair may not cost setup here, since a ready's clock gate enable and its registers share the stretch from the port.
+#. It repairs slew, load, setup and hold (to margins of 40 ps and 10 ps) on the paths between the snoop and lane ports and their registers. Every other signal net is do-not-touch for the repairs, so that they leave the other paths of rev A alone. Hold repair may not cost setup here, since a ready's clock gate enable and its registers share the stretch from the port.
 #. It legalizes the new and resized cells with every other cell locked, counts the instances added or moved against the rev A database, and stops if they are over 2,000 or if any rev A instance is gone.
 #. It routes the nets whose pins changed or moved among the kept wires, fills the rows and writes the database, netlist, SDC and SPEF. The abstract views are written by ``flow/abstract.tcl``, one corner a session, and the GDS by ``flow/gds.py``, as for rev A.
 

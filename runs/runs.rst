@@ -102,6 +102,8 @@ a0d19e6 fix stage        top    final       -73.0     -207.0     met        --  
 24b067c port buffers     top    final       -19.2     -59.7      +9.5       --        --     --      173,848 core         top_fix.rst
 e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --        --     --      173,848 core         top_fix.rst
 7af32db touch-up 40 ps   top    final       +6.4      0          +9.5       --        0      --      173,848 core         top_fix.rst
+2556e7b provisional      top    det. route  -52.3     -790.3     -7.4       --        0      --      173,848 core         top_revb.rst
+a22abb9 rev B trial      top    rev B ECO   -52.1     -293.7     -7.4       --        0      57,733  173,848 core         top_revb.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:

@@ -61,4 +61,37 @@ slack               FAIL    setup -52.1 ps at SS (``u_notify.queued_valid``, 24 
 electrical          FAIL    255 pins over the slew limit at SS (284 on the provisional top before the ECO)
 ==================  ======  ==============================================================================
 
-Routing, clocks, sdc, constrained, exceptions and goals did not end. Among the endpoints of the rev B ports, sign-off's timing tables read the worst setup at SS at -4.8 ps (``snp_addr[35]`` into ``u_ingress.input_addr[35]``) and -3.4 ps (``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``), and the worst hold at FF at -6.6 ps (``snp_data[235]``). The lane outputs kept at least 163 ps of setup at FF. The script's margins were therefore raised to 40 ps for setup and 20 ps for hold.
+Routing, clocks, sdc, constrained, exceptions and goals did not end. Among the endpoints of the rev B ports, sign-off's timing tables read the worst setup at SS at -4.8 ps (``snp_addr[35]`` into ``u_ingress.input_addr[35]``) and -3.4 ps (``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``), and the worst hold at FF at -6.6 ps (``snp_data[235]``). The lane outputs kept +4.5 ps of setup at SS (``cpl0_data[41]``). The script's setup margin was therefore raised to 40 ps.
+
+Second and third trials
+-----------------------
+
+A second trial, with margins of 40 ps for setup and 20 ps for hold, was stopped before its route. Its setup repair brought every rev B endpoint to +40.0 ps on the global routes (190 cells resized, 2 buffers), but hold repair at 20 ps then put 32 hold buffers on the ports' shared stretches and left the snoop paths at +7.1 ps. That trial also counted 366 instances added where its repairs reported 59 buffers, which was not traced. Hold repair was set back to rev A's 10 ps, since the only hold miss on the rev B ports (``snp_data[235]``) was the provisional top's own.
+
+The third trial (setup 40 ps, hold 10 ps, 35 minutes on 4 threads) read on the global routes, then on its extracted wires::
+
+    ECO repaired at ss, worst setup on the rev B ports: snoop 40.7 ps, lanes 10.7 ps
+    ECO: 44 instances added, 335 moved, 159 resized, 0 removed
+    ECO: 1219 nets to route again among the kept wires
+    ECO routed at ss: setup worst -48.4 ps, total -188.1 ps; hold worst -1.7 ps, total -1.7 ps
+    ECO routed at ff: setup worst 166.2 ps, total 0.0 ps; hold worst -7.4 ps, total -60.7 ps
+    ECO routed at ss, worst setup on the rev B ports: snoop 3.8 ps, lanes 2.9 ps
+    ECO detailed route violations: 0, see build/moire_cqe_revb/revb.drc.rpt
+
+Hold repair took the lanes from +40 ps back to +10.7 ps on the global routes, with its buffers on the readies' paths to ``ready_seen``. The route among the kept wires left 3,702, 157, 51 and then 0 violations.
+
+``signoff run signoff/moire_cqe_revb.toml --only frozen,parasitics,slack,sdc,goals -j 4`` on the third trial's database gave frozen PASS (7 of 7 items, the 324 lane pins excepted), parasitics PASS, and slack FAIL: setup -48.4 ps at SS on 13 endpoints (-188.6 ps in all) and hold -6.5 ps at FF on 23, the provisional top's own paths but one. Among the endpoints of the rev B ports, sign-off's timing tables read setup at SS:
+
+==================================================================  ===========  ===========
+rev B path (worst endpoint)                                         first trial  third trial
+==================================================================  ===========  ===========
+``cpl1_ready`` into ``u_gather.g_output[1].u_output_gate.u_icg/ENA``  +20.5 ps     -0.5 ps
+``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``  -3.4 ps      +2.1 ps
+``snp_addr`` into ``u_ingress.input_addr``                          -4.8 ps      +0.4 ps
+lane outputs (``cpl0_data[41]``)                                    +4.5 ps      +7.0 ps
+``snp_data[235]``, hold at FF (the provisional top's own miss)      -6.6 ps      -6.5 ps
+==================================================================  ===========  ===========
+
+Sign-off reads the readies' gate enables about 3 ps below the script's own extracted reading, which picks another reference register for the port budgets (README, open items). The lane 1 gate enable therefore misses by 0.5 ps on this trial. The provisional top had no fix stage, so its readies reach their gate enables without the buffer of their own at the port that rev A's fix stage adds; the ECO has not been run on a top that has it.
+
+Not run on either trial: the abstract views, the GDS, the routing, clocks, electrical, constrained and exceptions checks on the third trial, and the decks, equivalence, gate-level simulation and the project's own checks on rev B.
