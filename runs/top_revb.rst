@@ -80,7 +80,7 @@ The third trial (setup 40 ps, hold 10 ps, 35 minutes on 4 threads) read on the g
 
 Hold repair took the lanes from +40 ps back to +10.7 ps on the global routes, with its buffers on the readies' paths to ``ready_seen``. The route among the kept wires left 3,702, 157, 51 and then 0 violations.
 
-``signoff run signoff/moire_cqe_revb.toml --only frozen,parasitics,slack,sdc,goals -j 4`` on the third trial's database gave frozen PASS (7 of 7 items, the 324 lane pins excepted), parasitics PASS, and slack FAIL: setup -48.4 ps at SS on 13 endpoints (-188.6 ps in all) and hold -6.5 ps at FF on 23, the provisional top's own paths but one. Among the endpoints of the rev B ports, sign-off's timing tables read setup at SS:
+``signoff run signoff/moire_cqe_revb.toml --only frozen,parasitics,slack,sdc,goals -j 4`` on the third trial's database gave frozen PASS (7 of 7 items, the 324 lane pins excepted), parasitics PASS, sdc PASS (21 of 21 items, the 490 ps budgets among them), goals FAIL only because such a run measures no bench or area figures (``revb_instances`` 379 against at most 2,000, ``cells_removed`` 0), and slack FAIL: setup -48.4 ps at SS on 13 endpoints (-188.6 ps in all) and hold -6.5 ps at FF on 23, the provisional top's own paths but one. Among the endpoints of the rev B ports, sign-off's timing tables read setup at SS:
 
 ==================================================================  ===========  ===========
 rev B path (worst endpoint)                                         first trial  third trial
@@ -94,4 +94,4 @@ lane outputs (``cpl0_data[41]``)                                    +4.5 ps     
 
 Sign-off reads the readies' gate enables about 3 ps below the script's own extracted reading, which picks another reference register for the port budgets (README, open items). The lane 1 gate enable therefore misses by 0.5 ps on this trial. The provisional top had no fix stage, so its readies reach their gate enables without the buffer of their own at the port that rev A's fix stage adds; the ECO has not been run on a top that has it.
 
-Not run on either trial: the abstract views, the GDS, the routing, clocks, electrical, constrained and exceptions checks on the third trial, and the decks, equivalence, gate-level simulation and the project's own checks on rev B.
+``make top-revb-abstract`` and ``make top-revb-gds`` then wrote the third trial's LEF (the 324 lane pins on M4 at the east edge), its three Liberty views and its GDS, with the slice's GDS taken from the main build and the provisional slice LEF. Not run on any trial: the routing, clocks, electrical, constrained and exceptions checks on the third trial, and the decks, equivalence, gate-level simulation and the project's own checks on rev B.

@@ -77,7 +77,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
 - The slices' Liberty views (written by `flow/abstract.tcl`) carry no transition limit on their input pins, so neither the top's repair nor sign-off checks the slew that the top's wires give the cells behind those pins. `make check-flat-timing` now counts the pins over their limit in its flat sessions, and fails: 769 at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A` (a slice's input hold buffer), mostly on the broadcast buses that run from the spine to four slices each. A limit on those pins in the views (or in the top's constraints) would put them under the top's repair from placement on, which needs the top built again from its floorplan; that has not been run.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
-- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top built in a worktree on views of the slice's tree database, not on the top of record, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its abstract views and GDS were not built, and the project's own checks are not run on rev B.
+- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top built in a worktree on views of the slice's tree database, not on the top of record, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its views were written on that top; the decks, equivalence and the project's own checks have not been run on rev B.
 - The top of record's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage; the touch-up of record ran the committed file on the route that the committed repair and route scripts made (runs/top_fix.rst, "Top of record after the touch-up").
 - The top of record was placed, routed and repaired up to its ECO stage against the views of the write-stage slice before its ECO margin change; its fix stage and sign-off read the slice of record's views. Their LEF is the same file; their Liberty tables differ by the slice's last ECO and fix stage. The top's stages before the fix stage were marked current for those views in the main build, not run again. A run from a clean checkout (`make signoff`) builds the top on the slice of record's views.
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
