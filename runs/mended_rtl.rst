@@ -66,4 +66,20 @@ The mutant check drew a new survivor in the tail logic (``u_reorder.g_stream[2].
 Top
 ---
 
-The top was synthesized on the mended RTL (49,093 cells in the flow's count, against 48,015 at the sign-off of the top of record; the 14-bit notification counts account for most of the rise) and started from its floorplan on the new slice views. Placement read +42.3 ps at SS and the tree +10.5 ps. Its first global route needed more than 20 congestion rounds at about 1.5 minutes each, as on the earlier tops, so the top has not reached detailed routing, and no top sign-off has run on the mended RTL.
+The top was synthesized on the mended RTL (49,093 cells in the flow's count, against 48,015 at the sign-off of the earlier top; the 14-bit notification counts account for most of the rise) and started from its floorplan on the new slice views. Placement read +42.3 ps at SS and the tree +10.5 ps at SS and +9.6 ps of hold at FF. No slice pin was over the views' 315 ps at placement.
+
+Its first global route (``flow/groute.tcl``, up to 50 congestion rounds) was still in its congestion rounds after 30 rounds and 100 minutes, slowing to about 5 minutes a round. A provisional top of the mended RTL on the earlier floorplan, built in a worktree for the revision B trials on views of the slice's tree database, had converged in 14 rounds and 32 minutes (runs/top_revb.rst). A probe of three rounds on the same tree database (``global_route -congestion_iterations 3 -allow_congestion``) left 362 overflow:
+
+=====  ========  =====
+layer  overflow  note
+=====  ========  =====
+M2     126
+M4     163
+M6     71
+M5     2
+total  362       269 of it at x = 150 to 200 um, 28 at 300 to 350, 46 at 550 to 600, 14 in the lane window
+=====  ========  =====
+
+The earlier top's probe of three rounds had left 261, 151 of it in the lane stage at x = 650 to 675 um (runs/top_route.rst). The overflow has moved to the notification unit's box between slice columns 0 and 1 (x = 151.7 to 201.5 um over the spine's height), where the reports name the vector gates and counts (``u_notify.g_vector[27].u_vector_gate.gated_clk`` and others) on horizontal layers. The mended counts grew the unit from 6,366 to 7,809 cells (its own synthesis, without wires), and the box did not grow with it. The lane window, with its bands now blocked over the full height, holds 14 of the 362.
+
+A trial with the notification box 20 um wider to the east, and the broadcast copy box of column 1 moved 20 um east to make room, was started from the floorplan in a scratch build; its result is not part of this record.
