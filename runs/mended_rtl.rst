@@ -6,17 +6,17 @@ Three faults found by new bench runs were mended after the layouts of record: a 
 Slice: the flush position
 -------------------------
 
-The first mend kept a count of waiting flushed words for each stream and added it to the head, with the occupancy of the flush position looked up in every stream. It synthesized to 22,847 cells and 6,949.3 um2 with the memories, against 21,928 cells and 6,829.3 um2 before, and the slice placed at 53.9%, outside the 52.5% to 53.5% that ``make check-slice-utilization`` allows::
+The first mend kept a count of waiting flushed words for each stream and added it to the head, with the occupancy of the flush position looked up in every stream. It synthesized to 22,839 cells without the memories and 6,949.3 um2 with them, against 21,920 cells and 6,829.3 um2 before, and the slice placed at 53.9%, outside the 52.5% to 53.5% that ``make check-slice-utilization`` allows::
 
     Cell area 3690.9 um2, memory area 3932.5 um2, core 14138.2 um2, utilization 53.9%
 
 That run was stopped in its detailed route. Each stream now keeps a tail and a waiting flag in place of the count, and the flush position is taken once, from the flush register's stream, so that only the one looked-up position goes into every stream's present-bit select (commit 321798c). A flag is needed beside the tail because a tail equal to the head means either no flushed word or all 16 positions flushed. Two other codings were synthesized in a scratch copy and not kept:
 
 ===============================================  ========  ==============
-coding                                           cells     um2 (memories)
+coding                                           cells     um2 with memories
 ===============================================  ========  ==============
-before the mend                                  21,928    6,829.3
-count per stream, flush position in each stream  22,847    6,949.3
+before the mend                                  21,920    6,829.3
+count per stream, flush position in each stream  22,839    6,949.3
 count per stream, one flush position             22,563    6,915.9
 tail and flag, one flush position (kept)         22,244    6,890.6
 tail and flag, one shared tail increment         22,641    6,922.4
