@@ -73,11 +73,14 @@ foreach slice {0 1 2 3 4 5 6 7} {
   set left [expr {[column_left $column] + ($column < 3 ? 80 : 17.5)}]
   dict set boxes port_$slice [list $left [expr {$left + ($column < 3 ? 55 : 50)}] {*}[expr {$slice % 2 ? $lower : $upper}]]
 }
-dict set boxes copy_0 [list [expr {[column_left 1] + 10}] [expr {[column_left 1] + 40}] {*}$full]
+dict set boxes copy_0 [list [expr {[column_left 1] + 30}] [expr {[column_left 1] + 60}] {*}$full]
 dict set boxes merge_0 [list [expr {[column_left 1] + 135}] [expr {[column_left 1] + 167}] {*}$upper]
 dict set boxes ingress [list [expr {[column_left 1] + 135}] [expr {[column_left 2] + 60}] {*}$lower]
 dict set boxes copy_1 [list [expr {[column_left 2] + 10}] [expr {[column_left 2] + 40}] {*}$upper]
-dict set boxes notify [list [expr {[column_left 0] + 140}] [expr {[column_left 1] + 8}] {*}$full]
+# The notification box reaches 28 um into column 1 and the copy box of that column starts east of it.
+# With the box ending at 8 um, the 14-bit counts left 269 of the 362 overflow of three global route
+# rounds inside it, and 21 of 117 with this width.
+dict set boxes notify [list [expr {[column_left 0] + 140}] [expr {[column_left 1] + 28}] {*}$full]
 dict set boxes merge_1 [list [column_left 3] [expr {[column_left 3] + 17.5}] {*}$full]
 dict set boxes lane [list [expr {[column_left 3] + 67.5}] $die_width $lane_bottom $spine_top]
 dict set boxes doorbell [list [expr {[column_left 3] + 67.5}] $die_width $spine_bottom $lane_bottom]
