@@ -82,4 +82,17 @@ total  362       269 of it at x = 150 to 200 um, 28 at 300 to 350, 46 at 550 to 
 
 The earlier top's probe of three rounds had left 261, 151 of it in the lane stage at x = 650 to 675 um (runs/top_route.rst). The overflow has moved to the notification unit's box between slice columns 0 and 1 (x = 151.7 to 201.5 um over the spine's height), where the reports name the vector gates and counts (``u_notify.g_vector[27].u_vector_gate.gated_clk`` and others) on horizontal layers. The mended counts grew the unit from 6,366 to 7,809 cells (its own synthesis, without wires), and the box did not grow with it. The lane window, with its bands now blocked over the full height, holds 14 of the 362.
 
-A trial with the notification box 20 um wider to the east, and the broadcast copy box of column 1 moved 20 um east to make room, was started from the floorplan in a scratch build; its result is not part of this record.
+The first global route was stopped after 37 rounds. A trial from the floorplan in a scratch build, with the notification box reaching 28 um into column 1 instead of 8 um and column 1's broadcast copy box moved 20 um east to make room, placed at +42.9 ps and built its tree at +8.6 ps at SS (+10.0 ps of hold at FF), and the same probe of three rounds on it left 117 overflow:
+
+================  ===========  =======
+x (um)            narrow box   wider box
+================  ===========  =======
+150 to 200        269          21
+300 to 350        28           45
+550 to 600        46           26
+650 to 700        14           17
+others            5            8
+total             362          117
+================  ===========  =======
+
+By layer the wider box left 36 on M2, 63 on M4 and 18 on M6. The change is in ``flow/moire_cqe/regions.tcl`` (commit 8420922), and the top was started again from its floorplan on it. That run had not finished its global route when this record was written.
