@@ -95,4 +95,9 @@ others            5            8
 total             362          117
 ================  ===========  =======
 
-By layer the wider box left 36 on M2, 63 on M4 and 18 on M6. The change is in ``flow/moire_cqe/regions.tcl`` (commit 8420922), and the top was started again from its floorplan on it. That run had not finished its global route when this record was written.
+By layer the wider box left 36 on M2, 63 on M4 and 18 on M6. The change is in ``flow/moire_cqe/regions.tcl`` (commit 8420922), and the top was started again from its floorplan on it. Its first global route converged to zero overflow after 17 congestion rounds (about 25 minutes). On the global routes, setup stood at -100.3 ps at SS (364 endpoints, worst ``cpl0_data[68]``, a lane output register) before the stage's repair and at +1.2 ps after it (25 buffers, 131 cells resized), and hold repair put 472 buffers on 617 endpoints. The stage's closing route again had no overflow, and the stage ended at:
+
+    Timing at ss: setup worst 1.2 ps, total 0.0 ps; hold worst -2.0 ps, total -2.0 ps
+    Timing at ff: setup worst 222.4 ps, total 0.0 ps; hold worst -17.5 ps, total -17.5 ps
+
+The hold misses left at FF go to the ECO stage, which repairs hold on the extracted wires. The detailed route started on this database; its result is not part of this record.
