@@ -79,7 +79,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The earlier slice views carried no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins, and `make check-flat-timing` failed on the earlier top: 769 pins over their limit at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A`, mostly on the broadcast buses from the spine to four slices each (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the top placed on them reads no slice pin over it on placement estimates. The flat check has not been run on a top built on them. The views' timing arcs still assume a sharp edge at the slice pins, so the top's reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
 - Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top, built in a worktree on the mended RTL with the earlier lane window and on views of the slice's tree database, and routed but not repaired after routing; it has not run on a top of the new floorplan, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its views were written on that top; the decks, equivalence and the project's own checks have not been run on rev B.
-- The top's global route on the mended RTL does not converge in the time that earlier tops took: a probe of three congestion rounds left 362 overflow, 269 of it in the notification unit's box between slice columns 0 and 1, whose unit grew from 6,366 to 7,809 cells with the 14-bit counts while the box kept its size (runs/mended_rtl.rst). The box now reaches 28 um into column 1 (commit 8420922), and three rounds on a tree built with it left 117 overflow, 21 in the box; the top's global route on it then converged to zero overflow in 17 rounds.
+- The top's global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: a probe of three congestion rounds left 362 overflow, 269 of it in the notification unit's box between slice columns 0 and 1, whose unit grew from 6,366 to 7,809 cells with the 14-bit counts while the box kept its size (runs/mended_rtl.rst). The box now reaches 28 um into column 1 (commit 8420922), and three rounds on a tree built with it left 117 overflow, 21 in the box; the top's global route on it then converged to zero overflow in 17 rounds.
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the chip-bus bands, and Liberty for SS, FF and TT) and the top's floorplan check (`make check-floorplan-top`, which fails on the earlier layout with 162 misses: 5 bands cut short and 157 lane pins on bands) have run only on a placed top of the new floorplan, where the check found no miss; the views of a routed top and the check on one have not been run. The lane pins stand two M7 tracks (0.128 um) apart in the 96 um window, one strap pair in the middle of each gap (specification, Chip buses and the lane window).
 - The earlier top's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage, and its stages before the fix stage were marked current for the slice views that its fix stage read, not run again (runs/top_fix.rst, "Top of record after the touch-up"). The top now being laid out runs every stage from synthesis on the slice of record's views.
 - The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`). Flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone, so the flat check may find slice input hold paths short once the top is routed (runs/mended_rtl.rst).
