@@ -100,4 +100,9 @@ By layer the wider box left 36 on M2, 63 on M4 and 18 on M6. The change is in ``
     Timing at ss: setup worst 1.2 ps, total 0.0 ps; hold worst -2.0 ps, total -2.0 ps
     Timing at ff: setup worst 222.4 ps, total 0.0 ps; hold worst -17.5 ps, total -17.5 ps
 
-The hold misses left at FF go to the ECO stage, which repairs hold on the extracted wires. The detailed route started on this database; its result is not part of this record.
+The hold misses left at FF go to the ECO stage, which repairs hold on the extracted wires. The detailed route (8 threads) converged to zero violations in 7 iterations and 38 minutes (27,495 after the first). On its extracted wires, the ECO stage read at its start:
+
+    ECO before at ss: setup worst -67.8 ps, total -1516.9 ps; hold worst 1.6 ps, total 0.0 ps
+    ECO before at ff: setup worst 228.6 ps, total 0.0 ps; hold worst -6.4 ps, total -6.6 ps
+
+The earlier top's detailed route had read -182.9 ps at SS and -46.0 ps of hold at FF at the same point (runs/top_route.rst). The ECO stage and the later stages had not finished when this record was written, and the top has not been signed off.

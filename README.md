@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. After the layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed: setup +8.6 ps at SS, hold +1.9 ps at FF, IR drop 0.337%, routing, DRC and LVS (runs/mended_rtl.rst). The top is being laid out again on that slice's views and the new floorplan. It has been placed (+42.3 ps at SS) and its clock tree built (+10.5 ps), but its first global route was still in its congestion rounds after 37 rounds, with the overflow in the notification unit's box, which the mended counts made denser. The box was widened (three rounds of global route then left 117 overflow against 362), and the top was started again from its floorplan. Its global route then converged without overflow, at +1.2 ps of setup at SS and -17.5 ps of hold at FF on the global routes. It has not been detail-routed or signed off, so no top of the mended RTL is signed off (runs/mended_rtl.rst). The top figures in the table below are those of the earlier top of record, built on the RTL and floorplan before these changes (runs/top_fix.rst, "Top of record after the touch-up": SIGNOFF PASS with 29 checks passed on that design), and they are marked as such. The databases were not built in one `make signoff` run from a clean checkout.
+The design is **not signed off**. After the layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed: setup +8.6 ps at SS, hold +1.9 ps at FF, IR drop 0.337%, routing, DRC and LVS (runs/mended_rtl.rst). The top is being laid out again on that slice's views and the new floorplan. It has been placed (+42.3 ps at SS) and its clock tree built (+10.5 ps), but its first global route was still in its congestion rounds after 37 rounds, with the overflow in the notification unit's box, which the mended counts made denser. The box was widened (three rounds of global route then left 117 overflow against 362), and the top was started again from its floorplan. Its global route then converged without overflow, and its detailed route ended with no violation, at -67.8 ps of setup at SS and -6.4 ps of hold at FF on the extracted wires before the ECO stage's repair. Its later stages have not finished and it has not been signed off, so no top of the mended RTL is signed off (runs/mended_rtl.rst). The top figures in the table below are those of the earlier top of record, built on the RTL and floorplan before these changes (runs/top_fix.rst, "Top of record after the touch-up": SIGNOFF PASS with 29 checks passed on that design), and they are marked as such. The databases were not built in one `make signoff` run from a clean checkout.
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
