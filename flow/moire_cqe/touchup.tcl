@@ -125,11 +125,14 @@ proc sta_pin {inst mterm_name} {
   return [get_pins "[$inst getName]/$mterm_name"]
 }
 
-# Worst hold slack through the cell's outputs, in ps
+# Worst hold slack through the cell's outputs, in ps; for a register, at its data and scan inputs too,
+# whose hold time changes with the flavour
 proc cell_hold {inst} {
   set worst 1e9
+  set register [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    if {![$iterm isOutputSignal] && !($register && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK")} continue
     set slack [get_property [sta_pin $inst [[$iterm getMTerm] getName]] slack_min]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
@@ -230,11 +233,12 @@ proc endpoint_slack {pin} {
   return [get_property $pin slack_max]
 }
 
-# The cells of a path's data part, from its endpoint back to the launching register or port, and whether
-# it starts at an input port
+# The cells of a path's data part, from its endpoint back to the launching register or port, whether
+# it starts at an input port, and the launching register where it is one of the kit's flops
 proc data_path_cells {path_end} {
   set cells {}
   set from_port 0
+  set register ""
   set end_inst [[$path_end pin] instance]
   foreach pin [[$path_end path] pins] {
     set inst [$pin instance]
@@ -245,13 +249,17 @@ proc data_path_cells {path_end} {
       break
     }
     if {![string match *_ASAP7_75t_* [get_property $inst ref_name]]} break
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]} break
+    if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+      set register [sta::sta_to_db_inst $inst]
+      break
+    }
+    if {[regexp {^(ICG|DHL|DLL)} [get_property $inst ref_name]]} break
     set db_inst [sta::sta_to_db_inst $inst]
     if {$db_inst ni $cells} {
       lappend cells $db_inst
     }
   }
-  return [list $cells $from_port]
+  return [list $cells $from_port $register]
 }
 
 proc setup_line {label} {
@@ -277,18 +285,24 @@ for {set pass 1} {$pass <= $touchup_passes} {incr pass} {
   # The paths are read before any swap: a swap updates the timing, and the paths found before it are gone
   set work {}
   foreach path_end $ends {
-    lassign [data_path_cells $path_end] cells from_port
+    lassign [data_path_cells $path_end] cells from_port register
     set margin [expr {$from_port ? $touchup_port_setup_margin : $touchup_setup_margin}]
     if {[$path_end slack] * 1e12 < $margin} {
-      lappend work [list [$path_end pin] $cells $margin]
+      lappend work [list [$path_end pin] $cells $margin $register]
     }
   }
   puts "Touch-up pass $pass: [llength $work] endpoints under $touchup_setup_margin ps of setup slack, or $touchup_port_setup_margin ps from an input port"
   foreach item $work {
-    lassign $item pin cells margin
+    lassign $item pin cells margin register
     foreach inst $cells {
       if {[endpoint_slack $pin] >= $margin} break
       try_swap $inst [list endpoint_slack $pin] 1 0.5 "setup at [get_full_name $pin]"
+    }
+    # Where the data part's cells leave the endpoint below zero, the launching register takes a faster
+    # flavour of the same shapes, with the hold at its own inputs judged as well
+    if {$register ne "" && [endpoint_slack $pin] < 0} {
+      try_swap $register [list endpoint_slack $pin] 1 0.5 "setup at [get_full_name $pin], launching register" \
+        [faster_masters $register 1]
     }
   }
   # Slew: the driver of each net with a pin over the limit
