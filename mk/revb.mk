@@ -5,10 +5,12 @@ revb_session := flow/platform.tcl flow/open.tcl flow/moire_cqe/settings.tcl flow
   constraints/moire_cqe_revb.func.sdc constraints/moire_cqe.shift.sdc /opt/signoff/sdc.tcl
 
 # The ECO follows the rev A database's own inputs, and writes the routed database, netlist, SDC and SPEF
-$(revb_out)/6_final.hash: FORCE build/moire_cqe/6_final.hash $(revb_session) flow/moire_cqe/route.tcl flow/report.tcl eco/revb.tcl
+# The ECO routes the nets that it touched, and the touch-up then makes flavour swaps on its extracted wires
+$(revb_out)/6_final.hash: FORCE build/moire_cqe/6_final.hash $(revb_session) flow/moire_cqe/route.tcl flow/report.tcl eco/revb.tcl eco/revb_touchup.tcl
 	$(stamp)
 $(revb_out)/6_final.odb: $(revb_out)/6_final.hash | build/moire_cqe/6_final.odb
 	LEVEL=moire_cqe_revb OUT=$(revb_out) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(revb_out)/6_final.log
+	LEVEL=moire_cqe_revb OUT=$(revb_out) $(OPENROAD) eco/revb_touchup.tcl 2>&1 | tee $(revb_out)/6_final_touchup.log
 
 # Abstract views, each Liberty in a session with its corner alone
 $(revb_out)/abstract.hash: FORCE $(revb_out)/6_final.hash $(revb_session) flow/abstract.tcl

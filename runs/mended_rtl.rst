@@ -105,4 +105,28 @@ The hold misses left at FF go to the ECO stage, which repairs hold on the extrac
     ECO before at ss: setup worst -67.8 ps, total -1516.9 ps; hold worst 1.6 ps, total 0.0 ps
     ECO before at ff: setup worst 228.6 ps, total 0.0 ps; hold worst -6.4 ps, total -6.6 ps
 
-The earlier top's detailed route had read -182.9 ps at SS and -46.0 ps of hold at FF at the same point (runs/top_route.rst). The ECO stage and the later stages had not finished when this record was written, and the top has not been signed off.
+The earlier top's detailed route had read -182.9 ps at SS and -46.0 ps of hold at FF at the same point (runs/top_route.rst).
+
+Top: ECO, fix stage and touch-up
+--------------------------------
+
+The first try of the ECO stage ended with the session that ran it, during its route. ``make -j3 top-gds top-abstract`` was started again on the same build folder and ran from the ECO stage on; the stages before it were current. Route sessions ran on 8 threads (ECO) and 10 (fix and touch-up routes).
+
+==============================  ========  =========  ==========  ==========  ==========================================
+step                            WNS (ps)  TNS (ps)   hold (ps)   violations  note
+==============================  ========  =========  ==========  ==========  ==========================================
+ECO, extracted, before repair   -67.8     -1,516.9   -6.4 (FF)   --          93 setup endpoints
+ECO, after repair (estimates)   +0.1      0          -48.2 (FF)  --          36 slew buffers, 101 cells resized
+ECO, extracted after its route  -26.1     -101.2     +2.5 (FF)   0           208 hold buffers; 245 cells added; 37 minutes
+fix, after repair (estimates)   +7.1      0          +10.0 (FF)  --          696 edits (24 setup, 8 slew and 54 hold buffers)
+fix, route among the kept wires --        --         --          0           one round, 30 minutes (27,757 after the first pass)
+touch-up, before its swaps      -15.9     -19.5      +9.2 (FF)   --          7 pins over the slew limit
+touch-up, after its swaps       -2.4      -2.4       +9.2 (FF)   --          54 flavour swaps, 6 pins over the slew limit
+final, extracted                -2.4      -2.4       +8.8 (FF)   0           touch-up route of 8 nets among the kept wires
+==============================  ========  =========  ==========  ==========  ==========================================
+
+The ECO stage brought every port register within the 47.0 ps band of the mean arrival (625 registers; worst offset -21.2 ps at SS). The fix stage gave each ready's clock gate enable its buffer at the port (``port_tap_0`` to ``port_tap_3``), and the touch-up gave ``snp_addr[48]`` and ``snp_data[199]``, whose nets were over the slew limit, a buffer at the port and a hold buffer beside their lone buffer, and made ``place19225`` a BUFx24 for the slew of its net (328.0 to 299.9 ps on the extracted wires). The four register pins over the limit in ``u_gather.g_output[0].g_queue[1]`` were on that net.
+
+``signoff run signoff/moire_cqe.toml --only slack,electrical,clocks -j 8`` on that final database passed electrical (13 of 13 items) and clocks (16 of 16), and failed slack on one endpoint: setup -2.4 ps at SS from ``u_cfg_bridge.response_valid[5]`` to the clock gate enable of ``u_cfg_bridge_u_echo_gate_u_icg_split_5``, the same figure as the flow's. Hold was +8.5 ps. Every cell of the data part of that path was already of the fastest flavour, and the touch-up left registers and clock gates alone. It now also gives the launching register of an endpoint that the data part's swaps leave below zero the fastest flavour of the same shapes, with the hold slack at the register's own data and scan inputs judged beside its outputs (commit 44312b3). Run again on that route's database in a scratch folder, it made the swap (SDFHx1 from L to SL: -2.4 to +13.6 ps, hold through the register 24.2 ps). The fix stage was then run again by make, since its inputs had changed.
+
+``signoff run`` with ``--only power,ir`` on the ECO stage's database (a copy of the configuration naming ``6_3_eco.odb``) read 524.1 mW at TT and a static drop of 0.945% on VDD and 0.908% on VSS, with ideal supplies over the 61 M7 pin shapes of each rail, on the grid of one M7 strap pair a gap.
