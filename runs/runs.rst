@@ -116,6 +116,10 @@ e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --  
 8420922 3 rounds         top    clock tree  +8.6      0          +10.0      117       --     --      173,848 core         mended_rtl.rst
 8420922 notify box       top    global rte  +1.2      0          -17.5      0         --     --      173,848 core         mended_rtl.rst
 8420922 notify box       top    det. route  -67.8     -1,516.9   -6.4       --        0      --      173,848 core         mended_rtl.rst
+8420922 notify box       top    ECO         -26.1     -101.2     +2.5       --        0      --      173,848 core         mended_rtl.rst
+8420922 notify box       top    final       -2.4      -2.4       +8.8       --        0      --      173,848 core         mended_rtl.rst
+44312b3 launch swap      top    final       +13.6     0          +8.8       --        0      --      173,848 core         mended_rtl.rst
+44312b3 sign-off         top    sign-off    +13.6     0          +8.5       --        0      45,970  10,534 cells         mended_rtl.rst
 2556e7b provisional      top    det. route  -52.3     -790.3     -7.4       --        0      --      173,848 core         top_revb.rst
 a22abb9 rev B trial      top    rev B ECO   -52.1     -293.7     -7.4       --        0      57,733  173,848 core         top_revb.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================

@@ -1584,31 +1584,34 @@ module moire_cqe_tb;
     set_readies(100, 100, 100, 100);
     wait_quiet("flushed completions of slices 5 and 0");
 
-    flush_after_runs();
+    flush_after_runs(6, 0, 2);
+    for (int s = 0; s < SLICES; s++)
+      if (s != 6)
+        flush_after_runs(s, 20, 1);
     check_counters();
     check_queue(queue);
     check_queue(queue_b);
     check_queue(queue_c);
   endtask
 
-  // Flushes of every stream of slice 6 after runs of results, written with and without a completion credit
+  // Flushes of every stream of one slice after runs of results, written with and without a completion credit
   // Each round gives a stream one of four patterns: one flush without a credit, one with a credit, two without a
   // credit, and one without followed by one with a credit. The second round moves every stream on to the next
-  // pattern. A flush must land where the head stands after the run, and the next result must follow it.
-  task automatic flush_after_runs();
+  // pattern. A flush must land where the head stands after the run, and the next result must follow it. Slice 6
+  // runs both rounds on its queue 0, and every other slice the first round on its queue 20, so that a flush
+  // position that a stream's tail logic puts out of step shows in every stream of every slice.
+  task automatic flush_after_runs(int slice, int local_queue, int rounds);
     int flushes_stalled[4] = '{1, 0, 2, 1};
     int flushes_running[4] = '{0, 1, 0, 1};
     int filler_results;
-    int slice;
     int queue;
     int cid;
     filler_results = 14;
-    slice = 6;
-    queue = global_queue(slice, 0);
+    queue = global_queue(slice, local_queue);
     cid = 100;
     setup_queue(queue, 255, 16, 2);
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       int          pattern[STREAMS];
       int          head[STREAMS];
       int          results[STREAMS];
