@@ -15,16 +15,16 @@ cqe_slice,timed_endpoints,20830
 cqe_slice,wire_length_um,273334
 moire_cqe,bench_completions_per_cycle,2
 moire_cqe,bench_latency_cycles,12
-moire_cqe,cell_area_um2,10353.1
+moire_cqe,cell_area_um2,10534.3
 moire_cqe,core_area_um2,173848
 moire_cqe,die_area_um2,174376
 moire_cqe,excepted_endpoints,448
 moire_cqe,exceptions,20
-moire_cqe,hold_slack_ns,0.009466
+moire_cqe,hold_slack_ns,0.008494
 moire_cqe,max_delays_ns,14.941
 moire_cqe,period_ns,0.941
-moire_cqe,power_mw,524.975
-moire_cqe,setup_slack_ns,0.006401
-moire_cqe,synth_cells,48015
-moire_cqe,timed_endpoints,67608
-moire_cqe,wire_length_um,1.26832e+06
+moire_cqe,power_mw,524.115
+moire_cqe,setup_slack_ns,0.013559
+moire_cqe,synth_cells,49093
+moire_cqe,timed_endpoints,68266
+moire_cqe,wire_length_um,1.23935e+06
