@@ -1588,6 +1588,8 @@ module moire_cqe_tb;
     for (int s = 0; s < SLICES; s++)
       if (s != 6)
         flush_after_runs(s, 20, 1);
+    for (int s = 0; s < SLICES; s++)
+      flush_before_gap(s, s == 6 ? 0 : 20);
     check_counters();
     check_queue(queue);
     check_queue(queue_b);
@@ -1723,6 +1725,46 @@ module moire_cqe_tb;
           fail($sformatf("bench: slice %0d stream %0d head %0d in the model after round %0d", slice, stream,
                          model.rob_head[slice][stream], round));
     end
+  endtask
+
+  // A flush of every stream of one slice while the position after the head waits empty and the one after that
+  // holds a result
+  // The flush must land on the empty head, and the result for the position after it must then retire both. A tail
+  // that counts results as flushes stands one past the head here and puts the flush on the empty position after it.
+  task automatic flush_before_gap(int slice, int local_queue);
+    int queue;
+    int cid;
+    int head[STREAMS];
+    int later_cids[$];
+    int gap_cids[$];
+    queue = global_queue(slice, local_queue);
+    cid = 700;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      head[stream] = model.rob_head[slice][stream];
+      write_context(slice, cid, stream, (head[stream] + 2) % STREAMS);
+      later_cids.push_back(cid);
+      cid++;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      write_context(slice, cid, stream, (head[stream] + 1) % STREAMS);
+      gap_cids.push_back(cid);
+      cid++;
+    end
+    wait_contexts_written();
+
+    phase($sformatf("slice %0d: a flush of every stream with its head empty and a result two places on", slice));
+    post_cids(queue, later_cids);
+    cycles(60);
+    for (int stream = 0; stream < STREAMS; stream++)
+      queue_write_check(slice_address(slice, 'h410), stream);
+    cfg_sync();
+    post_cids(queue, gap_cids);
+    wait_quiet($sformatf("slice %0d flushes before a gap", slice), 2000);
+
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (model.rob_head[slice][stream] != (head[stream] + 3) % STREAMS)
+        fail($sformatf("bench: slice %0d stream %0d head %0d in the model after the flushes before a gap", slice,
+                       stream, model.rob_head[slice][stream]));
   endtask
 
   // Context writes meeting lookups on one bank, and the 16-cycle visibility rule
