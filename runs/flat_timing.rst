@@ -86,3 +86,35 @@ What was not run
 ----------------
 
 The ``func`` session at FF and both ``shift`` sessions were not run to the end, so ``check-flat-timing`` has not yet been seen with all four sessions. No routed database exists yet, so nothing here rests on extracted parasitics. The top's clock tree has not been built, so its ``core_clk`` net is a single placed net to about 1,100 pins and every figure that includes it is far from what the tree will give. The ``shift`` sessions time the scan ports and the bridge with the shift constraints only. The typical corner is not timed. The memories' timing rests on their typical view, so every slack through them is an estimate.
+
+On the top of record of the mended RTL
+--------------------------------------
+
+``make check-flat-timing``, ``check-core-skew`` and ``check-insertion-delay``, each with its ``-bad`` target, ran on the final databases of record (slice: flow of commit 7105a10; top: flow of commit 44312b3), with their extracted SPEFs, four threads, one session after another (30 minutes for the four sessions with both joins, beside other runs). The join found 3,848 slice pins with a net inside the slice and 152 without.
+
+===============  ==========  =========  ==============================================  =========  ==============================================
+session          setup (ps)  failing    worst setup endpoint                            hold (ps)  worst hold endpoint
+===============  ==========  =========  ==============================================  =========  ==============================================
+func, SS         +8.8        0          ``u_slice_0/sequence_error``                    +12.3      ``u_gather.g_slice[2].entries[747]``
+func, FF         +216.6      0          ``u_notify.u_queue_gate.u_icg/ENA``             +8.6       ``u_slice_2/doorbell_head[5]`` (scan input)
+shift, SS        +6,506.2    0          --                                              +18.7      --
+shift, FF        +6,702.3    0          --                                              +9.9       --
+===============  ==========  =========  ==============================================  =========  ==============================================
+
+No pin is over its transition limit in any session, and ``CHECK flat-timing PASS 8.6 ps``. The earlier top had failed this check on 769 pins inside the slices, behind slice inputs whose views had no limit; the views of the slice of record give those inputs 315 ps. The worst setup path flat is the slice's own worst path (``result_flush_stream[2]`` to ``sequence_error``, +8.6 ps in the slice's sign-off). The slice's hold inside it reads +8.6 ps flat at FF, above the +1.9 ps of the slice's own sign-off at its input ``bt_entry[110]``.
+
+Skew and insertion delay fail, as on the earlier top, because the top's clock trunk runs the length of the spine:
+
+===============================================  ============  ==============  =======
+figure (func, SS)                                earlier top   top of record   limit
+===============================================  ============  ==============  =======
+spread over every core register                  163.9 ps      126.1 ps        100 ps
+spread among the top's registers                 146.9 ps      106.3 ps        40 ps
+largest spread inside one slice                  107.1 ps      86.6 ps         40 ps
+slice mean against the top's mean                32.4 ps       29.0 ps         20 ps
+core_clk pin to the top's registers, max         895.6 ps      869.0 ps        300 ps
+core_clk pin to a slice's clock entry, max       610.1 ps      647.8 ps        160 ps
+slice entry to its registers, max                252.4 ps      203.5 ps        140 ps
+===============================================  ============  ==============  =======
+
+Each ``-bad`` target passed: the damaged slice's late register was named as the start of the failing setup paths, and the register of ``u_slice_3`` moved 1 ns late was named by the skew and insertion checks.

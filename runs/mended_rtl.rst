@@ -35,7 +35,7 @@ stage          WNS (ps)  TNS (ps)   hold (ps)   violations  note
 placement      +40.1     0          +10.3       --          53.2% utilization
 clock tree     +10.9     0          +9.9        --          4,580 registers, 127 to 206 ps
 global route   -7.4      -8.6       -2.5        0 overflow
-detailed route --        --         --          0           41 minutes
+det. route     --        --         --          0           41 minutes
 ECO            +8.6      0          +8.6        65          -49.0 ps before repair
 fix            +8.6      0          +8.6        0           no repair edit, one round
 =============  ========  =========  ==========  ==========  ===========================
@@ -119,7 +119,7 @@ ECO, extracted, before repair   -67.8     -1,516.9   -6.4 (FF)   --          93 
 ECO, after repair (estimates)   +0.1      0          -48.2 (FF)  --          36 slew buffers, 101 cells resized
 ECO, extracted after its route  -26.1     -101.2     +2.5 (FF)   0           208 hold buffers; 245 cells added; 37 minutes
 fix, after repair (estimates)   +7.1      0          +10.0 (FF)  --          696 edits (24 setup, 8 slew and 54 hold buffers)
-fix, route among the kept wires --        --         --          0           one round, 30 minutes (27,757 after the first pass)
+fix, route among kept wires     --        --         --          0           one round, 30 minutes (27,757 after the first pass)
 touch-up, before its swaps      -15.9     -19.5      +9.2 (FF)   --          7 pins over the slew limit
 touch-up, after its swaps       -2.4      -2.4       +9.2 (FF)   --          54 flavour swaps, 6 pins over the slew limit
 final, extracted                -2.4      -2.4       +8.8 (FF)   0           touch-up route of 8 nets among the kept wires
@@ -127,6 +127,30 @@ final, extracted                -2.4      -2.4       +8.8 (FF)   0           tou
 
 The ECO stage brought every port register within the 47.0 ps band of the mean arrival (625 registers; worst offset -21.2 ps at SS). The fix stage gave each ready's clock gate enable its buffer at the port (``port_tap_0`` to ``port_tap_3``), and the touch-up gave ``snp_addr[48]`` and ``snp_data[199]``, whose nets were over the slew limit, a buffer at the port and a hold buffer beside their lone buffer, and made ``place19225`` a BUFx24 for the slew of its net (328.0 to 299.9 ps on the extracted wires). The four register pins over the limit in ``u_gather.g_output[0].g_queue[1]`` were on that net.
 
-``signoff run signoff/moire_cqe.toml --only slack,electrical,clocks -j 8`` on that final database passed electrical (13 of 13 items) and clocks (16 of 16), and failed slack on one endpoint: setup -2.4 ps at SS from ``u_cfg_bridge.response_valid[5]`` to the clock gate enable of ``u_cfg_bridge_u_echo_gate_u_icg_split_5``, the same figure as the flow's. Hold was +8.5 ps. Every cell of the data part of that path was already of the fastest flavour, and the touch-up left registers and clock gates alone. It now also gives the launching register of an endpoint that the data part's swaps leave below zero the fastest flavour of the same shapes, with the hold slack at the register's own data and scan inputs judged beside its outputs (commit 44312b3). Run again on that route's database in a scratch folder, it made the swap (SDFHx1 from L to SL: -2.4 to +13.6 ps, hold through the register 24.2 ps). The fix stage was then run again by make, since its inputs had changed.
+``signoff run signoff/moire_cqe.toml --only slack,electrical,clocks -j 8`` on that final database passed electrical (13 of 13 items) and clocks (16 of 16), and failed slack on one endpoint: setup -2.4 ps at SS from ``u_cfg_bridge.response_valid[5]`` to the clock gate enable of ``u_cfg_bridge_u_echo_gate_u_icg_split_5``, the same figure as the flow's. Hold was +8.5 ps. Every cell of the data part of that path was already of the fastest flavour, and the touch-up left registers and clock gates alone. It now also gives the launching register of an endpoint that the data part's swaps leave below zero the fastest flavour of the same shapes, with the hold slack at the register's own data and scan inputs judged beside its outputs (commit 44312b3). Run again on that route's database in a scratch folder, it made the swap (SDFHx1 from L to SL: -2.4 to +13.6 ps, hold through the register 24.2 ps). The fix stage was then run again by make, since its inputs had changed. Its repair and route repeated the first run's (696 edits; 27,757 violations after the route's first pass, none after the round), and the touch-up made the same 54 swaps on data cells and the register swap, then the same port buffers and BUFx24, and routed 8 nets among the kept wires to no violation. The final stage read setup at +13.6 ps at SS and hold at +8.8 ps at FF.
 
-``signoff run`` with ``--only power,ir`` on the ECO stage's database (a copy of the configuration naming ``6_3_eco.odb``) read 524.1 mW at TT and a static drop of 0.945% on VDD and 0.908% on VSS, with ideal supplies over the 61 M7 pin shapes of each rail, on the grid of one M7 strap pair a gap.
+Top sign-off
+------------
+
+``signoff run signoff/moire_cqe.toml -j 10 --record`` on that database (flow of commit 44312b3, 46 minutes) ended **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable):
+
+==========================  ==================================================
+figure                      value
+==========================  ==================================================
+setup at SS                 +13.6 ps, ``u_cfg_bridge.response_valid[5]`` to the echo gate's enable
+hold at FF                  +8.5 ps, ``snp_addr[24]`` to ``u_ingress.input_addr[24]``
+hold at SS and TT           +11.5 ps and +13.0 ps, slice pins into the gather and doorbell merge
+clock slew at TT            51.5 ps over 15,627 clock pins
+port-register skew at SS    21.9 ps over 625 registers (core_clk), 9.7 ps over 84 (reg_clk)
+worst data slew at SS       315.8 ps (``output22733/A``), limit 320 ps
+IR drop                     0.945% (VDD), 0.908% (VSS), supplies ideal over the M7 pin shapes
+power at TT                 524.1 mW on the workload test, each slice at its own 64.03 mW
+cells                       45,970 routed, buffers and ties aside; 49,093 at synthesis
+mutants                     93.3% (28 of 30), control 95% (19 of 20)
+==========================  ==================================================
+
+The mutant check drew three survivors in the slices' new tail logic, each in a slice other than 6: ``flush_set`` of ``u_slice_3`` stream 10 and of ``u_slice_7`` stream 12 stuck at 1, and the update of ``stored_waiting`` of ``u_slice_1`` stream 3 inverted. The bench flushed every stream after runs of results in slice 6 only. It now runs the first round of that test in every other slice as well (commit 4a19d30, reorder run 2.2 to 5.5 s).
+
+``signoff run --only power,ir`` on the ECO stage's database had read the same drop before (0.945% and 0.908%), so the ECO, fix and touch-up edits left it unchanged to three figures.
+
+``signoff run`` with ``--only power,ir`` on the ECO stage's database (a copy of the configuration naming ``6_3_eco.odb``) read 524.1 mW at TT and a static drop of 0.945% on VDD and 0.908% on VSS, with ideal supplies over the 61 M7 pin shapes of each rail, on the grid of one M7 strap pair a gap. The drop had last been analysed with two pairs a gap (0.86% and 0.87%, runs/top_grid.rst).

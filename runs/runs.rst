@@ -143,5 +143,5 @@ read reset, f45758d    resets run passes, echo assertion fails on old bridge  re
 top cov+mut, f45758d   lines 100%, branches 99.1%, mutants 100% and 100%      read_reset.rst
 slice scan, 0c845a3    4 of 4 chains on the eighth slice run's netlist        slice_route.rst
 coverage, a3a4ecf      lines 100% both, branches 97.7% slice, 99.1% top       coverage.rst
-mutants, 5434e22       slice 29 of 30 and 20 of 20, top 30 of 30 (a3a4ecf)   mutants.rst
+mutants, 5434e22       slice 29 of 30 and 20 of 20; top (a3a4ecf) 30 of 30    mutants.rst
 =====================  =====================================================  ============================================

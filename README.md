@@ -4,30 +4,30 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is **not signed off**. After the layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed: setup +8.6 ps at SS, hold +1.9 ps at FF, IR drop 0.337%, routing, DRC and LVS (runs/mended_rtl.rst). The top is being laid out again on that slice's views and the new floorplan. It has been placed (+42.3 ps at SS) and its clock tree built (+10.5 ps), but its first global route was still in its congestion rounds after 37 rounds, with the overflow in the notification unit's box, which the mended counts made denser. The box was widened (three rounds of global route then left 117 overflow against 362), and the top was started again from its floorplan. Its global route then converged without overflow, and its detailed route ended with no violation, at -67.8 ps of setup at SS and -6.4 ps of hold at FF on the extracted wires before the ECO stage's repair. Its later stages have not finished and it has not been signed off, so no top of the mended RTL is signed off (runs/mended_rtl.rst). The top figures in the table below are those of the earlier top of record, built on the RTL and floorplan before these changes (runs/top_fix.rst, "Top of record after the touch-up": SIGNOFF PASS with 29 checks passed on that design), and they are marked as such. The databases were not built in one `make signoff` run from a clean checkout.
+Both levels of the mended RTL are signed off. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B has not been signed off (see Open items). The databases were built across two sessions in one build folder, not in one `make signoff` run from a clean checkout.
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
-![Routed top before the RTL mends and the lane window change, drawn by its final stage](runs/pictures/moire_cqe_final.png)
+![Routed top of record, drawn by its final stage: slices in two rows, the spine between them, the lane pins in the east 96 um window on the north edge](runs/pictures/moire_cqe_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | slice met, +8.6 ps (sign-off of the slice of record); earlier top met, +6.4 ps; flat through the earlier hierarchy +3.2 ps, but `make check-flat-timing` FAILs there on slew: 769 pins inside the slices over their transition limit at SS, behind slice inputs whose views then had no limit (they now have 315 ps) | runs/mended_rtl.rst; earlier top: runs/top_fix.rst, "Top of record after the touch-up"; runs/flat_timing.rst |
-| hold at FF, 8 ps uncertainty | met | slice met, +1.9 ps; earlier top met in both modes at every corner, +9.5 ps; flat +7.1 ps on the earlier hierarchy | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | met: slice +8.6 ps, top +13.6 ps (sign-offs); flat through the hierarchy +8.8 ps, inside slice 0 on the slice's own worst path, and no pin over its transition limit (`make check-flat-timing`, PASS) | runs/mended_rtl.rst; runs/flat_timing.rst |
+| hold at FF, 8 ps uncertainty | met | slice +1.9 ps, top +8.5 ps in both modes at every corner (sign-offs); flat +8.6 ps at FF (inside slice 2, a scan input) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
-| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-off of the slice of record; top: runs/coverage.rst |
+| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
 | mutants | the locked bars | slice 96.7% (29 of 30), control 100% (20 of 20), the survivor a context write buffer's clock that no input reaches; top 100% and 100% | `--only design,bench,mutants` on the slice of record's RTL with the bench of commit 5434e22; top `--only mutants` on commit a3a4ecf; runs/mutants.rst, "Fifth round" |
-| cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; both levels at synthesis in doc/specification.rst (Levels and units) | slice of record |
+| cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; top 45,970 routed, buffers and ties aside (sign-off's size check, at most 51,000); both levels at synthesis in doc/specification.rst (Levels and units) | sign-offs of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
-| SLVT share | at most 28% | 10.6% of the slice's cells (final stage's report); 9.96% in the slice and 3.47% at the earlier top (`make check-slvt-share`, PASS), not run on the slice of record, which it judges with the top | runs/mended_rtl.rst; earlier top |
-| plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS, earlier top; the slice positions are unchanged) | earlier top |
+| SLVT share | at most 28% | 10.64% of the slice's cells, 3.66% of the top's, 9.07% over the engine with eight slices (`make check-slvt-share`, PASS) | databases of record |
+| plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
 | scan shift through every chain | every chain | 40 of 40 on the earlier top and its slice (`make check-scan-shift`, PASS); not run on the slice of record | earlier top |
-| skew through the hierarchy | 100 ps | not met on the earlier top: 163.9 ps flat over every core register (`make check-core-skew`), 146.9 ps among the top's registers, 107.1 ps inside a slice; slice of record: port-register skew 28.5 ps (sign-off, met); earlier top port-register skew 38.6 ps at SS over 625 registers (sign-off, met) | earlier top; slice of record |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met on the earlier top: 895.6 ps to the top's registers, 610.1 ps to a slice's clock entry and 252.4 ps inside a slice (`make check-insertion-delay`) | earlier top |
-| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); earlier top 0.86% VDD and 0.87% VSS with two M7 strap pairs a gap (the grid now has one) | slice of record; earlier top |
-| power | none set | slice 64.03 mW at TT on the workload test (sign-off); earlier top 525.0 mW | slice of record; earlier top |
-| routing, DRC, LVS | clean | slice: no router violation, LVS PASS, DRC PASS; earlier top: no router violation, LVS PASS, DRC PASS (3 of 3 items) | slice of record; earlier top |
+| skew through the hierarchy | 100 ps | not met: 126.1 ps flat over every core register (`make check-core-skew`), 106.3 ps among the top's registers, 86.6 ps inside a slice; port-register skew met at both levels (slice 28.5 ps, top 21.9 ps at SS over 625 registers, sign-offs) | top of record; `signoff/pending` |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 869.0 ps to the top's registers, 647.8 ps to a slice's clock entry and 203.5 ps inside a slice (`make check-insertion-delay`) | top of record; `signoff/pending` |
+| static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.945% VDD and 0.908% VSS (sign-off, supplies ideal over the M7 pin shapes, one strap pair a gap) | sign-offs of record |
+| power | none set | slice 64.03 mW at TT on the workload test; top 524.1 mW with each slice at its own figure (sign-off) | sign-offs of record |
+| routing, DRC, LVS | clean | no router violation, LVS PASS and DRC PASS at both levels (sign-off) | sign-offs of record |
 
 ## Tools
 
@@ -74,20 +74,20 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The slice's fix stage takes out the supply via stacks of a strap pair over the rows where the ECO route left violations beside it (296 via and landing shapes in three hotspots of the slice of record), and the rails there are fed from the neighbouring pairs 4.32 um away. Sign-off's grid and IR checks pass on it (0.337%); the drop has been analysed with ideal supplies at the slice's M5 pins only, as for every slice figure (runs/slice_route.rst, "Fix stage: via stacks taken out at the read selects"; runs/mended_rtl.rst).
 - The slice's repair at global route judges long, heavily loaded nets on estimates, and the extracted detailed route of the write-stage run read 31 ps worse at SS than its global route (-66.4 against -35.4 ps). The wire capacitance matches the estimate within 13%, and resistance has not been compared. The ECO stage's 40 ps setup margin absorbed that loss on this run; it has been seen on one run only.
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
-- The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading. That reading runs about 20 ps above sign-off's on paths from the input ports (`ntf_ready` into `u_notify.queued_valid`: +20.7 ps there, -1.8 ps at sign-off), so such paths are worked to 40 ps and the others to 20 ps. The cause was found after the run of record, by a probe on its final database at SS: the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read. The flow's sessions read them before the extracted wires and pick `u_ingress.buffer[1068]`, and sign-off picks `u_gather.g_slice[5].entries[756]`; with the constraints read again after the SPEF, the probe picks sign-off's register and `queued_valid`'s setup falls from 39.4 to 26.7 ps. The fix and touch-up sessions do not read the constraints again yet, so the 40 ps margin stands in for it. The touch-up's first version on the port buffer trial moved an input port's lone buffer next to the port, which took 74 ps off the hold slack of the register behind it, and its buffer at the port is a BUFx2 with a hold buffer after it for that reason (runs/top_fix.rst).
-- The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. The fix stage repairs the 54 nets over the limit on the ECO stage's wires, and its route of every net moved 14 other pins over it; the touch-up then brought every net under it on the extracted wires (seven drivers changed to a faster flavour, one buffer made a BUFx6f, one register of the faster flavour and a buffer at one input port), and sign-off finds none over. The worst pin is 0.3 ps under the limit at SS (0.3197 ns), so the margin is thin.
+- The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading: flavour swaps on the worst paths' data cells, and, where those leave an endpoint below zero, on the launching register (commit 44312b3). On the top of record it made 54 swaps on data cells and one on a register (`u_cfg_bridge.response_valid[5]`, whose path into the echo gate's enable read -2.4 ps at sign-off without it and +13.6 ps with it). Its reading runs below sign-off's on paths from the input ports, because the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read, and the flow's sessions read them before the extracted wires (on the earlier top: `ntf_ready` into `u_notify.queued_valid` +20.7 ps there and -1.8 ps at sign-off). Such paths are therefore worked to 40 ps and the others to 20 ps. The rev B touch-up (`eco/revb_touchup.tcl`) reads the constraints after the wires, as sign-off does; the rev A fix stage and touch-up do not yet. The touch-up's buffer at a port is a BUFx2 with a hold buffer after it, because a lone buffer moved next to its port took 74 ps off the hold slack of the register behind it on a trial (runs/top_fix.rst).
+- The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
 - The earlier slice views carried no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins, and `make check-flat-timing` failed on the earlier top: 769 pins over their limit at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A`, mostly on the broadcast buses from the spine to four slices each (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the top placed on them reads no slice pin over it on placement estimates. The flat check has not been run on a top built on them. The views' timing arcs still assume a sharp edge at the slice pins, so the top's reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that.
 - The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
 - Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top, built in a worktree on the mended RTL with the earlier lane window and on views of the slice's tree database, and routed but not repaired after routing; it has not run on a top of the new floorplan, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its views were written on that top; the decks, equivalence and the project's own checks have not been run on rev B.
-- The top's global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: a probe of three congestion rounds left 362 overflow, 269 of it in the notification unit's box between slice columns 0 and 1, whose unit grew from 6,366 to 7,809 cells with the 14-bit counts while the box kept its size (runs/mended_rtl.rst). The box now reaches 28 um into column 1 (commit 8420922), and three rounds on a tree built with it left 117 overflow, 21 in the box; the top's global route on it then converged to zero overflow in 17 rounds.
-- The top's views (`make top-abstract`: LEF with the M7 blockage cut at the chip-bus bands, and Liberty for SS, FF and TT) and the top's floorplan check (`make check-floorplan-top`, which fails on the earlier layout with 162 misses: 5 bands cut short and 157 lane pins on bands) have run only on a placed top of the new floorplan, where the check found no miss; the views of a routed top and the check on one have not been run. The lane pins stand two M7 tracks (0.128 um) apart in the 96 um window, one strap pair in the middle of each gap (specification, Chip buses and the lane window).
-- The earlier top's fix stage was stamped current by hand twice (`make -s build/moire_cqe/6_4_fix.hash`) because `flow/moire_cqe/touchup.tcl` changed after make had stamped the stage, and its stages before the fix stage were marked current for the slice views that its fix stage read, not run again (runs/top_fix.rst, "Top of record after the touch-up"). The top now being laid out runs every stage from synthesis on the slice of record's views.
+- The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
+- The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
+- The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). No stage was stamped current by hand.
 - The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`). Flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone, so the flat check may find slice input hold paths short once the top is routed (runs/mended_rtl.rst).
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
 - RTL freeze is declared at commit 90315a8 (specification, RTL freeze), with the outline fixed at 738.944 by 235.98 um (174,376 um2, 3.1 to 1) from the slice of 170 by 86.4 um that places at 53%. The last two RTL changes before it are both at the top: a two-place output stage for notifications at the east end with credits to the choice registers, so that `ntf_ready` reaches only registers beside its pin, and a register of the lane report beside the notification counters, so that the lane stage's wire to them gets a whole cycle (specification, Notification choice). Since the freeze the RTL has changed three times, each time with a report or a failing test as its reason: a reset register for each unit of the slice (commit cf23b67), the bridge's standing acknowledge across a core reset (commit f45758d) and the queue state's write register (commit 584e3af, from the sign-off slack reports of the routed slice).
 - The top synthesizes to far more cells than the estimate of 17,000 (doc/specification.rst, Levels and units), because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
-- The top's IR drop came from the slices' M5 straps: the analysis feeds each slice's whole current into its straps on the slice's centre line, which lay midway between two M6 pairs. The grid now adds an M6 pair on each slice row's centre line (commit 7cd6ec3), and a copy of the routed top of record with only its grid built again reads 0.86% (VDD) and 0.85% (VSS) (runs/top_grid.rst). The top built again on that grid passes the IR check of its worktree sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. These figures were measured with two M7 strap pairs in each gap between the chip-bus bands; the grid now has one, as the specification states, and has not been analysed since. The slice's power in the analysis (63.29 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
+- The top's grid adds an M6 pair on each slice row's centre line (commit 7cd6ec3), because the analysis feeds each slice's whole current into its M5 straps on the slice's centre line (runs/top_grid.rst). With one M7 strap pair in each gap between the chip-bus bands, the top of record reads 0.945% (VDD) and 0.908% (VSS) at sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. The slice's power in the analysis (64.03 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
 - Mutants survive at both levels within the bars (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
