@@ -56,7 +56,7 @@ Each row is a fault that a concrete case showed in the design, with its severity
      - Spine routing. With an 8-to-2 merge at the east end, about 1,250 wires cross the cut just west of the last column, against about 650 usable tracks in a 28 um spine. The overflow needs M7 drops over the north-east slice, which the rev A lane wires also need.
      - medium
      - A 4-to-2 merge for each spine half, each at the column of its half nearer the east end. The spine is derived from its busiest cut (1,019 wires, 42.12 um); the placed top had 1,302 nets across that cut and its global route overflowed in the dense stretches, so the spine was scaled by the measured count to 52.92 um (specification, Spine height). A lane window is kept above the north-east slice.
-     - global route of the top with no overflow (not yet run), the cut count in the specification against the placed top (run record "Top placement")
+     - global route of the top with no overflow (run record "Layout of the mended RTL"), the cut count in the specification against the placed top (run record "Top placement")
    * - R10
      - The context port caps end-to-end throughput. Every command needs its own 64-bit context and the 80-bit port carries one per cycle, so with a context written for every command the engine cannot exceed one completion per cycle.
      - medium

@@ -98,3 +98,24 @@ The earlier flush tests flushed streams that had retired little, so a tail out o
     engine not idle after 2000 cycles ... next queue 6 stream 2 sequence 13 flushed 1
 
 and it passes on the design. Each input bit of that increment inverted, stuck at 0 and stuck at 1, for every stream (192 copies, ``reorder`` run alone), is caught by the new run, against 16 by the old one. ``signoff run signoff/cqe_slice.toml --only design,bench,mutants`` on the bench of commit 5434e22 drew the same mutants and caught 29 of 30 and 20 of 20, the context write buffer's clock the one survivor. The top's check on commit a3a4ecf, which holds the top's mends, caught 30 of 30 and 20 of 20. The reorder run grows from 6,003 to 9,621 core cycles, and the bench's runs take about 45 s together.
+
+Sixth round
+-----------
+
+The sign-off of the top of record (bench of commit 44312b3) drew its mutants on the mended RTL and caught 28 of 30 over all modules and 19 of 20 in control logic. All three survivors were in the slices' flush tracking, in slices other than 6, which the bench's flush-after-runs test then reached alone:
+
+==============================================================  ==================================================================
+survivor                                                        answer
+==============================================================  ==================================================================
+``u_slice_3`` stream 10: ``flush_set`` stuck at 1               ``reorder`` run: the first round of the flush-after-runs test in
+                                                                every other slice, on its queue 20 (commit 4a19d30)
+``u_slice_1`` stream 3: the update of ``stored_waiting`` on a   the same run
+retire inverted
+``u_slice_7`` stream 12: ``result_flush`` stuck at 1 in         ``reorder`` run: in every slice, a result two places past each
+``flush_set``                                                   stream's empty head, then a flush of every stream, then the result
+                                                                between (commit 5058127)
+==============================================================  ==================================================================
+
+The third survivor counts each result of its stream as a flush. Its tail stays in step with the head while results arrive in order and retire, so flushes after runs do not show it; a result ahead of an empty head puts that tail one past the head, and the flush then lands on the empty position after it. A first form of the new test held one result at each head with the slice's completion credits taken and flushed behind it; the reference model retires a result as soon as it arrives and does not model credits, so it expected the flush after the held result and the run failed on the design. That form was dropped for the one above, which needs no held credit.
+
+``signoff run signoff/moire_cqe.toml --only design,bench,coverage,mutants -j 6`` on the bench of commit 5058127 drew the same mutants and caught 30 of 30 and 20 of 20; coverage stays at 100% of lines and 99.12% of branches. The reorder run takes 6.6 s (2.2 s before), and the bench's runs take about 58 s together at the top. The slice's sign-off uses the same bench, and ``signoff run signoff/cqe_slice.toml --only design,bench,mutants -j 6`` on the bench of commit 5058127 caught 29 of 30 and 20 of 20: the survivor is the context write buffer's clock of the rounds above, and the check set one mutant aside without a verdict (``u_context.g_bank[0].u_bank.chip_enable`` stuck at 1, ``rtl/cqe_context.sv`` line 137).

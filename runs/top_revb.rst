@@ -1,7 +1,7 @@
 Revision B ECO
 ==============
 
-The rev B ECO (``eco/revb.tcl``, ``make top-revb``) has not yet run on a signed-off rev A top, because none had been built from this commit when it was written. It was developed on a provisional top built in its own worktree: the top's flow of commit 2556e7b, run up to its detailed route on slice views that were written from the slice's tree database of the same commit (an abstract LEF and a Liberty view for each corner, on placement estimates), with the route stages on 4 threads. That top's own setup and hold were not closed, so every figure below is a trial figure and none is a sign-off of rev B.
+The rev B ECO (``eco/revb.tcl``, ``make top-revb``) was developed on a provisional top built in its own worktree: the top's flow of commit 2556e7b, run up to its detailed route on slice views that were written from the slice's tree database of the same commit (an abstract LEF and a Liberty view for each corner, on placement estimates), with the route stages on 4 threads. That top's own setup and hold were not closed, so the figures of the trials are trial figures. The last section gives the run on the signed-off rev A top of record, with the touch-up that was added for it (``eco/revb_touchup.tcl``).
 
 Trial on the top after its tree
 -------------------------------

@@ -17,12 +17,12 @@ Both levels of the mended RTL are signed off. After the earlier layouts of recor
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
-| mutants | the locked bars | slice 96.7% (29 of 30), control 100% (20 of 20), the survivor a context write buffer's clock that no input reaches; top 100% and 100% | `--only design,bench,mutants` on the slice of record's RTL with the bench of commit 5434e22; top `--only mutants` on commit a3a4ecf; runs/mutants.rst, "Fifth round" |
+| mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127 (93.3% and 95% at the sign-off of record, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127; runs/mutants.rst, "Sixth round" |
 | cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; top 45,970 routed, buffers and ties aside (sign-off's size check, at most 51,000); both levels at synthesis in doc/specification.rst (Levels and units) | sign-offs of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
 | SLVT share | at most 28% | 10.64% of the slice's cells, 3.66% of the top's, 9.07% over the engine with eight slices (`make check-slvt-share`, PASS) | databases of record |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
-| scan shift through every chain | every chain | 40 of 40 on the earlier top and its slice (`make check-scan-shift`, PASS); not run on the slice of record | earlier top |
+| scan shift through every chain | every chain | 40 of 40 on the top of record and its slice (`make check-scan-shift`, PASS) | databases of record |
 | skew through the hierarchy | 100 ps | not met: 126.1 ps flat over every core register (`make check-core-skew`), 106.3 ps among the top's registers, 86.6 ps inside a slice; port-register skew met at both levels (slice 28.5 ps, top 21.9 ps at SS over 625 registers, sign-offs) | top of record; `signoff/pending` |
 | insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 869.0 ps to the top's registers, 647.8 ps to a slice's clock entry and 203.5 ps inside a slice (`make check-insertion-delay`) | top of record; `signoff/pending` |
 | static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.945% VDD and 0.908% VSS (sign-off, supplies ideal over the M7 pin shapes, one strap pair a gap) | sign-offs of record |
@@ -76,13 +76,13 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - Setup through the scan ports is a false path in functional mode (commit f2be460), the scan inputs are listed as static inputs of that mode for the crossings check, and `make check-scan-false-path` proves on the final netlists that every scan input reaches only SI pins with SE held low or slice scan inputs, and that every scan output is driven from one flop or one slice (PASS on the top of record). Hold stays timed there.
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading: flavour swaps on the worst paths' data cells, and, where those leave an endpoint below zero, on the launching register (commit 44312b3). On the top of record it made 54 swaps on data cells and one on a register (`u_cfg_bridge.response_valid[5]`, whose path into the echo gate's enable read -2.4 ps at sign-off without it and +13.6 ps with it). Its reading runs below sign-off's on paths from the input ports, because the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read, and the flow's sessions read them before the extracted wires (on the earlier top: `ntf_ready` into `u_notify.queued_valid` +20.7 ps there and -1.8 ps at sign-off). Such paths are therefore worked to 40 ps and the others to 20 ps. The rev B touch-up (`eco/revb_touchup.tcl`) reads the constraints after the wires, as sign-off does; the rev A fix stage and touch-up do not yet. The touch-up's buffer at a port is a BUFx2 with a hold buffer after it, because a lone buffer moved next to its port took 74 ps off the hold slack of the register behind it on a trial (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
-- The earlier slice views carried no transition limit on their input pins, so neither the top's repair nor sign-off checked the slew that the top's wires give the cells behind those pins, and `make check-flat-timing` failed on the earlier top: 769 pins over their limit at SS and 466 at FF, all inside the slices, worst 1.87 ns at `u_slice_7/hold6596/A`, mostly on the broadcast buses from the spine to four slices each (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the top placed on them reads no slice pin over it on placement estimates. The flat check has not been run on a top built on them. The views' timing arcs still assume a sharp edge at the slice pins, so the top's reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that.
-- The top's clock reaches its registers at up to 895.6 ps and the slices' clock entries at up to 610.1 ps, against 300 and 160 ps, and the core skew through the hierarchy is 163.9 ps against 100 ps, because the trunk runs the length of the spine (about 0.6 ps/um at SS). The one clock pin over 60 ps of slew at TT was an anchor register 45 um from its clock buffer; the fix stage moved it next to the buffer, and the worst clock slew is now 47.1 ps. The port-register skew in functional mode is met (38.6 ps at SS against 47.05 ps over 625 registers).
+- The slice views of an earlier top carried no transition limit on their input pins, and `make check-flat-timing` failed on that top with 769 pins inside the slices over their limit (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the flat check passes on the top of record: setup +8.8 ps at SS, hold +8.6 ps at FF, no pin over its limit. The views' timing arcs still assume a sharp edge at the slice pins, so the top's own reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that, and it finds no miss.
+- The top's clock reaches its registers at up to 869.0 ps and the slices' clock entries at up to 647.8 ps, against 300 and 160 ps, and the core skew through the hierarchy is 126.1 ps against 100 ps (106.3 ps among the top's registers, 86.6 ps inside a slice), because the trunk runs the length of the spine (about 0.6 ps/um at SS). Both stand in `signoff/pending`. The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
 - Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top, built in a worktree on the mended RTL with the earlier lane window and on views of the slice's tree database, and routed but not repaired after routing; it has not run on a top of the new floorplan, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its views were written on that top; the decks, equivalence and the project's own checks have not been run on rev B.
 - The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
 - The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). No stage was stamped current by hand.
-- The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`). Flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone, so the flat check may find slice input hold paths short once the top is routed (runs/mended_rtl.rst).
+- The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`), with the slice's own input budgets. Timed flat under the top of record, the worst hold at FF is +8.6 ps inside the slices (a scan input in `u_slice_2`) and +11.3 ps across their boundary (runs/flat_timing.rst).
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
 - A register read whose acknowledge had risen when a core reset began could return a mix of two responses on silicon, since the bridge performed the access again after the reset and reloaded its echo registers while the register side could still take them. The bench's `resets` run now moves a core reset over such reads, and the bridge leaves an acknowledged access standing through a core reset (runs/read_reset.rst, an RTL change after the freeze). `cfg_ack` can then rise for that access up to three `reg_clk` cycles into the reset, which the interface now allows. An assertion in the bridge catches the reload on the old bridge. On the fixed bridge the top's coverage (100% of lines, 99.1% of branches) and mutant checks (100%, 100%) pass. Gate-level simulation passes on it (24 of 24, sign-off of the bridge-fix top).
