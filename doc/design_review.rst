@@ -16,7 +16,7 @@ Each row is a fault that a concrete case showed in the design, with its severity
      - An output stream with a registered ready. Lane 0 shows completion A with ready high, so A is taken, but the top learns of it a cycle late. It either shows A again (taken twice) or drops valid every other cycle, 0.5 per lane and 1.0 per cycle in all. ``db_`` and ``ntf_`` fail the same way.
      - high
      - The ready of an output stream drives the load enable of its output stage through one level of logic. Rev B leaves 941 - 28 - 490 = 423 ps for that path.
-     - bench runs ``backpressure`` and ``workload``, sign-off timing of both revisions (not yet run)
+     - bench runs ``backpressure`` and ``workload``, sign-off timing of both revisions (run records "Layout of the mended RTL" and "Revision B ECO")
    * - R2
      - Two-entry buffers on a crossing registered at both ends. The loop holds four registers, so when the lanes stop taking slice 3, completions already sent have no place and are lost. Holding ready until four places are free caps a slice at 0.5 to 0.75 per cycle, so two slices reach 1.0 to 1.5 per cycle, not 2.
      - high
@@ -81,7 +81,7 @@ Each row is a fault that a concrete case showed in the design, with its severity
      - Lane output timing and clock insertion delay. If the 490 ps of rev B counted from the clock pin, the block's insertion delay would come out of the 423 ps left for the lane paths. The chip also balances its tree to the block's insertion delay, which the rev B ECO cannot change.
      - medium
      - Port budgets count from the mean clock arrival at the port registers. A budget of 300 ps at SS (160 ps top, 140 ps slice) is set in rev A and checked by a script, and the ECO keeps the tree.
-     - slice tree in the run record "Slice clock tree trial", insertion delay script and sign-off timing of both revisions (not yet run)
+     - slice tree in the run record "Slice clock tree trial", the insertion delay check ``make check-insertion-delay`` (not met, run record "Flat timing, core skew and insertion delay"), sign-off timing of both revisions (run records "Layout of the mended RTL" and "Revision B ECO")
    * - S4
      - A notification before its completion. If completions were counted when they leave the gather buffer, a vector could become due and be taken while its completion still waits for ``cpl0_ready``.
      - medium

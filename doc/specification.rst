@@ -656,7 +656,7 @@ The outline is fixed at freeze from the placed slice. At 53% utilization the sli
 Revision B
 ----------
 
-Revision B moves the 324 lane pins to the east edge above the spine and raises the snoop and lane budgets from 400 ps and 375 ps to 490 ps. It is an ECO on the signed-off routed rev A top. The ECO script, ``eco/revb.tcl``, opens ``build/moire_cqe/6_final.odb`` with its SPEF and writes the rev B database and views to ``build/moire_cqe_revb/`` (``make top-revb``, ``top-revb-abstract`` and ``top-revb-gds``). It changes no RTL, so ``eco/`` holds no patch, and the frozen design's scripts still rebuild rev A. It keeps the slices untouched, the top's clock tree frozen (buffers, gates and sink assignment), the outline, the other pins, the lane output registers in place and the latency bound, and it adds or moves at most 2,000 instances. Its sign-off configuration, ``signoff/moire_cqe_revb.toml``, includes the same limits, times the rev B constraints (``constraints/moire_cqe_revb.func.sdc``), and holds the ports, the clock tree, the logic, the outline and every pin but the lanes' to the rev A database in its ``[frozen]`` table. Its own targets are the two budgets, the east-edge lane pins and the 2,000 instances.
+Revision B moves the 324 lane pins to the east edge above the spine and raises the snoop and lane budgets from 400 ps and 375 ps to 490 ps. It is an ECO on the signed-off routed rev A top. The ECO script, ``eco/revb.tcl``, opens ``build/moire_cqe/6_final.odb`` with its SPEF and writes the rev B database and views to ``build/moire_cqe_revb/`` (``make top-revb``, ``top-revb-abstract`` and ``top-revb-gds``). After its route, ``eco/revb_touchup.tcl`` gives cells on the worst rev B paths a faster flavour of the same outline and pin shapes, on the extracted wires, which keeps every wire. It changes no RTL, so ``eco/`` holds no patch, and the frozen design's scripts still rebuild rev A. It keeps the slices untouched, the top's clock tree frozen (buffers, gates and sink assignment), the outline, the other pins, the lane output registers in place and the latency bound, and it adds or moves at most 2,000 instances. Its sign-off configuration, ``signoff/moire_cqe_revb.toml``, includes the same limits, times the rev B constraints (``constraints/moire_cqe_revb.func.sdc``), and holds the ports, the clock tree, the logic, the outline and every pin but the lanes' to the rev A database in its ``[frozen]`` table. Its own targets are the two budgets, the east-edge lane pins and the 2,000 instances.
 
 The pin plan is derived from the M4 track grid of the east edge, as the integration notes give it (section Revision B). M4 is the layer of the other east pins, and four tracks (0.192 um) is their pitch too. Above the spine the edge has 91.5 um, and the east channel between the north-east slice and the edge carries the block's supply vias from M3 to M6 under each M6 strap pair, which the pins and their wires must clear. On the rev A grid that leaves 401 free tracks for the 324 pins, which then span about 74 um from the spine's top edge.
 

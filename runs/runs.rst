@@ -120,6 +120,8 @@ e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --  
 8420922 notify box       top    final       -2.4      -2.4       +8.8       --        0      --      173,848 core         mended_rtl.rst
 44312b3 launch swap      top    final       +13.6     0          +8.8       --        0      --      173,848 core         mended_rtl.rst
 44312b3 sign-off         top    sign-off    +13.6     0          +8.5       --        0      45,970  10,534 cells         mended_rtl.rst
+7543e76 rev B ECO        top    rev B ECO   -13.6     -41.9      +7.6       --        0      --      173,848 core         top_revb.rst
+7543e76 rev B touch-up   top    sign-off    +3.9      0          +7.6       --        0      --      10,566 cells         top_revb.rst
 2556e7b provisional      top    det. route  -52.3     -790.3     -7.4       --        0      --      173,848 core         top_revb.rst
 a22abb9 rev B trial      top    rev B ECO   -52.1     -293.7     -7.4       --        0      57,733  173,848 core         top_revb.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================

@@ -28,3 +28,19 @@ moire_cqe,setup_slack_ns,0.013559
 moire_cqe,synth_cells,49093
 moire_cqe,timed_endpoints,68266
 moire_cqe,wire_length_um,1.23935e+06
+moire_cqe_revb,bench_completions_per_cycle,2
+moire_cqe_revb,bench_latency_cycles,12
+moire_cqe_revb,cell_area_um2,10566
+moire_cqe_revb,core_area_um2,173848
+moire_cqe_revb,die_area_um2,174376
+moire_cqe_revb,excepted_endpoints,448
+moire_cqe_revb,exceptions,20
+moire_cqe_revb,hold_slack_ns,0.007623
+moire_cqe_revb,max_delays_ns,14.941
+moire_cqe_revb,period_ns,0.941
+moire_cqe_revb,power_mw,524.18
+moire_cqe_revb,revb_instances,537
+moire_cqe_revb,setup_slack_ns,0.003893
+moire_cqe_revb,synth_cells,49093
+moire_cqe_revb,timed_endpoints,68266
+moire_cqe_revb,wire_length_um,1.24062e+06

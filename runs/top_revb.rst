@@ -82,16 +82,59 @@ Hold repair took the lanes from +40 ps back to +10.7 ps on the global routes, wi
 
 ``signoff run signoff/moire_cqe_revb.toml --only frozen,parasitics,slack,sdc,goals -j 4`` on the third trial's database gave frozen PASS (7 of 7 items, the 324 lane pins excepted), parasitics PASS, sdc PASS (21 of 21 items, the 490 ps budgets among them), goals FAIL only because such a run measures no bench or area figures (``revb_instances`` 379 against at most 2,000, ``cells_removed`` 0), and slack FAIL: setup -48.4 ps at SS on 13 endpoints (-188.6 ps in all) and hold -6.5 ps at FF on 23, the provisional top's own paths but one. Among the endpoints of the rev B ports, sign-off's timing tables read setup at SS:
 
-==================================================================  ===========  ===========
-rev B path (worst endpoint)                                         first trial  third trial
-==================================================================  ===========  ===========
-``cpl1_ready`` into ``u_gather.g_output[1].u_output_gate.u_icg/ENA``  +20.5 ps     -0.5 ps
-``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``  -3.4 ps      +2.1 ps
-``snp_addr`` into ``u_ingress.input_addr``                          -4.8 ps      +0.4 ps
-lane outputs (``cpl0_data[41]``)                                    +4.5 ps      +7.0 ps
-``snp_data[235]``, hold at FF (the provisional top's own miss)      -6.6 ps      -6.5 ps
-==================================================================  ===========  ===========
+======================================================================  ===========  ===========
+rev B path (worst endpoint)                                             first trial  third trial
+======================================================================  ===========  ===========
+``cpl1_ready`` into ``u_gather.g_output[1].u_output_gate.u_icg/ENA``    +20.5 ps     -0.5 ps
+``cpl0_ready`` into ``u_gather.g_output[0].u_output_gate.u_icg/ENA``    -3.4 ps      +2.1 ps
+``snp_addr`` into ``u_ingress.input_addr``                              -4.8 ps      +0.4 ps
+lane outputs (``cpl0_data[41]``)                                        +4.5 ps      +7.0 ps
+``snp_data[235]``, hold at FF (the provisional top's own miss)          -6.6 ps      -6.5 ps
+======================================================================  ===========  ===========
 
-Sign-off reads the readies' gate enables about 3 ps below the script's own extracted reading, which picks another reference register for the port budgets (README, open items). The lane 1 gate enable therefore misses by 0.5 ps on this trial. The provisional top had no fix stage, so its readies reach their gate enables without the buffer of their own at the port that rev A's fix stage adds; the ECO has not been run on a top that has it.
+Sign-off reads the readies' gate enables about 3 ps below the script's own extracted reading, which picks another reference register for the port budgets (README, open items). The lane 1 gate enable therefore misses by 0.5 ps on this trial. The provisional top had no fix stage, so its readies reach their gate enables without the buffer of their own at the port that rev A's fix stage adds; the last section gives the run on a top that has it.
 
 ``make top-revb-abstract`` and ``make top-revb-gds`` then wrote the third trial's LEF (the 324 lane pins on M4 at the east edge), its three Liberty views and its GDS, with the slice's GDS taken from the main build and the provisional slice LEF. Not run on any trial: the routing, clocks, electrical, constrained and exceptions checks on the third trial, and the decks, equivalence, gate-level simulation and the project's own checks on rev B.
+
+On the signed-off rev A top of record
+-------------------------------------
+
+``make top-revb top-revb-abstract top-revb-gds`` ran the ECO and its touch-up on the rev A top of record (flow of commit 44312b3), with the route on 4 threads (36 minutes). The ECO's own lines, on the rev A extraction first and then on global routes up to its route::
+
+    ECO rev A wires at ss, worst setup on the rev B ports: snoop -48.4 ps, lanes -61.1 ps
+    ECO: 324 lane pins on the east edge from 144.588 to 218.652 um
+    ECO: 330 lane chain buffers moved next to their pins
+    ECO pins moved at ss, worst setup on the rev B ports: snoop -40.8 ps, lanes -96.1 ps
+    ECO repaired at ss, worst setup on the rev B ports: snoop 4.8 ps, lanes -0.3 ps
+    ECO: 183 instances added, 354 moved, 224 resized, 0 removed
+    ECO: 1473 nets to route again among the kept wires
+    ECO routed at ss: setup worst -13.6 ps, total -41.9 ps; hold worst 11.0 ps, total 0.0 ps
+    ECO routed at ss, worst setup on the rev B ports: snoop -13.6 ps, lanes -9.4 ps
+    ECO detailed route violations: 0, see build/moire_cqe_revb/revb.drc.rpt
+
+Slew repair on the rev B nets added 166 buffers in 86 nets and resized 17 cells, setup repair resized 260 cells (188 of them to a faster flavour), and hold repair added 12 buffers and left the hold misses of the moved pins on the global routes (-21.1 ps at SS, -26.0 ps at FF), which the routed, extracted wires no longer show (+11.0 and +7.6 ps). The route among the kept wires went from 6,733 violations after its first pass to 340, 168, 19, 6, 6 and none after its seventh.
+
+The ECO reads the constraints before the wires, as the rev A flow does, and its extracted reading (-13.6 and -9.4 ps) came out well below the touch-up's, which reads the SPEF first and the constraints after it, as sign-off does. ``eco/revb_touchup.tcl`` read the same routed database at -1.5 ps on the snoop paths and +2.8 ps on the lanes, and swapped 18 cells of the snoop paths to the fastest flavour (17 hold buffers and one BUFx12f, each keeping at least 23.8 ps of hold through it)::
+
+    ECO touch-up after at ss: setup worst 2.8 ps, total 0.0 ps; hold worst 11.0 ps, total 0.0 ps
+    ECO touch-up after at ff: setup worst 165.8 ps, total 0.0 ps; hold worst 7.6 ps, total 0.0 ps
+    ECO touch-up after at ss, worst setup on the rev B ports: snoop 20.3 ps, lanes 2.8 ps
+
+The worst rev B path is ``cpl0_ready`` into lane 0's output gate enable (+2.8 ps): the port's net, now from the east edge, drives 33.7 fF into the port buffer of rev A's fix stage and the ready's register chain, and its two cells (a BUFx6f and an OR3x1) are already of the fastest flavour. The touch-up was first tried on a trial ECO of the same rev A top before the register swap, in a scratch folder, with the same swaps.
+
+``signoff run signoff/moire_cqe_revb.toml -j 6 --record`` on that database (80 minutes beside other runs) ended **SIGNOFF PASS** with 30 checks passed (antenna, rebuilt, faults and record not applicable):
+
+==========================  ==================================================
+figure                      value
+==========================  ==================================================
+setup at SS                 +3.9 ps, ``cpl0_ready`` to lane 0's output gate enable
+lane output setup at SS     +21.9 ps, ``cpl1_data[56]``
+hold at FF                  +7.6 ps, ``u_slice_6/dr_data[0]`` into the doorbell merge
+worst data slew at SS       318.9 ps, a lane 1 register's scan input (limit 320 ps)
+frozen                      ports, clock tree, logic, outline, pins and pin order unchanged but the 324 lane pins
+instances added or moved    537 (limit 2,000), none removed
+IR drop                     0.945% (VDD), 0.908% (VSS)
+mutants                     100% (30 of 30), control 100% (20 of 20)
+==========================  ==================================================
+
+Sign-off read the worst rev B path 1.1 ps above the touch-up's reading, which reads the constraints after the wires as sign-off does; the ECO's own reading of the same path, with the constraints read first, was -9.4 ps. The bench, mutant and gate-level checks of this run read the bench of commit 5058127 (its recorded input hash), which was committed while the run went on. The project's own checks (flat timing, scan shift, floorplan) were not run on rev B.

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-Both levels of the mended RTL are signed off. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B has not been signed off (see Open items). The databases were built across two sessions in one build folder, not in one `make signoff` run from a clean checkout.
+Both levels of the mended RTL are signed off. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst). Two targets of the specification that sign-off does not judge are not met: the skew through the hierarchy (126.1 ps against 100 ps) and the clock insertion delay (869.0 ps against 300 ps), both from the top's clock trunk along the spine and listed in `signoff/pending`. The databases were built across two sessions in one build folder, not in one `make signoff` run from a clean checkout.
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -78,7 +78,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
 - The slice views of an earlier top carried no transition limit on their input pins, and `make check-flat-timing` failed on that top with 769 pins inside the slices over their limit (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the flat check passes on the top of record: setup +8.8 ps at SS, hold +8.6 ps at FF, no pin over its limit. The views' timing arcs still assume a sharp edge at the slice pins, so the top's own reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that, and it finds no miss.
 - The top's clock reaches its registers at up to 869.0 ps and the slices' clock entries at up to 647.8 ps, against 300 and 160 ps, and the core skew through the hierarchy is 126.1 ps against 100 ps (106.3 ps among the top's registers, 86.6 ps inside a slice), because the trunk runs the length of the spine (about 0.6 ps/um at SS). Both stand in `signoff/pending`. The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
-- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). It has run only on a provisional top, built in a worktree on the mended RTL with the earlier lane window and on views of the slice's tree database, and routed but not repaired after routing; it has not run on a top of the new floorplan, and rev B has not been signed off. On that top it added 44 instances and moved 335, routed to 0 violations, and sign-off passed its frozen check and read the rev B ports at -0.5 ps of setup at SS (`cpl1_ready` into lane 1's output gate enable); the provisional top's own paths failed setup and hold (runs/top_revb.rst). Its views were written on that top; the decks, equivalence and the project's own checks have not been run on rev B.
+- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the rev A top of record it added 183 instances and moved 354 (limit 2,000), routed to no violation, and the touch-up swapped 18 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour), so that path has almost no margin. `signoff run signoff/moire_cqe_revb.toml -j 6 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +3.9 ps at SS (that path), hold +7.6 ps at FF, the frozen check with no change but the lane pins, 537 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps, a thin margin too (runs/top_revb.rst). Its LEF, Liberty views and GDS were written; the project's own checks (flat timing, scan shift, floorplan) have not been run on rev B.
 - The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
 - The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). No stage was stamped current by hand.
