@@ -90,4 +90,4 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top synthesizes to far more cells than the estimate of 17,000 (doc/specification.rst, Levels and units), because of the storage that the flow-control loops need (runs/top_placement.rst). It is within the size check's 1.5 times the planned 34,000.
 - The top's grid adds an M6 pair on each slice row's centre line (commit 7cd6ec3), because the analysis feeds each slice's whole current into its M5 straps on the slice's centre line (runs/top_grid.rst). With one M7 strap pair in each gap between the chip-bus bands, the top of record reads 0.945% (VDD) and 0.908% (VSS) at sign-off. The analysis feeds the M7 straps over their whole length (no `power.sources` in the configuration), while the specification assumes the chip's M8 straps every 50 um; that feed has not been analysed, so the figure is optimistic. The slice's power in the analysis (64.03 mW, most of it the memories' Liberty power) is over twice the 26 mW a slice that the specification's IR budget assumed.
 - Workload seed 80 gives 1.998 completions per cycle (runs/lane_balance.rst).
-- Mutants survive at both levels within the bars (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
+- One mutant survives in the slice within the bars, a context write buffer's clock that no input reaches, and the slice's check sets one aside without a verdict; the top's check catches all its mutants on the bench of commit 5058127 (runs/mutants.rst), and the three saturating error counters of `cqe_slice_cfg` are not reached by the bench (runs/coverage.rst). The sixth place of the entry queue and one entry of the context write buffer are never used.
