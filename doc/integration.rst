@@ -98,7 +98,7 @@ The block's supply pins are its M7 straps, one VDD and VSS pair in the middle of
 Revision B
 ----------
 
-Rev B moves the 324 lane pins to the east edge and raises the snoop and lane budgets to 490 ps. The slices, the clock tree, the outline, every other pin and the latency bound are unchanged. Both revisions are signed off against the same limits, each with its own constraints and views.
+Rev B moves the 324 lane pins to the east edge and raises the snoop and lane budgets to 490 ps. The slices, the clock tree, the outline, every other pin and the latency bound are unchanged. Each revision has its own sign-off against the same limits, with its own constraints and views.
 
 The lane pins are on M4, 0.4 um long, on every fourth M4 track (0.192 um apart) upward from the top edge of the spine at y = 144.45 um. A track is skipped where the pin, or its way west across the east channel to the north-east slice, would come within 0.1 um of the block's supply vias there, which stand under each M6 strap pair. The pins take the lowest free tracks in this order: ``cpl0_ready``, ``cpl1_ready``, ``cpl0_valid``, ``cpl0_data[0]`` to ``cpl0_data[159]``, ``cpl1_valid``, ``cpl1_data[0]`` to ``cpl1_data[159]``. The readies come first because each drives its output stage's clock gate enable. The exact positions are in the rev B LEF.
 

@@ -15,7 +15,7 @@ top    ``moire_cqe``   1                                  17,000         49,093 
 slice  ``cqe_slice``   8, ``u_slice_0`` to ``u_slice_7``  22,000 each    22,244 each         M1 to M5
 =====  ==============  =================================  =============  ==================  ==========
 
-The synthesized counts are all cells of the mapped netlist at SS, without the memories. Both are from the layout of the mended RTL (run record "Layout of the mended RTL"): the slice's from the sign-off of the slice of record, and the top's from the flow's synthesis, as the top has not been signed off on that RTL. The top is well above its plan, mostly because of the buffers that its flow-control loops need (run record "Top placement").
+The synthesized counts are all cells of the mapped netlist at SS, without the memories. Both are from the sign-offs of record on the mended RTL (run record "Layout of the mended RTL"): the slice's from the sign-off of the slice of record and the top's from the sign-off of the top of record. The top is well above its plan, mostly because of the buffers that its flow-control loops need (run record "Top placement").
 
 ``QUEUES_PER_SLICE`` is the only parameter of ``cqe_slice``. Its default of 42 is set in the slice RTL, and the top never overrides it. The value was chosen after the trial synthesis, as the one that brings the slice nearest 22,000 cells (21,858, run record "Queues per slice"). The timing changes since then have moved the slice to the count in the table above. Any value from 24 to 48 changes the slice's flop count and leaves throughput unchanged. Widths, depths and field positions are in the package ``cqe_pkg``.
 

@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-Both levels of the mended RTL are signed off. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst). Two targets of the specification that sign-off does not judge are not met: the skew through the hierarchy (126.1 ps against 100 ps) and the clock insertion delay (869.0 ps against 300 ps), both from the top's clock trunk along the spine and listed in `signoff/pending`. The databases were built across two sessions in one build folder, not in one `make signoff` run from a clean checkout.
+The design is not signed off: on the top of record the project's checks of the skew through the hierarchy (`make check-core-skew`, 126.1 ps against 100 ps) and of the clock insertion delay (`make check-insertion-delay`, 869.0 ps against 300 ps) fail, both from the top's clock trunk along the spine, and stand in `signoff/pending`; the project's own checks have not been run on rev B; and the databases were built across two sessions in one build folder, not by one `make signoff` run from a clean checkout. The `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst).
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
