@@ -172,6 +172,26 @@ check-floorplan-top-bad:
 	  grep -qF "$$expected" build/checks/bad/floorplan-top.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
 	@echo "The floorplan check refused the damaged top: a band cut short, a lane pin on a band, one outside the window, a wire and a strap on bands"
 
+# The same check on rev B, whose lane pins stand on the east edge, and refusing a damaged copy of it
+# The damage is that of the rev A top: in rev B the two moved lane pins leave the east edge.
+REVB_FINAL_ODB ?= build/moire_cqe_revb/6_final.odb
+.PHONY: check-floorplan-revb check-floorplan-revb-bad
+check-floorplan-revb:
+	LEVEL=moire_cqe_revb ODB=$(REVB_FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-revb-bad:
+	@mkdir -p build/checks/bad
+	ODB=$(REVB_FINAL_ODB) DAMAGED=build/checks/bad/floorplan-revb.odb $(OPENROAD) scripts/damage_floorplan_top.tcl \
+	  > build/checks/bad/floorplan-revb.damage.log 2>&1
+	@if LEVEL=moire_cqe_revb ODB=build/checks/bad/floorplan-revb.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/checks/bad/floorplan-revb.log 2>&1; then echo "The floorplan check passed a damaged rev B"; exit 1; fi
+	@for expected in "band at x 696.000 to 700.000 um is blocked on M7 from the south edge only up to y 117.990 um" \
+	  "pin cpl0_valid is not on the east edge" "pin cpl1_valid is not on the east edge" \
+	  "wire of band_probe at x 721.984 to 722.016 um lies on the chip bus band at 720.000 to 724.000 um" \
+	  "supply shape of VDD at x 301.000 to 302.000 um lies on the chip bus band at 300.000 to 304.000 um"; do \
+	  grep -qF "$$expected" build/checks/bad/floorplan-revb.log || { echo "The floorplan check missed: $$expected"; exit 1; }; done
+	@echo "The floorplan check refused the damaged rev B: a band cut short, two lane pins off the east edge, a wire and a strap on bands"
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -563,7 +563,7 @@ slice: clock pin to its registers and memory clock pins       140 ps
 block: ``core_clk`` pin to any core register                  300 ps
 ===========================================================  =======
 
-The top's own registers are balanced to the slices' registers within the 20 ps above, so they arrive within the same 300 ps. The trunk from the west edge to the farthest slice clock pin is about 630 um long, so the top's part needs about 0.25 ps/um, within reach of double-width M6 with LVT repeaters at SS. The slice's part allows about four buffer levels and a clock gate. Both figures are estimates, and the insertion delay script checks all three from flat timing. Neither share is met. The slice's own tree reaches its registers at 164 ps mean from its pin after global route, about 25 ps over the slice's 140 ps (the eighth run's view gave 224 to 310 ps). At the top, the tree stage splits every clock gate whose registers spread over more than 80 um into one copy for each cluster of them (``flow/moire_cqe/cts.tcl``), which took the mean arrival at the top's registers from 895 ps to about 700 ps at SS; the top's registers are reached at 694.5 ps mean after the tree, and the slices are hung one slice insertion delay earlier (run record "Top clock tree and route, third session"). Both shares stay listed as open until the trees are reworked, and the insertion delay script reports the figures from flat timing.
+The top's own registers are balanced to the slices' registers within the 20 ps above, so they arrive within the same 300 ps. The trunk from the west edge to the farthest slice clock pin is about 630 um long, so the top's part needs about 0.25 ps/um, which was planned on double-width M6 with LVT repeaters at SS. The slice's part allows about four buffer levels and a clock gate. Both figures are estimates, and the insertion delay script checks all three from flat timing. Neither share is met on the top of record (run record "Flat timing, core skew and insertion delay"): a slice's clock entry is reached at up to 647.8 ps, its registers at up to 203.5 ps after it (148.4 ps mean), and the top's registers at up to 869.0 ps. The trunk built by ``flow/moire_cqe/cts.tcl`` is routed almost wholly on M4 in stages of about 90 um, each a BUFx16f, and reaches the slice column nodes at 468 to 491 ps, about 0.76 ps/um (same record, "Clock trunk"). At the top, the tree stage splits every clock gate whose registers spread over more than 80 um into one copy for each cluster of them, and hangs each slice behind a delay chain that aligns its registers with the top's. Both shares stay listed as open until the trees are reworked.
 
 Power
 -----

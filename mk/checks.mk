@@ -7,17 +7,20 @@ SLICE_FINAL_ODB ?= build/cqe_slice/6_final.odb
 TOP_FINAL_ODB ?= build/moire_cqe/6_final.odb
 comma := ,
 
+# Folder of the verdicts of the checks below that run in openroad, for example build/checks/revb for rev B
+CHECKS_OUT ?= build/checks
+
 # Run a check script in openroad and print its verdict line
 # $(1) is the check's name, $(2) its script, $(3) its environment. A run that ends without a verdict
 # fails with a line of its own, so that a crash never reads as a pass.
 define openroad_check
-@mkdir -p build/checks
-@rm -f build/checks/$(1).txt
-@$(3) REPORT=build/checks/$(1).txt $(OPENROAD) $(2) > build/checks/$(1).log 2>&1; status=$$?; \
-  if ! grep -q '^CHECK $(1) ' build/checks/$(1).txt 2>/dev/null; then \
-    echo "CHECK $(1) FAIL - (no verdict, see build/checks/$(1).log)" | tee -a build/checks/$(1).txt; exit 1; fi; \
-  grep -h '^CHECK $(1) ' build/checks/$(1).txt; \
-  grep -q '^CHECK $(1) PASS' build/checks/$(1).txt && exit $$status; exit 1
+@mkdir -p $(CHECKS_OUT)
+@rm -f $(CHECKS_OUT)/$(1).txt
+@$(3) REPORT=$(CHECKS_OUT)/$(1).txt $(OPENROAD) $(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+  if ! grep -q '^CHECK $(1) ' $(CHECKS_OUT)/$(1).txt 2>/dev/null; then \
+    echo "CHECK $(1) FAIL - (no verdict, see $(CHECKS_OUT)/$(1).log)" | tee -a $(CHECKS_OUT)/$(1).txt; exit 1; fi; \
+  grep -h '^CHECK $(1) ' $(CHECKS_OUT)/$(1).txt; \
+  grep -q '^CHECK $(1) PASS' $(CHECKS_OUT)/$(1).txt && exit $$status; exit 1
 endef
 
 # Make a damaged copy, run the check on it, and pass only if the check refused it as expected
@@ -71,14 +74,17 @@ scan_shift_liberty = $(filter %_TT_nldm_211120.lib %_TT_nldm_220122.lib,$(LIBRAR
 scan_shift = python3 scripts/check_scan_shift.py --liberty $(scan_shift_liberty) --slice-chains $(SLICE_SCAN_CHAINS)
 
 .PHONY: check-scan-shift check-scan-shift-bad
+# SCAN_SHIFT_OUT names the folder of the report, for example build/checks/revb with the rev B netlist, whose
+# chains are those of rev A (its ECO moves lane pins and their buffers only).
+SCAN_SHIFT_OUT ?= build/checks
 check-scan-shift: | $(LIBRARIES)
-	@mkdir -p build/checks
-	@rm -f build/checks/scan-shift.txt
-	@$(scan_shift) --report build/checks/scan-shift.txt --work build/checks/scan_shift \
+	@mkdir -p $(SCAN_SHIFT_OUT)
+	@rm -f $(SCAN_SHIFT_OUT)/scan-shift.txt
+	@$(scan_shift) --report $(SCAN_SHIFT_OUT)/scan-shift.txt --work $(SCAN_SHIFT_OUT)/scan_shift \
 	  --slice-netlist $(SLICE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) --top-chains $(TOP_SCAN_CHAINS) \
-	  2>&1 | tee build/checks/scan-shift.log; status=$$?; \
-	  if ! grep -q '^CHECK scan-shift ' build/checks/scan-shift.txt 2>/dev/null; then \
-	    echo "CHECK scan-shift FAIL - chains (no verdict, see build/checks/scan-shift.log)" | tee -a build/checks/scan-shift.txt; exit 1; fi; \
+	  2>&1 | tee $(SCAN_SHIFT_OUT)/scan-shift.log; status=$$?; \
+	  if ! grep -q '^CHECK scan-shift ' $(SCAN_SHIFT_OUT)/scan-shift.txt 2>/dev/null; then \
+	    echo "CHECK scan-shift FAIL - chains (no verdict, see $(SCAN_SHIFT_OUT)/scan-shift.log)" | tee -a $(SCAN_SHIFT_OUT)/scan-shift.txt; exit 1; fi; \
 	  exit $$status
 
 # Swap scan_in[0] and scan_in[1] and cut chain 2 in a copy of the slice, which the check must refuse chain by chain
@@ -106,8 +112,14 @@ FLAT_SLICE_NETLIST ?= $(SLICE_FINAL_NETLIST)
 FLAT_TOP_SPEF ?= build/moire_cqe/6_final.spef
 FLAT_SLICE_SPEF ?= build/cqe_slice/6_final.spef
 FLAT_THREADS ?= 4
+# Constraints of each mode, and the folders of the sessions and of the verdicts; rev B, for example, is timed with
+# FLAT_SDC_func=constraints/moire_cqe_revb.func.sdc FLAT_OUT=build/checks/flat_revb FLAT_REPORTS=build/checks/revb
+FLAT_SDC_func ?= constraints/moire_cqe.func.sdc
+FLAT_SDC_shift ?= constraints/moire_cqe.shift.sdc
+FLAT_OUT ?= build/checks/flat
+FLAT_REPORTS ?= build/checks
 STA := sta -no_init -exit
-flat_out := build/checks/flat
+flat_out := $(FLAT_OUT)
 flat_bad := build/checks/bad/flat
 flat_sessions := $(foreach mode,func shift,$(foreach corner,ss ff,$(flat_out)/$(mode)_$(corner).txt))
 flat_spefs := $(foreach corner,ss ff,$(subst %,$(corner),$(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)))
@@ -125,9 +137,9 @@ build/checks/estimate/%.spef: | $(LIBRARIES)
 # Netlists and parasitics are hashed, not made: a check never starts a stage of the flow.
 $(flat_out)/inputs.hash: FORCE $(filter build/checks/estimate/%,$(flat_spefs))
 	@mkdir -p $(@D)
-	@{ echo "$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)"; \
+	@{ echo "$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SDC_func) $(FLAT_SDC_shift)"; \
 	  sha256sum $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(flat_spefs)) scripts/check_flat_timing.tcl \
-	  scripts/check_flat_timing_stitch.tcl constraints/moire_cqe.*.sdc flow/platform.tcl; } | sha256sum > $@.new
+	  scripts/check_flat_timing_stitch.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift) flow/platform.tcl; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Join the parasitics at the slice pins once a corner, for both modes and the damaged slice
@@ -147,7 +159,7 @@ define flat_session
 @mkdir -p $(1)
 @echo "Flat timing session $* on $(2), log in $(1)/$*.log"
 @rm -f $(1)/$*.log
-FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_OUT=$(1) FLAT_THREADS=$(FLAT_THREADS) \
+FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) FLAT_OUT=$(1) FLAT_SDC=$(FLAT_SDC_$(flat_mode)) FLAT_THREADS=$(FLAT_THREADS) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(2) \
   TOP_SPEF=$(if $(flat_parasitics),$(word 1,$(call flat_stitched,$(flat_corner)))) \
   SLICE_SPEF=$(if $(flat_parasitics),$(word 2,$(call flat_stitched,$(flat_corner)))) \
@@ -164,15 +176,18 @@ $(flat_out)/%.txt: $(flat_out)/inputs.hash | $(LIBRARIES)
 .PHONY: check-flat-timing check-core-skew check-insertion-delay
 check-flat-timing:
 	-@$(MAKE) --no-print-directory -k $(flat_sessions) || rm -f $(flat_sessions)
-	@tclsh scripts/check_flat_timing_report.tcl build/checks/flat-timing.txt $(flat_sessions)
+	@mkdir -p $(FLAT_REPORTS)
+	@tclsh scripts/check_flat_timing_report.tcl $(FLAT_REPORTS)/flat-timing.txt $(flat_sessions)
 
 check-core-skew:
 	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt || rm -f $(flat_out)/func_ss.txt $(flat_out)/func_ss.arrivals.tsv
-	@tclsh scripts/check_skew.tcl $(flat_out)/func_ss.arrivals.tsv build/checks/core-skew.txt
+	@mkdir -p $(FLAT_REPORTS)
+	@tclsh scripts/check_skew.tcl $(flat_out)/func_ss.arrivals.tsv $(FLAT_REPORTS)/core-skew.txt
 
 check-insertion-delay:
 	-@$(MAKE) --no-print-directory $(flat_out)/func_ss.txt || rm -f $(flat_out)/func_ss.txt $(flat_out)/func_ss.arrivals.tsv
-	@tclsh scripts/check_insertion_delay.tcl $(flat_out)/func_ss.arrivals.tsv build/checks/insertion-delay.txt
+	@mkdir -p $(FLAT_REPORTS)
+	@tclsh scripts/check_insertion_delay.tcl $(flat_out)/func_ss.arrivals.tsv $(FLAT_REPORTS)/insertion-delay.txt
 
 # The slice with one register clocked through 60 buffers, timed flat at SS in func mode
 # The worst setup path inside the slices must start at that register, since the real slices may fail setup too.
@@ -232,3 +247,12 @@ check-scan-false-path-bad:
 	@grep -q '^CHECK scan-false-path-cqe_slice FAIL' build/checks/bad/scan-false-path.txt || { echo "The scan-false-path check gave no FAIL verdict on a slice with the scan enable free"; exit 1; }
 	@grep -q 'whose SE is not held low' build/checks/bad/scan-false-path.txt || { echo "The scan-false-path check missed: whose SE is not held low"; exit 1; }
 	@echo "The scan-false-path check refused a slice with the scan enable free: whose SE is not held low"
+
+# Report of the top's clock trunk: layers, buffer and wire delays of each trunk net at SS (a report, not a check)
+TOP_FINAL_SPEF ?= build/moire_cqe/6_final.spef
+.PHONY: report-clock-trunk
+report-clock-trunk:
+	@mkdir -p build/checks
+	LEVEL=moire_cqe OUT=build/moire_cqe CORNER=ss ODB=$(TOP_FINAL_ODB) SPEF=$(TOP_FINAL_SPEF) REPORT=build/checks/clock-trunk.txt \
+	  $(OPENROAD) scripts/report_clock_trunk.tcl > build/checks/clock-trunk.log 2>&1 || { tail -3 build/checks/clock-trunk.log; exit 1; }
+	@cat build/checks/clock-trunk.txt

@@ -118,3 +118,33 @@ slice entry to its registers, max                252.4 ps      203.5 ps        1
 ===============================================  ============  ==============  =======
 
 Each ``-bad`` target passed: the damaged slice's late register was named as the start of the failing setup paths, and the register of ``u_slice_3`` moved 1 ns late was named by the skew and insertion checks.
+
+Rev B
+-----
+
+The same three checks ran on rev B with its own netlist, SPEF and functional constraints (run record "Revision B ECO", "Project checks on rev B"): flat timing PASS at +4.9 ps of setup at SS and +8.6 ps of hold at FF, skew 126.4 ps and insertion delay 869.0 ps, both still over their limits, since the ECO keeps the clock tree.
+
+Clock trunk
+-----------
+
+``make report-clock-trunk`` (``scripts/report_clock_trunk.tcl``) read the top of record's final database (flow of commit 44312b3) and its SPEF at SS and listed every trunk net with its routed length by layer, the delay of the buffer that drives it and the wire delay to each load. Arrivals are the latest, with the 5% derate. Excerpt, one path from the pin to column 0 and the other column nodes::
+
+    net                       driver             arrival  stage  routed um by layer                 wire delay
+    clock_trunk_root_net      clock_trunk_root      28.9   23.9  M3 0.2, M4 90.5                    9.1
+    clock_trunk_middle_1_net  clock_trunk_middle_1  65.7   27.7  M4 91.4, M5 4.5                    23.2
+    clock_trunk_middle_2_net  clock_trunk_middle_2 123.6   34.7  M4 91.1                            31.3
+    clock_trunk_middle_3_net  clock_trunk_middle_3 193.3   38.4  M4 92.3, M5 32.8                   33.9
+    clock_trunk_middle_4_net  clock_trunk_middle_4 270.6   43.4  M4 183.3, M5 8.4                   25.2, 25.6
+    clock_trunk_half_0_1_net  clock_trunk_half_0_1 333.3   37.1  M4 91.0                            24.5
+    clock_trunk_half_0_2_net  clock_trunk_half_0_2 398.5   40.8  M4 169.5, M5 50.8, M7 20.3, M6 11.9  27.7, 46.1
+    clock_trunk_column_0_1    (node of column 0)   491.0   46.4  M4 95.1, M5 7.1
+    clock_trunk_column_1_1    (node of column 1)   468.5   42.4
+    clock_trunk_column_2_1    (node of column 2)   471.1   42.8
+    clock_trunk_column_3_1    (node of column 3)   472.7   42.2
+    slice clock pins                               662.3 to 685.6
+    taps of the top's registers                    510.5 to 681.2
+
+Every trunk stage is a BUFx16f, and the trunk's nets lie on M4 but for a few short pieces, although the route allows M4 to M7 for clock nets and the trunk has a double-width rule on M4 to M7. A stage of about 90 um takes 24 to 46 ps in its buffer and 9 to 46 ps in its wire, so the column nodes, about 610 um of trunk from the pin, are reached at 468 to 491 ps, about 0.76 ps/um. The specification's budget of 160 ps for the top's part assumes about 0.25 ps/um. The taps are reached at 510.5 to 681.2 ps after their delay chains, and the top's registers at 803.4 ps mean and 869.0 ps at most (the insertion delay check, midway between early and late), so the builder's trees, the clock gates and the trees below the gates take most of the rest. Each slice clock pin is hung behind a delay chain that brings the slice's registers to the top's.
+
+This report was read, not acted on: no trunk on other layers, with other buffers or with longer stages has been tried, and the figures for such a trunk are not known.
+

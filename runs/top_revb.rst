@@ -137,4 +137,28 @@ IR drop                     0.945% (VDD), 0.908% (VSS)
 mutants                     100% (30 of 30), control 100% (20 of 20)
 ==========================  ==================================================
 
-Sign-off read the worst rev B path 1.1 ps above the touch-up's reading, which reads the constraints after the wires as sign-off does; the ECO's own reading of the same path, with the constraints read first, was -9.4 ps. The bench, mutant and gate-level checks of this run read the bench of commit 5058127 (its recorded input hash), which was committed while the run went on. The project's own checks (flat timing, scan shift, floorplan) were not run on rev B.
+Sign-off read the worst rev B path 1.1 ps above the touch-up's reading, which reads the constraints after the wires as sign-off does; the ECO's own reading of the same path, with the constraints read first, was -9.4 ps. The bench, mutant and gate-level checks of this run read the bench of commit 5058127 (its recorded input hash), which was committed while the run went on.
+
+Project checks on rev B
+-----------------------
+
+The project's own checks ran on the rev B database of record with the slice of record, through the make variables that name a revision's files and folders (``FLAT_SDC_func``, ``FLAT_OUT``, ``FLAT_REPORTS``, ``SCAN_SHIFT_OUT``, ``CHECKS_OUT``, ``TOP_FINAL_ODB``, ``TOP_FINAL_NETLIST``), which the checks gained for this run, and through ``make check-floorplan-revb``, a rev B branch of the floorplan check with the lane pins on the east edge and no lane window. Flat timing read ``constraints/moire_cqe_revb.func.sdc`` in the functional mode and ``constraints/moire_cqe.shift.sdc`` in shift mode, with the rev B netlist and SPEF, two sessions side by side at four threads each::
+
+    make -j2 check-flat-timing FLAT_TOP_NETLIST=build/moire_cqe_revb/6_final.v \
+      FLAT_TOP_SPEF=build/moire_cqe_revb/6_final.spef FLAT_SDC_func=constraints/moire_cqe_revb.func.sdc \
+      FLAT_OUT=build/checks/flat_revb FLAT_REPORTS=build/checks/revb FLAT_THREADS=4
+
+==========================  ============================================================================================
+check                       result on rev B
+==========================  ============================================================================================
+flat timing                 PASS: setup +4.9 ps at SS (``u_cfg_bridge.response_valid[5]`` into an echo gate copy's enable), hold +8.6 ps at FF (inside ``u_slice_2``, a scan input), no pin over its transition limit
+core skew                   FAIL: 126.4 ps over every core register (742.6 to 869.0 ps), 106.4 ps among the top's registers, 86.6 ps inside a slice, ``u_slice_2`` 29.9 ps ahead of the top's mean
+insertion delay             FAIL: 869.0 ps to the top's registers, 647.8 ps to a slice's clock entry, 203.5 ps inside a slice
+scan shift                  PASS: 40 of 40 chains, the chain list of rev A matching the 15,627 scan flops of the rev B netlist
+floorplan                   PASS: no miss (925 pins on their edges and layers, the 324 lane pins on the east edge, 62 chip-bus bands blocked over the full height, no pin, strap or M7 wire on a band, four chains)
+SLVT share                  PASS: 10.64% of the slice's cells, 3.96% of the top's, 9.13% over the engine
+plain channels              PASS: 11.872 um
+==========================  ============================================================================================
+
+The clock tree is frozen by the ECO, so skew and insertion delay stay within a few tenths of a picosecond of rev A's. ``make check-floorplan-revb-bad`` runs the damage script of the rev A top on the rev B database, and the check refused the copy with the chip-bus band cut short, ``cpl0_valid`` and ``cpl1_valid`` off the east edge, and the wire and strap on bands. The flat check's worst setup path on rev B (+4.9 ps) is one of the top's own: the sign-off of rev B reads it at +4.9 ps too (``build/signoff/moire_cqe_revb/timing/func/SS/sta.tsv``), its second worst after the +3.9 ps lane path, against +13.6 ps on rev A. What on the path the ECO changed was not looked into.
+

@@ -20,7 +20,7 @@ proc progress {message} {
 }
 
 # Read the session's inputs
-foreach name {FLAT_CORNER FLAT_MODE FLAT_OUT TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
+foreach name {FLAT_CORNER FLAT_MODE FLAT_OUT FLAT_SDC TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -50,7 +50,7 @@ foreach file [lrange $inputs 2 end] {
     set parasitics estimated
   }
 }
-set sdc constraints/moire_cqe.$mode.sdc
+set sdc $::env(FLAT_SDC)
 if {![file readable $sdc]} {
   fail "cannot read $sdc"
 }

@@ -1,6 +1,6 @@
 # Floorplan and scan targets of a placed level
 #
-# Run in openroad with LEVEL (cqe_slice or moire_cqe) and ODB set. Every miss is printed, and the
+# Run in openroad with LEVEL (cqe_slice, moire_cqe or moire_cqe_revb) and ODB set. Every miss is printed, and the
 # script ends with an error if there is one, so that make fails.
 
 set level $::env(LEVEL)
@@ -37,7 +37,13 @@ array set target {
   moire_cqe,chip_bus {M7 4.0 12.0}
   moire_cqe,lane_window 96.0
   moire_cqe,lane_pins {cpl0_* cpl1_*}
+  moire_cqe_revb,top_layer M7
+  moire_cqe_revb,pin_layer {M4 M7}
+  moire_cqe_revb,chains {32 33 34 35}
+  moire_cqe_revb,chip_bus {M7 4.0 12.0}
+  moire_cqe_revb,lane_pins {cpl0_* cpl1_*}
 }
+# Rev B moves the lane pins to the east edge, which the pin edges below check, and has no lane window
 set utilization_tolerance 0.02
 set channel_limit 12.0
 
@@ -93,10 +99,11 @@ set pin_sides {}
 if {$level eq "cqe_slice"} {
   set pin_sides {* south}
 } else {
+  set lane_side [expr {$level eq "moire_cqe_revb" ? "east" : "north"}]
   set pin_sides {
     snp_* south
     ctx_* south
-    cpl* north
+    cpl* $lane_side
     db_* east
     ntf_* east
     cfg_* west
@@ -106,6 +113,7 @@ if {$level eq "cqe_slice"} {
     reg_rst_n west
     scan_* west
   }
+  set pin_sides [subst -nocommands -nobackslashes $pin_sides]
 }
 set pins_checked 0
 foreach bterm [$block getBTerms] {
@@ -143,7 +151,7 @@ pass "$pins_checked pins checked for edge and layer"
 # Beside a slice the halo runs along the rows only: a row that abuts the slice is cut over the slice
 # and its halo, and the next row out may run on.
 set halo [expr {round($macro_halo * $dbu) - 1}]
-set halo_y [expr {$level eq "moire_cqe" ? 1 : $halo}]
+set halo_y [expr {$level in {moire_cqe moire_cqe_revb} ? 1 : $halo}]
 foreach inst $macro_insts {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -228,7 +236,7 @@ if {$level eq "cqe_slice"} {
 }
 
 # Check the plain channels between slices and along the die edges
-if {$level eq "moire_cqe"} {
+if {$level in {moire_cqe moire_cqe_revb}} {
   set boxes {}
   foreach inst $macro_insts {
     lappend boxes [$inst getBBox]
@@ -260,7 +268,7 @@ if {$level eq "moire_cqe"} {
 # Check the chip bus bands, band k from x = 12k to 12k + 4 um over the full height
 # The top may put no pin, strap, via or wire of its own on a band, and the rev A lane pins stand
 # between the bands in the lane window.
-if {$level eq "moire_cqe"} {
+if {$level in {moire_cqe moire_cqe_revb}} {
   lassign $target($level,chip_bus) bus_layer_name band_width band_pitch
   set bus_layer [[ord::get_db_tech] findLayer $bus_layer_name]
   set bands {}
@@ -313,7 +321,7 @@ if {$level eq "moire_cqe"} {
   }
 
   # Check every pin on the bus layer, and the lane pins against the window
-  set window_left [expr {[$die xMax] - round($target($level,lane_window) * $dbu)}]
+  set window_left [expr {[info exists target($level,lane_window)] ? [$die xMax] - round($target($level,lane_window) * $dbu) : [$die xMin]}]
   set lane_pins 0
   set lane_span {}
   set pins_on_bands 0
@@ -347,8 +355,12 @@ if {$level eq "moire_cqe"} {
     miss "no lane pin matches $target($level,lane_pins)"
   } else {
     set lane_span [lsort -integer $lane_span]
-    pass [format "%d lane pin shapes from x %.3f to %.3f um, the lane window from x %.3f um" $lane_pins \
-      [um [lindex $lane_span 0]] [um [lindex $lane_span end]] [um $window_left]]
+    if {[info exists target($level,lane_window)]} {
+      pass [format "%d lane pin shapes from x %.3f to %.3f um, the lane window from x %.3f um" $lane_pins \
+        [um [lindex $lane_span 0]] [um [lindex $lane_span end]] [um $window_left]]
+    } else {
+      pass [format "%d lane pin shapes, on the %s edge by the pin edge check" $lane_pins $lane_side]
+    }
   }
   if {$pins_on_bands == 0} {
     pass "no pin on a chip bus band"

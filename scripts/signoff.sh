@@ -44,6 +44,19 @@ done
 step floorplan_targets make check-floorplan
 step top_floorplan_targets make check-floorplan-top
 step top_floorplan_targets_bad_input make check-floorplan-top-bad
+
+# The same checks on rev B, whose constraints, netlist, parasitics and database are its own; the slice
+# utilization, the scan false path proof and the four-state run do not depend on the revision
+revb_flat=(FLAT_TOP_NETLIST=build/moire_cqe_revb/6_final.v FLAT_TOP_SPEF=build/moire_cqe_revb/6_final.spef
+  FLAT_SDC_func=constraints/moire_cqe_revb.func.sdc FLAT_OUT=build/checks/flat_revb FLAT_REPORTS=build/checks/revb)
+for check in flat-timing core-skew insertion-delay; do
+  step "revb_check_$check" make "check-$check" "${revb_flat[@]}"
+done
+step revb_check_scan-shift make check-scan-shift TOP_FINAL_NETLIST=build/moire_cqe_revb/6_final.v SCAN_SHIFT_OUT=build/checks/revb
+step revb_check_slvt-share make check-slvt-share TOP_FINAL_ODB=build/moire_cqe_revb/6_final.odb CHECKS_OUT=build/checks/revb
+step revb_check_channel-widths make check-channel-widths TOP_FINAL_ODB=build/moire_cqe_revb/6_final.odb CHECKS_OUT=build/checks/revb
+step revb_floorplan_targets make check-floorplan-revb
+step revb_floorplan_targets_bad_input make check-floorplan-revb-bad
 step fourstate make fourstate
 
 echo "signoff: ${#failed_steps[@]} steps failed${failed_steps[*]:+: ${failed_steps[*]}}"
