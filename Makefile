@@ -84,8 +84,9 @@ $$($(1)_out)/6_3_eco.odb: $$($(1)_out)/6_3_eco.hash | $$($(1)_out)/6_2_route.odb
 # Repairs on the ECO stage's extracted wires, made on its database in a second session that routes only
 # the nets they touch and the router's violations among the kept wires, in rounds of one session each
 # while a round leaves violations and fewer than the round before; a level with a touch-up script then
-# makes threshold-flavour swaps that keep every wire on the routed database, in a session of its own
-$$($(1)_out)/6_4_fix.hash: FORCE $$($(1)_out)/6_3_eco.hash $$($(1)_session) flow/$(2)/route.tcl flow/fix_repair.tcl flow/fix_route.tcl $(wildcard flow/$(2)/fix.tcl) $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl) $(wildcard flow/$(2)/route_regions.tcl) $(wildcard flow/$(2)/touchup.tcl)
+# makes threshold-flavour swaps that keep every wire on the routed database, in a session of its own,
+# and a level with a clock trim script then swaps the flavour of clock buffers to trim its clock skew
+$$($(1)_out)/6_4_fix.hash: FORCE $$($(1)_out)/6_3_eco.hash $$($(1)_session) flow/$(2)/route.tcl flow/fix_repair.tcl flow/fix_route.tcl $(wildcard flow/$(2)/fix.tcl) $(wildcard flow/$(2)/padding.tcl flow/$(2)/selects.tcl) $(wildcard flow/$(2)/route_regions.tcl) $(wildcard flow/$(2)/touchup.tcl) $(wildcard flow/$(2)/clock_trim.tcl)
 	$$(stamp)
 $$($(1)_out)/6_4_fix.odb: $$($(1)_out)/6_4_fix.hash | $$($(1)_out)/6_3_eco.odb
 	LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/fix_repair.tcl 2>&1 | tee $$($(1)_out)/6_4_fix_repair.log
@@ -95,6 +96,9 @@ $$($(1)_out)/6_4_fix.odb: $$($(1)_out)/6_4_fix.hash | $$($(1)_out)/6_3_eco.odb
 	done
 	if [ -f flow/$(2)/touchup.tcl ]; then \
 	  LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/$(2)/touchup.tcl 2>&1 | tee $$($(1)_out)/6_4_fix_touchup.log || exit 1; \
+	fi
+	if [ -f flow/$(2)/clock_trim.tcl ]; then \
+	  LEVEL=$(2) OUT=$$($(1)_out) $(OPENROAD) flow/$(2)/clock_trim.tcl 2>&1 | tee $$($(1)_out)/6_4_fix_clock_trim.log || exit 1; \
 	fi
 
 $$($(1)_out)/6_final.hash: FORCE $$($(1)_out)/6_4_fix.hash $$($(1)_session) flow/final.tcl flow/report.tcl

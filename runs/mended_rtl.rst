@@ -59,6 +59,8 @@ synthesized cells           22,244
 mutants                     93.3% (28 of 30), control 95% (19 of 20)
 ==========================  ==================================================
 
+The same command ran again on the same slice database with the bench of commit 5058127 (the flush tests of every slice with its head empty), 65 minutes with six jobs beside other runs, and ended **SIGNOFF PASS** with 28 checks passed and the same timing, power and IR figures; mutants 96.7% (29 of 30, the survivor a context write buffer's clock that no input reaches), control 100% (20 of 20), lines 100% and branches 97.8%.
+
 The worst setup path is the new one from the flush register's stream through the tail select into the present bits. Hold at FF is 6.7 ps below the flow's own reading of the same database (+8.6 ps), and flat timing has read hold inside a slice 4 to 6 ps worse than the slice alone; it has not been run on this slice. ``make check-slice-utilization`` passes at 53.24% and ``make check-floorplan`` with 0 misses.
 
 The mutant check drew a new survivor in the tail logic (``u_reorder.g_stream[2].stored_tail[2]`` inverted at the input of the tail's increment), which puts the tail of stream 2 out of step with its head after a retire, so that a later flush of that stream lands on the wrong position. The bench's flush tests flush streams that have retired little. The other survivor is the one of earlier rounds, a clock gate input of a context bank.

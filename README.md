@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is not signed off: on the top of record and on rev B the project's checks of the skew through the hierarchy (`make check-core-skew`, 126.1 and 126.4 ps against 100 ps) and of the clock insertion delay (`make check-insertion-delay`, 869.0 ps against 300 ps) fail, from the top's clock trunk along the spine and the trees below it, and stand in `signoff/pending`; and the databases were built across two sessions in one build folder, not by one `make signoff` run from a clean checkout. The project's other checks pass on both revisions. The `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst).
+The design is not signed off: on the top of record and on rev B the project's checks of the skew through the hierarchy (`make check-core-skew`, 126.1 and 126.4 ps against 100 ps) and of the clock insertion delay (`make check-insertion-delay`, 869.0 ps against 300 ps) fail, from the top's clock trunk along the spine and the trees below it, and stand in `signoff/pending`; and the databases were built across two sessions in one build folder, not by one `make signoff` run from a clean checkout. The project's other checks pass on both revisions. The `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed, also when run again on the present bench. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst).
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -17,7 +17,7 @@ The design is not signed off: on the top of record and on rev B the project's ch
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
-| mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127 (93.3% and 95% at the sign-off of record, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127; runs/mutants.rst, "Sixth round" |
+| mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127 (93.3% and 95% at the sign-off of record, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, also in the slice's full sign-off on it, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127, and the slice's full sign-off on it; runs/mutants.rst, "Sixth round"; runs/mended_rtl.rst |
 | cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; top 45,970 routed, buffers and ties aside (sign-off's size check, at most 51,000); both levels at synthesis in doc/specification.rst (Levels and units) | sign-offs of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
 | SLVT share | at most 28% | 10.64% of the slice's cells, 3.66% of the top's, 9.07% over the engine with eight slices (`make check-slvt-share`, PASS) | databases of record |
@@ -53,7 +53,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make model` | the two Murphi protocol models (outside CI) |
 | `signoff run signoff/<level>.toml` | the sign-off of a level (`moire_cqe_revb` for rev B) |
 
-`make ci` runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`; the slice flow through global placement; the top's synthesis, with the slices as black boxes; `signoff run --early` on the placed slice and on the top's netlist; the floorplan target check, which must also refuse a damaged copy of the slice; and the four-state run, which must also refuse a run without reset. It ends with a line `ci: N passed, N failed`. On a fresh clone of commit 4133754, through `.ci/run` with an empty HOME and an environment of PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT only, it took 10 minutes with the package step (10 passed, 0 failed). Each partial sign-off run in it writes to a folder of its own under `build/ci/`.
+`make ci` runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`; the slice flow through global placement; the top's synthesis, with the slices as black boxes; `signoff run --early` on the placed slice and on the top's netlist; the floorplan target check, which must also refuse a damaged copy of the slice; and the four-state run, which must also refuse a run without reset. It ends with a line `ci: N passed, N failed`. On a fresh clone of commit 8047556, through `.ci/run` with an empty HOME and an environment of PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT only, it took 11 minutes with the package step beside other runs (10 passed, 0 failed). Each partial sign-off run in it writes to a folder of its own under `build/ci/`.
 
 ## Layout of the repository
 
