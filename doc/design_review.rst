@@ -81,7 +81,7 @@ Each row is a fault that a concrete case showed in the design, with its severity
      - Lane output timing and clock insertion delay. If the 490 ps of rev B counted from the clock pin, the block's insertion delay would come out of the 423 ps left for the lane paths. The chip also balances its tree to the block's insertion delay, which the rev B ECO cannot change.
      - medium
      - Port budgets count from the mean clock arrival at the port registers. A budget of 300 ps at SS (160 ps top, 140 ps slice) is set in rev A and checked by a script, and the ECO keeps the tree.
-     - slice tree in the run record "Slice clock tree trial", the insertion delay check ``make check-insertion-delay`` (not met, run record "Flat timing, core skew and insertion delay"), sign-off timing of both revisions (run records "Layout of the mended RTL" and "Revision B ECO")
+     - slice tree in the run record "Slice clock tree trial", the insertion delay check ``make check-insertion-delay`` (not met, run records "Flat timing, core skew and insertion delay" and "Clock trim of the top"), sign-off timing of both revisions (run records "Clock trim of the top" and "Revision B ECO")
    * - S4
      - A notification before its completion. If completions were counted when they leave the gather buffer, a vector could become due and be taken while its completion still waits for ``cpl0_ready``.
      - medium

@@ -542,8 +542,9 @@ The tree builder treats hardened blocks as macro sinks and balances them against
 * The top's clock gates are clustered by the builder in groups of at most eight within 40 um. Its default of four within 340 um gave leaf wires across half the spine.
 * Sign-off holds every register on a port path within 5% of the period (47.05 ps) of the mean arrival of all registers at every corner. The routed tree clocks the free input registers up to 75 ps early and some output registers behind long gated nets up to 87 ps late, so the top's ECO stage trims them on the extracted wires. Each early group on a leaf net gets a chain of ``BUFx4`` at its clock pins (about 20 ps each at SS), and the clock gate of each late group is sized up to ``ICGx3``. A late group with no gate within four levels is left as it is: moving it above its leaf buffer made it later once routed (run record "Frozen RTL top through make") (``flow/moire_cqe/eco.tcl``).
 * Repair does not touch clock nets, and the global route can give a clock gate a long output wire to the first buffer of its tree. The top's ECO stage therefore steps every clock gate up its sizes (``ICGx1`` to ``ICGx5`` of its own threshold flavour) until its output slew at SS is within 160 ps, half the library's limit, and lets legalization move it (run record "Top clock tree rework", section "Top with slew at half the limit, stopped in its ECO stage") (``flow/moire_cqe/eco.tcl``).
+* The top's fix stage ends with a clock trim on the routed database (``flow/moire_cqe/clock_trim.tcl``), which swaps the flavour of clock buffers for one of the same outline and pins and so keeps every wire: BUFx4 stages of the slice clock chains from LVT to RVT (7.4 ps later each at SS), to bring the slices that the tree hung early up to the others, and the first three delay stages after each echo gate from LVT to SLVT (3.9 ps earlier each), to bring the echo registers down towards the rest. The session reads the spread at SS from the top's registers and from each slice's chain end with the slice's own spread behind it, and fails if the swaps leave any setup or hold slack below zero.
 
-The skew budget through the hierarchy is 100 ps. The skew script measures it from flat timing.
+The skew budget through the hierarchy is 100 ps. The skew script measures it from flat timing. On the top of record it reads 94.8 ps over every core register after the clock trim, and 97.7 ps on rev B (run record "Clock trim of the top"); the split below is not met inside a slice and among the top's registers.
 
 =====================================================================  =======
 part                                                                   budget
@@ -563,7 +564,7 @@ slice: clock pin to its registers and memory clock pins       140 ps
 block: ``core_clk`` pin to any core register                  300 ps
 ===========================================================  =======
 
-The top's own registers are balanced to the slices' registers within the 20 ps above, so they arrive within the same 300 ps. The trunk from the west edge to the farthest slice clock pin is about 630 um long, so the top's part needs about 0.25 ps/um, which was planned on double-width M6 with LVT repeaters at SS. The slice's part allows about four buffer levels and a clock gate. Both figures are estimates, and the insertion delay script checks all three from flat timing. Neither share is met on the top of record (run record "Flat timing, core skew and insertion delay"): a slice's clock entry is reached at up to 647.8 ps, its registers at up to 203.5 ps after it (148.4 ps mean), and the top's registers at up to 869.0 ps. The trunk built by ``flow/moire_cqe/cts.tcl`` is routed almost wholly on M4 in stages of about 90 um, each a BUFx16f, and reaches the slice column nodes at 468 to 491 ps, about 0.76 ps/um (same record, "Clock trunk"). At the top, the tree stage splits every clock gate whose registers spread over more than 80 um into one copy for each cluster of them, and hangs each slice behind a delay chain that aligns its registers with the top's. Both shares stay listed as open until the trees are reworked.
+The top's own registers are balanced to the slices' registers within the 20 ps above, so they arrive within the same 300 ps. The trunk from the west edge to the farthest slice clock pin is about 630 um long, so the top's part needs about 0.25 ps/um, which was planned on double-width M6 with LVT repeaters at SS. The slice's part allows about four buffer levels and a clock gate. Both figures are estimates, and the insertion delay script checks all three from flat timing. Neither share is met on the top of record (run record "Clock trim of the top"): a slice's clock entry is reached at up to 652.8 ps, its registers at up to 203.5 ps after it (148.4 ps mean), and the top's registers at up to 857.5 ps. The trunk built by ``flow/moire_cqe/cts.tcl`` is routed almost wholly on M4 in stages of about 90 um, each a BUFx16f, and reaches the slice column nodes at 468 to 491 ps, about 0.76 ps/um (run record "Flat timing, core skew and insertion delay", section "Clock trunk"). At the top, the tree stage splits every clock gate whose registers spread over more than 80 um into one copy for each cluster of them, and hangs each slice behind a delay chain that aligns its registers with the top's. Both shares stay listed as open until the trees are reworked.
 
 Power
 -----

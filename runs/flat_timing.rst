@@ -124,6 +124,11 @@ Rev B
 
 The same three checks ran on rev B with its own netlist, SPEF and functional constraints (run record "Revision B ECO", "Project checks on rev B"): flat timing PASS at +4.9 ps of setup at SS and +8.6 ps of hold at FF, skew 126.4 ps and insertion delay 869.0 ps, both still over their limits, since the ECO keeps the clock tree.
 
+After the clock trim
+--------------------
+
+The top's fix stage now ends with a clock trim (run record "Clock trim of the top"). On the trimmed top the skew over every core register reads 94.8 ps, and 97.7 ps on the rev B built on it, within 100 ps; the check still fails on the split (94.8 ps among the top's registers and 86.6 ps inside a slice, against 40 ps each), and the insertion delay reads 857.5 ps (860.3 ps on rev B). Flat timing passes on both.
+
 Clock trunk
 -----------
 

@@ -124,6 +124,10 @@ e026f78 touch-up 20 ps   top    final       -1.8      -1.8       +9.5       --  
 7543e76 rev B touch-up   top    sign-off    +3.9      0          +7.6       --        0      --      10,566 cells         top_revb.rst
 2556e7b provisional      top    det. route  -52.3     -790.3     -7.4       --        0      --      173,848 core         top_revb.rst
 a22abb9 rev B trial      top    rev B ECO   -52.1     -293.7     -7.4       --        0      57,733  173,848 core         top_revb.rst
+0e915e2 clock trim       top    fix         +9.8      0          +8.8       --        0      --      173,848 core         clock_trim.rst
+0e915e2 sign-off         top    sign-off    +9.8      0          +8.6       --        0      45,970  10,534 cells         clock_trim.rst
+0e915e2 rev B ECO        top    rev B ECO   -13.7     -43.4      +8.8       --        0      --      173,848 core         top_revb.rst
+0e915e2 rev B sign-off   top    sign-off    +1.3      0          +8.8       --        0      --      10,566 cells         top_revb.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:

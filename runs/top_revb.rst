@@ -162,3 +162,49 @@ plain channels              PASS: 11.872 um
 
 The clock tree is frozen by the ECO, so skew and insertion delay stay within a few tenths of a picosecond of rev A's. ``make check-floorplan-revb-bad`` runs the damage script of the rev A top on the rev B database, and the check refused the copy with the chip-bus band cut short, ``cpl0_valid`` and ``cpl1_valid`` off the east edge, and the wire and strap on bands. The flat check's worst setup path on rev B (+4.9 ps) is one of the top's own: the sign-off of rev B reads it at +4.9 ps too (``build/signoff/moire_cqe_revb/timing/func/SS/sta.tsv``), its second worst after the +3.9 ps lane path, against +13.6 ps on rev A. What on the path the ECO changed was not looked into.
 
+
+Rev B on the trimmed top
+------------------------
+
+The top's fix stage gained a clock trim (run record "Clock trim of the top"), so rev B was made again on the trimmed rev A top by ``make top-revb top-revb-abstract top-revb-gds`` (route on 4 threads, beside the top's sign-off). The ECO's reading and moves came out as before but for a few cells (183 instances added, 355 moved, 231 resized; route to no violation), and the touch-up made 17 swaps::
+
+    ECO routed at ss, worst setup on the rev B ports: snoop -13.7 ps, lanes -9.4 ps
+    ECO detailed route violations: 0, see build/moire_cqe_revb/revb.drc.rpt
+    ECO touch-up after at ss: setup worst 2.8 ps, total 0.0 ps; hold worst 14.1 ps, total 0.0 ps
+    ECO touch-up after at ff: setup worst 165.8 ps, total 0.0 ps; hold worst 8.8 ps, total 0.0 ps
+    ECO touch-up after at ss, worst setup on the rev B ports: snoop 20.2 ps, lanes 2.8 ps
+
+``signoff run signoff/moire_cqe_revb.toml -j 9 --record`` on it (about 65 minutes beside the project's checks on rev B) ended **SIGNOFF PASS** with 30 checks passed:
+
+==========================  ==================================================
+figure                      value
+==========================  ==================================================
+setup at SS                 +1.3 ps, ``cpl0_ready`` to lane 0's output gate enable (+3.9 ps on rev B before the trim); next +5.3 ps, the echo gate enable
+hold at FF                  +8.8 ps, a scan input in the doorbell merge; +9.1 ps ``snp_addr[53]``
+hold at SS and TT           +14.1 ps and +13.5 ps
+port-register skew at SS    24.0 ps (21.9 ps on the trimmed rev A)
+clock skew (sign-off)       97.7 ps over the top's registers
+worst data slew at SS       318.9 ps, a lane 1 register's scan input (limit 320 ps)
+frozen                      unchanged but the 324 lane pins
+instances added or moved    538 (limit 2,000)
+IR drop                     0.945% (VDD)
+mutants                     100% (30 of 30), control 100% (20 of 20)
+==========================  ==================================================
+
+The worst rev B path lost 2.6 ps against the rev B before the trim. The ECO made a few different moves and sizes this time (355 moved and 231 resized, against 354 and 224), and the port-register skew went from 21.9 to 24.0 ps; which of these cost the 2.6 ps was not looked into. The touch-up read the path at +2.8 ps both times. Its two cells are already of the fastest flavour, so the touch-up cannot gain more on it, and the margin of +1.3 ps is the thinnest of the design.
+
+The project's checks on this rev B, as in the section above:
+
+==========================  ============================================================================================
+check                       result on rev B
+==========================  ============================================================================================
+flat timing                 PASS: setup +5.3 ps at SS (``u_cfg_bridge.response_valid[5]`` into an echo gate copy's enable), hold +8.6 ps at FF (inside ``u_slice_3``, a scan input), no pin over its transition limit
+core skew                   FAIL: 97.7 ps over every core register (762.6 ps at ``u_ingress.buffer[198]`` to 860.3 ps at ``u_gather.g_output[0]``), within the 100 ps, but 97.7 ps among the top's registers and 86.6 ps inside a slice against the plan's 40 ps each
+insertion delay             FAIL: 860.3 ps to the top's registers, 652.8 ps to a slice's clock entry, 203.5 ps inside a slice
+scan shift                  PASS: 40 of 40 chains
+floorplan                   PASS: no miss; the damaged copy refused
+SLVT share                  PASS: 10.64%
+plain channels              PASS: 11.872 um
+==========================  ============================================================================================
+
+On rev B, ``u_gather.g_output[0]``'s registers arrive 3.9 ps later than on the trimmed rev A (860.3 against 856.4 ps), with the clock tree frozen, so the ECO's route near the lane output stage changed their clock wires; that leaves 2.3 ps of the 100 ps.

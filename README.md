@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is not signed off: on the top of record and on rev B the project's checks of the skew through the hierarchy (`make check-core-skew`, 126.1 and 126.4 ps against 100 ps) and of the clock insertion delay (`make check-insertion-delay`, 869.0 ps against 300 ps) fail, from the top's clock trunk along the spine and the trees below it, and stand in `signoff/pending`; and the databases were built across two sessions in one build folder, not by one `make signoff` run from a clean checkout. The project's other checks pass on both revisions. The `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed, also when run again on the present bench. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3), and its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +13.6 ps at SS, hold +8.5 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/mended_rtl.rst). Revision B, the I/O ECO on that top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +3.9 ps at SS, hold +7.6 ps at FF, runs/top_revb.rst).
+The design is not signed off. The project's checks of the skew through the hierarchy (`make check-core-skew`) and of the clock insertion delay (`make check-insertion-delay`) fail on the top of record and on rev B, and stand in `signoff/pending`: since the clock trim of the top (runs/clock_trim.rst) the skew over every core register is 94.8 ps on the top and 97.7 ps on rev B, within the 100 ps of the requirements, but the plan's split of that budget is not met (among the top's registers 94.8 ps and inside a slice 86.6 ps, against 40 ps each), and the insertion delay is 857.5 ps against the specification's 300 ps, from the top's clock trunk along the spine and the trees below it. The databases were also built across several sessions in one build folder, not by one `make signoff` run from a clean checkout. The project's other checks pass on both revisions, and the `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed, also when run again on the present bench. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3, runs/mended_rtl.rst), and its fix stage then trimmed its clock on the routed database by flavour swaps of 34 clock buffers (commit 0e915e2). Its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +9.8 ps at SS, hold +8.6 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/clock_trim.rst). Revision B, the I/O ECO on the trimmed top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +1.3 ps at SS, a thin margin on `cpl0_ready`, hold +8.8 ps at FF, runs/top_revb.rst, "Rev B on the trimmed top").
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
@@ -12,19 +12,19 @@ The design is not signed off: on the top of record and on rev B the project's ch
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | met: slice +8.6 ps, top +13.6 ps (sign-offs); flat through the hierarchy +8.8 ps, inside slice 0 on the slice's own worst path, and no pin over its transition limit (`make check-flat-timing`, PASS); rev B flat +4.9 ps (PASS), on a top path that its sign-off reads at +4.9 ps too | runs/mended_rtl.rst; runs/flat_timing.rst; runs/top_revb.rst |
-| hold at FF, 8 ps uncertainty | met | slice +1.9 ps, top +8.5 ps in both modes at every corner (sign-offs); flat +8.6 ps at FF (inside slice 2, a scan input) | same |
+| core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | met: slice +8.6 ps, top +9.8 ps (sign-offs; the top's worst path into an echo register, which the clock trim clocks 11.5 ps earlier); flat through the hierarchy +8.8 ps, inside slice 0 on the slice's own worst path, and no pin over its transition limit (`make check-flat-timing`, PASS); rev B +1.3 ps at sign-off (`cpl0_ready`, a thin margin) and +5.3 ps flat (PASS) | runs/mended_rtl.rst; runs/clock_trim.rst; runs/top_revb.rst |
+| hold at FF, 8 ps uncertainty | met | slice +1.9 ps, top +8.6 ps, rev B +8.8 ps in both modes at every corner (sign-offs); flat +8.6 ps at FF on both revisions (inside slice 3, a scan input) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
 | code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
-| mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127 (93.3% and 95% at the sign-off of record, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, also in the slice's full sign-off on it, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127, and the slice's full sign-off on it; runs/mutants.rst, "Sixth round"; runs/mended_rtl.rst |
+| mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127, in the top's sign-off of record (93.3% and 95% at the sign-off before the clock trim, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, also in the slice's full sign-off on it, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127, and the slice's full sign-off on it; runs/mutants.rst, "Sixth round"; runs/mended_rtl.rst |
 | cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; top 45,970 routed, buffers and ties aside (sign-off's size check, at most 51,000); both levels at synthesis in doc/specification.rst (Levels and units) | sign-offs of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
-| SLVT share | at most 28% | 10.64% of the slice's cells, 3.66% of the top's, 9.07% over the engine with eight slices (`make check-slvt-share`, PASS) | databases of record |
+| SLVT share | at most 28% | 10.64% of the slice's cells, 3.69% of the top's, 9.07% over the engine with eight slices (`make check-slvt-share`, PASS) | databases of record |
 | plain channels | at most 12 um | 11.872 um (`make check-channel-widths`, PASS) | top of record |
 | scan shift through every chain | every chain | 40 of 40 on the top of record and its slice, and on rev B (`make check-scan-shift`, PASS) | databases of record; runs/top_revb.rst |
-| skew through the hierarchy | 100 ps | not met: 126.1 ps flat over every core register (`make check-core-skew`), 106.3 ps among the top's registers, 86.6 ps inside a slice; port-register skew met at both levels (slice 28.5 ps, top 21.9 ps at SS over 625 registers, sign-offs) | top of record; `signoff/pending` |
-| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 869.0 ps to the top's registers, 647.8 ps to a slice's clock entry and 203.5 ps inside a slice (`make check-insertion-delay`) | top of record; `signoff/pending` |
+| skew through the hierarchy | 100 ps | 94.8 ps flat over every core register, 97.7 ps on rev B (126.1 ps before the clock trim); the plan's split not met: 94.8 ps among the top's registers and 86.6 ps inside a slice against 40 ps each, slice means within 8.1 ps of the top's against 20 ps (`make check-core-skew`, FAIL on the split); port-register skew met at both levels (slice 28.5 ps, top 21.9 ps at SS over 625 registers, sign-offs) | runs/clock_trim.rst; `signoff/pending` |
+| insertion delay (specification: 300 ps, 160 top and 140 slice) | 300 ps | not met: 857.5 ps to the top's registers (860.3 ps on rev B), 652.8 ps to a slice's clock entry and 203.5 ps inside a slice (`make check-insertion-delay`) | runs/clock_trim.rst; `signoff/pending` |
 | static IR drop per rail | 3% (1.5% each level) | slice 0.337% (sign-off, supplies ideal at its M5 pins); top 0.945% VDD and 0.908% VSS (sign-off, supplies ideal over the M7 pin shapes, one strap pair a gap) | sign-offs of record |
 | power | none set | slice 64.03 mW at TT on the workload test; top 524.1 mW with each slice at its own figure (sign-off) | sign-offs of record |
 | routing, DRC, LVS | clean | no router violation, LVS PASS and DRC PASS at both levels (sign-off) | sign-offs of record |
@@ -79,11 +79,11 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading: flavour swaps on the worst paths' data cells, and, where those leave an endpoint below zero, on the launching register (commit 44312b3). On the top of record it made 54 swaps on data cells and one on a register (`u_cfg_bridge.response_valid[5]`, whose path into the echo gate's enable read -2.4 ps at sign-off without it and +13.6 ps with it). Its reading runs below sign-off's on paths from the input ports, because the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read, and the flow's sessions read them before the extracted wires (on the earlier top: `ntf_ready` into `u_notify.queued_valid` +20.7 ps there and -1.8 ps at sign-off). Such paths are therefore worked to 40 ps and the others to 20 ps. The rev B touch-up (`eco/revb_touchup.tcl`) reads the constraints after the wires, as sign-off does; the rev A fix stage and touch-up do not yet. The touch-up's buffer at a port is a BUFx2 with a hold buffer after it, because a lone buffer moved next to its port took 74 ps off the hold slack of the register behind it on a trial (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
 - The slice views of an earlier top carried no transition limit on their input pins, and `make check-flat-timing` failed on that top with 769 pins inside the slices over their limit (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the flat check passes on the top of record: setup +8.8 ps at SS, hold +8.6 ps at FF, no pin over its limit. The views' timing arcs still assume a sharp edge at the slice pins, so the top's own reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that, and it finds no miss.
-- The top's clock reaches its registers at up to 869.0 ps and the slices' clock entries at up to 647.8 ps, against 300 and 160 ps, and the core skew through the hierarchy is 126.1 ps against 100 ps (106.3 ps among the top's registers, 86.6 ps inside a slice), 126.4 ps on rev B. Both stand in `signoff/pending`. `make report-clock-trunk` on the top of record (runs/flat_timing.rst, "Clock trunk") shows where the time goes: the eight BUFx16f stages from the clock pin to each slice column's node are routed almost wholly on M4, though the flow allows M4 to M7 for the clock, and each stage of about 90 um takes 24 to 46 ps in the buffer and 9 to 46 ps in its wire, so the column nodes are reached at 468 to 491 ps at SS (latest arrivals, about 0.76 ps/um, against the 0.25 ps/um that the specification's budget assumes). Below them, the taps' delay chains, the trees and the clock gates bring the top's registers to about 800 ps, and each slice's clock pin is hung behind a delay chain that matches them (662 to 686 ps). Meeting the budgets needs a trunk on the upper layers with fewer and longer stages, shallower trees below the taps and a slice tree within 140 ps, a rework of both levels' trees and layouts that has not been started. The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
-- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the rev A top of record it added 183 instances and moved 354 (limit 2,000), routed to no violation, and the touch-up swapped 18 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour), so that path has almost no margin. `signoff run signoff/moire_cqe_revb.toml -j 6 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +3.9 ps at SS (that path), hold +7.6 ps at FF, the frozen check with no change but the lane pins, 537 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps, a thin margin too (runs/top_revb.rst). Its LEF, Liberty views and GDS were written. The project's own checks on rev B (runs/top_revb.rst, "Project checks on rev B") pass but for skew and insertion delay, which the frozen tree keeps within 0.3 ps of rev A's figures (126.4 ps and 869.0 ps): flat timing +4.9 ps of setup at SS and +8.6 ps of hold at FF with no pin over its transition limit, 40 of 40 scan chains, no floorplan miss with the lane pins on the east edge (`make check-floorplan-revb`, which refuses the damaged copy of `make check-floorplan-revb-bad`), SLVT 10.64% and channels 11.872 um.
+- The core skew over every core register is 94.8 ps on the top of record and 97.7 ps on rev B, within the 100 ps of the requirements since the clock trim (runs/clock_trim.rst), which clocks seven slices 7 to 22 ps later and the echo registers 11.5 ps earlier by flavour swaps of 34 clock buffers; rev B's margin is thin, since its ECO left `u_gather.g_output[0]` 3.9 ps later than rev A. The plan's split of the budget is not met: 94.8 ps among the top's registers and 86.6 ps inside a slice, against 40 ps each. The top's clock reaches its registers at up to 857.5 ps and the slices' clock entries at up to 652.8 ps, against 300 and 160 ps, and the slice's part is 203.5 ps against 140 ps. Both checks stand in `signoff/pending`. `make report-clock-trunk` on the top before the trim (runs/flat_timing.rst, "Clock trunk") shows where the time goes: the eight BUFx16f stages from the clock pin to each slice column's node are routed almost wholly on M4, though the flow allows M4 to M7 for the clock, and each stage of about 90 um takes 24 to 46 ps in the buffer and 9 to 46 ps in its wire, so the column nodes are reached at 468 to 491 ps at SS (latest arrivals, about 0.76 ps/um, against the 0.25 ps/um that the specification's budget assumes). Below them, the taps' delay chains, the trees and the clock gates bring the top's registers to about 800 ps, and each slice's clock pin is hung behind a delay chain that matches them. Meeting the split and the insertion delay needs a trunk on the upper layers with fewer and longer stages, shallower trees below the taps and a slice tree within 140 ps and 40 ps of spread, a rework of both levels' trees and layouts that has not been started. The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
+- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the trimmed rev A top of record it added 183 instances and moved 355 (limit 2,000), routed to no violation, and the touch-up swapped 17 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour). `signoff run signoff/moire_cqe_revb.toml -j 9 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +1.3 ps at SS (that path, +3.9 ps on the rev B before the trim; why it lost 2.6 ps was not looked into), hold +8.8 ps at FF, the frozen check with no change but the lane pins, 538 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps. Both margins are thin (runs/top_revb.rst, "Rev B on the trimmed top"). Its LEF, Liberty views and GDS were written. The project's own checks on rev B pass but for skew and insertion delay: flat timing +5.3 ps of setup at SS and +8.6 ps of hold at FF with no pin over its transition limit, 40 of 40 scan chains, no floorplan miss with the lane pins on the east edge (`make check-floorplan-revb`, which refuses the damaged copy of `make check-floorplan-revb-bad`), SLVT 10.64% and channels 11.872 um; the skew over every core register is 97.7 ps, 2.9 ps above the trimmed rev A because the ECO's route left `u_gather.g_output[0]`'s registers 3.9 ps later, and the insertion delay 860.3 ps.
 - The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
-- The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). No stage was stamped current by hand.
+- The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). In a third session the fix stage gained its clock trim session, which was run by hand on the fix stage's database as the touch-up had left it, with the stage's hash written by make first, so that the stage was not run again from its repair: its repair, route and touch-up were not rerun with the trim in place (runs/clock_trim.rst).
 - The slice of record's hold at FF is +1.9 ps at sign-off, 6.7 ps below the flow's own reading of the same database (+8.6 ps), at an input register (`bt_entry[110]` into `u_entry_queue.input_entry[110]`), with the slice's own input budgets. Timed flat under the top of record, the worst hold at FF is +8.6 ps inside the slices (a scan input in `u_slice_2`) and +11.3 ps across their boundary (runs/flat_timing.rst).
 - A register write that is registered one edge after its request, to take the access decode off the queue state's clock gate enables, was tried on branch `config-register` (commit aa48893) and is not on the main line (runs/slice_route.rst).
 - A `QSTATE` read in the cycle in which the write register updates its queue returns the state from before the entry (specification, Check stage). The Murphi pipeline model does not contain the write register, and the bench and the mutant checks are the evidence for the forwarding.
