@@ -16,7 +16,7 @@ The design is not signed off. The project's checks of the skew through the hiera
 | hold at FF, 8 ps uncertainty | met | slice +1.9 ps, top +8.6 ps, rev B +8.8 ps in both modes at every corner (sign-offs); flat +8.6 ps at FF on both revisions (inside slice 3, a scan input) | same |
 | throughput, entries spread over slices | 2.0 completions per cycle | 2.0 (`bench_completions_per_cycle`); 60 of 60 workload seeds at 2.000 | sign-off of the slice of record; `--only design,bench` of the top on the mended RTL; seeds: runs/lane_balance.rst |
 | snoop beat to completion lane | at most 13 cycles | 12 (`bench_latency_cycles`) | same |
-| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.7% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
+| code coverage, each level | 90% of lines and of branches | lines 100% at both; branches 97.8% slice, 99.1% top | sign-offs of record; runs/coverage.rst |
 | mutants | the locked bars | top 100% (30 of 30), control 100% (20 of 20) on the bench of commit 5058127, in the top's sign-off of record (93.3% and 95% at the sign-off before the clock trim, on the bench of commit 44312b3, with three survivors in the slices' flush tracking that the new bench catches); slice 96.7% (29 of 30), control 100% (20 of 20) on the same bench, also in the slice's full sign-off on it, the survivor a context write buffer's clock that no input reaches, and one mutant set aside by the check (a context bank's chip enable stuck at 1) | `--only design,bench,coverage,mutants` of the top and `--only design,bench,mutants` of the slice on the bench of commit 5058127, and the slice's full sign-off on it; runs/mutants.rst, "Sixth round"; runs/mended_rtl.rst |
 | cells | slice about 22,000, top about 17,000 | slice 26,362 placed and routed; top 45,970 routed, buffers and ties aside (sign-off's size check, at most 51,000); both levels at synthesis in doc/specification.rst (Levels and units) | sign-offs of record |
 | slice utilization | 53% | 53.24% placed (`make check-slice-utilization`, PASS) | slice of record |
