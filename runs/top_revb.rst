@@ -191,7 +191,7 @@ IR drop                     0.945% (VDD)
 mutants                     100% (30 of 30), control 100% (20 of 20)
 ==========================  ==================================================
 
-The worst rev B path lost 2.6 ps against the rev B before the trim. The ECO made a few different moves and sizes this time (355 moved and 231 resized, against 354 and 224), and the port-register skew went from 21.9 to 24.0 ps; which of these cost the 2.6 ps was not looked into. The touch-up read the path at +2.8 ps both times. Its two cells are already of the fastest flavour, so the touch-up cannot gain more on it, and the margin of +1.3 ps is the thinnest of the design.
+The worst rev B path lost 2.6 ps against the rev B before the trim. A session on each of the two databases, reading the SPEF and then the rev B constraints at SS as sign-off does, gave the path's own delays equal to 0.1 ps (``cpl0_ready`` in at 78.4 ps after the budget, the enable reached 79.2 ps later) and the same required time, but the input delay counted from a reference clock arrival 2.6 ps later: 857.0 ps at ``u_notify.g_vector[25].timer[3]`` before, 859.6 ps at ``u_gather.g_slice[1].entries[298]`` now (latest arrivals at SS). The constraints pick that reference nearest the mean clock arrival of the registers when they are read, and the trim and the ECO moved that mean; the port-register skew went from 21.9 to 24.0 ps with it. The touch-up read the path at +2.8 ps both times. Its two cells are already of the fastest flavour, so the touch-up cannot gain more on it, and the margin of +1.3 ps is the thinnest of the design.
 
 The project's checks on this rev B, as in the section above:
 

@@ -80,7 +80,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
 - The slice views of an earlier top carried no transition limit on their input pins, and `make check-flat-timing` failed on that top with 769 pins inside the slices over their limit (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the flat check passes on the top of record: setup +8.8 ps at SS, hold +8.6 ps at FF, no pin over its limit. The views' timing arcs still assume a sharp edge at the slice pins, so the top's own reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that, and it finds no miss.
 - The core skew over every core register is 94.8 ps on the top of record and 97.7 ps on rev B, within the 100 ps of the requirements since the clock trim (runs/clock_trim.rst), which clocks seven slices 7 to 22 ps later and the echo registers 11.5 ps earlier by flavour swaps of 34 clock buffers; rev B's margin is thin, since its ECO left `u_gather.g_output[0]` 3.9 ps later than rev A. The plan's split of the budget is not met: 94.8 ps among the top's registers and 86.6 ps inside a slice, against 40 ps each. The top's clock reaches its registers at up to 857.5 ps and the slices' clock entries at up to 652.8 ps, against 300 and 160 ps, and the slice's part is 203.5 ps against 140 ps. Both checks stand in `signoff/pending`. `make report-clock-trunk` on the top before the trim (runs/flat_timing.rst, "Clock trunk") shows where the time goes: the eight BUFx16f stages from the clock pin to each slice column's node are routed almost wholly on M4, though the flow allows M4 to M7 for the clock, and each stage of about 90 um takes 24 to 46 ps in the buffer and 9 to 46 ps in its wire, so the column nodes are reached at 468 to 491 ps at SS (latest arrivals, about 0.76 ps/um, against the 0.25 ps/um that the specification's budget assumes). Below them, the taps' delay chains, the trees and the clock gates bring the top's registers to about 800 ps, and each slice's clock pin is hung behind a delay chain that matches them. Meeting the split and the insertion delay needs a trunk on the upper layers with fewer and longer stages, shallower trees below the taps and a slice tree within 140 ps and 40 ps of spread, a rework of both levels' trees and layouts that has not been started. The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
-- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the trimmed rev A top of record it added 183 instances and moved 355 (limit 2,000), routed to no violation, and the touch-up swapped 17 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour). `signoff run signoff/moire_cqe_revb.toml -j 9 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +1.3 ps at SS (that path, +3.9 ps on the rev B before the trim; why it lost 2.6 ps was not looked into), hold +8.8 ps at FF, the frozen check with no change but the lane pins, 538 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps. Both margins are thin (runs/top_revb.rst, "Rev B on the trimmed top"). Its LEF, Liberty views and GDS were written. The project's own checks on rev B pass but for skew and insertion delay: flat timing +5.3 ps of setup at SS and +8.6 ps of hold at FF with no pin over its transition limit, 40 of 40 scan chains, no floorplan miss with the lane pins on the east edge (`make check-floorplan-revb`, which refuses the damaged copy of `make check-floorplan-revb-bad`), SLVT 10.64% and channels 11.872 um; the skew over every core register is 97.7 ps, 2.9 ps above the trimmed rev A because the ECO's route left `u_gather.g_output[0]`'s registers 3.9 ps later, and the insertion delay 860.3 ps.
+- Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the trimmed rev A top of record it added 183 instances and moved 355 (limit 2,000), routed to no violation, and the touch-up swapped 17 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour). `signoff run signoff/moire_cqe_revb.toml -j 9 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +1.3 ps at SS (that path, +3.9 ps on the rev B before the trim: its input budget counts from a reference clock arrival that moved 2.6 ps later with the registers' mean), hold +8.8 ps at FF, the frozen check with no change but the lane pins, 538 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps. Both margins are thin (runs/top_revb.rst, "Rev B on the trimmed top"). Its LEF, Liberty views and GDS were written. The project's own checks on rev B pass but for skew and insertion delay: flat timing +5.3 ps of setup at SS and +8.6 ps of hold at FF with no pin over its transition limit, 40 of 40 scan chains, no floorplan miss with the lane pins on the east edge (`make check-floorplan-revb`, which refuses the damaged copy of `make check-floorplan-revb-bad`), SLVT 10.64% and channels 11.872 um; the skew over every core register is 97.7 ps, 2.9 ps above the trimmed rev A because the ECO's route left `u_gather.g_output[0]`'s registers 3.9 ps later, and the insertion delay 860.3 ps.
 - The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
 - The top of record ran every stage from synthesis on the slice of record's views in one build folder over two sessions: the ECO stage's first try ended with its session and was run again by make, and the fix stage was run a second time by make after the touch-up gained the register swap (its repair and route gave the same result both times, 27,757 violations after the first route pass and none after the round). In a third session the fix stage gained its clock trim session, which was run by hand on the fix stage's database as the touch-up had left it, with the stage's hash written by make first, so that the stage was not run again from its repair: its repair, route and touch-up were not rerun with the trim in place (runs/clock_trim.rst).
