@@ -53,7 +53,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make model` | the two Murphi protocol models (outside CI) |
 | `signoff run signoff/<level>.toml` | the sign-off of a level (`moire_cqe_revb` for rev B) |
 
-`make ci` runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`; the slice flow through global placement; the top's synthesis, with the slices as black boxes; `signoff run --early` on the placed slice and on the top's netlist; the floorplan target check, which must also refuse a damaged copy of the slice; and the four-state run, which must also refuse a run without reset. It ends with a line `ci: N passed, N failed`. On a fresh clone of commit 8047556, through `.ci/run` with an empty HOME and an environment of PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT only, it took 11 minutes with the package step beside other runs (10 passed, 0 failed). Each partial sign-off run in it writes to a folder of its own under `build/ci/`.
+`make ci` runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`; the slice flow through global placement; the top's synthesis, with the slices as black boxes; `signoff run --early` on the placed slice and on the top's netlist; the floorplan target check, which must also refuse a damaged copy of the slice; and the four-state run, which must also refuse a run without reset. It ends with a line `ci: N passed, N failed`. On a fresh clone of commit 225fc2f, through `.ci/run` with an empty HOME and an environment of PATH, PYTHON_EXE, FLOW_HOME and PDK_ROOT only, it took 12 minutes with the package step (10 passed, 0 failed). Each partial sign-off run in it writes to a folder of its own under `build/ci/`.
 
 ## Layout of the repository
 
