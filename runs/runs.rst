@@ -128,6 +128,8 @@ a22abb9 rev B trial      top    rev B ECO   -52.1     -293.7     -7.4       --  
 0e915e2 sign-off         top    sign-off    +9.8      0          +8.6       --        0      45,970  10,534 cells         clock_trim.rst
 0e915e2 rev B ECO        top    rev B ECO   -13.7     -43.4      +8.8       --        0      --      173,848 core         top_revb.rst
 0e915e2 rev B sign-off   top    sign-off    +1.3      0          +8.8       --        0      --      10,566 cells         top_revb.rst
+e7f6460 tree baseline    slice  global rte  -7.4      -8.6       -2.5       0         --     26,260  14,138 core, 55.8%   slice_tree_trial.rst
+e7f6460 tree trial 8     slice  global rte  -25.3     -168.6     +9.6       0         --     25,782  14,138 core, 55.6%   slice_tree_trial.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================
 
 Function runs:
