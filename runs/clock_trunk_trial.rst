@@ -30,7 +30,7 @@ On M6 and M7 (t1) every stage of the trial trunk lies on that layer for 95 to 19
 
 The west half is late on both trunks: its column nodes arrive 24 ps (baseline) and 38 ps (trial) after the east half's, from the wire between the middle repeater and the west half node. The tap and slice chains absorb that today and add it to the insertion delay.
 
-With every clock net on M6 and M7 (t1) the global route left 4,301 overflow after 5 rounds, against 66 for the baseline. Every leaf net of the top's 15,627 registers then climbs to M6 as well, beside the grid's strap pair on each slice row's centre line, but where the overflow lay was not read.
+With every clock net on M6 and M7 (t1) the global route left 4,301 overflow after 5 rounds, against 66 for the baseline. Every leaf net of the top's 15,627 registers then climbs to M6 as well, beside the grid's strap pair on each slice row's centre line, but where the overflow lay was not read. The same route with 15 rounds left 4,481, so more rounds do not clear it.
 
 The router's ``-resistance_aware`` option, with the flow's range of M4 to M7 for the clock (t2), put every trunk stage on M6 for 88 to 199 um of its guides and left 64 overflow, as the baseline does. Its column nodes came 91 to 121 ps earlier than the baseline's and the top's registers 127 ps earlier on average and 138 ps at the latest. The unrepaired setup was 19 ps worse than the baseline's, on data paths that the stage's repair has not yet seen, and the option also changes the layers of the signal nets, which was not examined. Its route took 12.7 minutes against 10.7 for the baseline.
 
