@@ -34,7 +34,28 @@ With every clock net on M6 and M7 (t1) the global route left 4,301 overflow afte
 
 The router's ``-resistance_aware`` option, with the flow's range of M4 to M7 for the clock (t2), put every trunk stage on M6 for 88 to 199 um of its guides and left 64 overflow, as the baseline does. Its column nodes came 91 to 121 ps earlier than the baseline's and the top's registers 127 ps earlier on average and 138 ps at the latest. The unrepaired setup was 19 ps worse than the baseline's, on data paths that the stage's repair has not yet seen, and the option also changes the layers of the signal nets, which was not examined. Its route took 12.7 minutes against 10.7 for the baseline.
 
+Trial t2 through the global-route stage
+---------------------------------------
+
+Trial t2's tree database was then taken through the global-route stage itself (``flow/groute.tcl``, 50 congestion rounds, repair inside one incremental route), with ``-resistance_aware`` added to both of the stage's routes in the worktree. The first route reached no overflow after 16 rounds, against 17 for the release run's top, and the stage's closing route again had none. Before repair, setup read -16.5 ps at SS on 68 endpoints, against -100.3 ps on 364 for the release run's top, the same as the top of record. The stage ended at::
+
+    Timing at ss: setup worst 0.5 ps, total 0.0 ps; hold worst 10.9 ps, total 0.0 ps
+    Timing at ff: setup worst 241.9 ps, total 0.0 ps; hold worst 1.5 ps, total 0.0 ps
+
+=========================  ==========================  ==========================
+global-route stage         release run (t0's tree)     trial t2
+=========================  ==========================  ==========================
+congestion rounds          17                          16
+setup before repair, SS    -100.3 ps                   -16.5 ps
+setup after, SS            +1.2 ps                     +0.5 ps
+hold after, SS / FF        -2.0 / -17.5 ps             +10.9 / +1.5 ps
+setup buffers, resized     25, 131                     9, 22
+hold buffers               472                         156
+=========================  ==========================  ==========================
+
+The clock arrivals were not read on this stage's routes.
+
 What was not checked
 --------------------
 
-No trial was taken through the global-route stage's repair, detailed route, extraction or sign-off, and no own check was run on them. Hold, slew and the clock slew at TT were not read. The insertion delay that the trial would give after the flow's trims is not known, and the trees below the taps and the slices' own trees, which take the rest of the 857.5 ps of the top of record, were not changed. The ``-resistance_aware`` route was read at one setting of 5 rounds only, so whether it converges to no overflow with the stage's 50 rounds, and what it does to the signal nets and the repair, is not known.
+Only trial t2 was taken through the global-route stage, and no trial through detailed route, extraction or sign-off. No own check was run on them. Hold, slew and the clock slew at TT were not read. The insertion delay that the trial would give after the flow's trims is not known, and the trees below the taps and the slices' own trees, which take the rest of the 857.5 ps of the top of record, were not changed. What the ``-resistance_aware`` route does to the signal nets' layers was not read.

@@ -79,7 +79,7 @@ What is not met or not yet run, each with its record. The failing sign-off items
 - The top's setup closes by a touch-up on the routed database (`flow/moire_cqe/touchup.tcl`), which works on its own extracted reading: flavour swaps on the worst paths' data cells, and, where those leave an endpoint below zero, on the launching register (commit 44312b3). On the top of record it made 54 swaps on data cells and one on a register (`u_cfg_bridge.response_valid[5]`, whose path into the echo gate's enable read -2.4 ps at sign-off without it and +13.6 ps with it). Its reading runs below sign-off's on paths from the input ports, because the port budgets count from a reference register nearest the clock's mean arrival, which the constraints pick when they are read, and the flow's sessions read them before the extracted wires (on the earlier top: `ntf_ready` into `u_notify.queued_valid` +20.7 ps there and -1.8 ps at sign-off). Such paths are therefore worked to 40 ps and the others to 20 ps. The rev B touch-up (`eco/revb_touchup.tcl`) reads the constraints after the wires, as sign-off does; the rev A fix stage and touch-up do not yet. The touch-up's buffer at a port is a BUFx2 with a hold buffer after it, because a lone buffer moved next to its port took 74 ps off the hold slack of the register behind it on a trial (runs/top_fix.rst).
 - The top's slew repair runs on estimates, which put long nets under the limit that the extracted wires put over it. On the top of record, the fix stage repaired the 6 nets over the limit on the ECO stage's wires, and its route of every net left 7 pins over it; the touch-up then gave two input ports (`snp_addr[48]`, `snp_data[199]`) a buffer at the port and made one buffer a BUFx24, and sign-off finds no pin over the limit. The worst pin is 4.2 ps under it at SS (`output22733/A`, 0.3158 ns), so the margin is thin.
 - The slice views of an earlier top carried no transition limit on their input pins, and `make check-flat-timing` failed on that top with 769 pins inside the slices over their limit (runs/flat_timing.rst). The views of the slice of record give every input but the clock a limit of 315 ps (specification, Slice port budgets), and the flat check passes on the top of record: setup +8.8 ps at SS, hold +8.6 ps at FF, no pin over its limit. The views' timing arcs still assume a sharp edge at the slice pins, so the top's own reading of a slice input path is optimistic by the slower first cell (about 55 ps for a BUFx2 at SS between 5 and 320 ps of input slew); only the flat check sees that, and it finds no miss.
-- The core skew over every core register is 94.8 ps on the top of record and 97.7 ps on rev B, within the 100 ps of the requirements since the clock trim (runs/clock_trim.rst), which clocks seven slices 7 to 22 ps later and the echo registers 11.5 ps earlier by flavour swaps of 34 clock buffers; rev B's margin is thin, since its ECO left `u_gather.g_output[0]` 3.9 ps later than rev A. The plan's split of the budget is not met: 94.8 ps among the top's registers and 86.6 ps inside a slice, against 40 ps each. The top's clock reaches its registers at up to 857.5 ps and the slices' clock entries at up to 652.8 ps, against 300 and 160 ps, and the slice's part is 203.5 ps against 140 ps. Both checks stand in `signoff/pending`. `make report-clock-trunk` on the top before the trim (runs/flat_timing.rst, "Clock trunk") shows where the time goes: the eight BUFx16f stages from the clock pin to each slice column's node are routed almost wholly on M4, though the flow allows M4 to M7 for the clock, and each stage of about 90 um takes 24 to 46 ps in the buffer and 9 to 46 ps in its wire, so the column nodes are reached at 468 to 491 ps at SS (latest arrivals, about 0.76 ps/um, against the 0.25 ps/um that the specification's budget assumes). Below them, the taps' delay chains, the trees and the clock gates bring the top's registers to about 800 ps, and each slice's clock pin is hung behind a delay chain that matches them. Meeting the split and the insertion delay needs a trunk on the upper layers with fewer and longer stages, shallower trees below the taps and a slice tree within 140 ps and 40 ps of spread, a rework of both levels' trees and layouts. Two parts of it have been tried at global route and are not in the flow. A trunk of `BUFx24` stages 200 um apart, routed with the router's `-resistance_aware` option, lies on M6 and reaches the column nodes 91 to 121 ps sooner without more overflow (runs/clock_trunk_trial.rst). A slice tree with the memory branches in two stages, two trunks and gates balanced with the leaves spreads the slice's clock over 42.4 ps instead of 95.6 ps but loses 18 ps of setup on the slot and phase loop, and no slice tree of the trials comes within 140 ps (runs/slice_tree_trial.rst, with the tree as runs/slice_tree_trial.patch). The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
+- The core skew over every core register is 94.8 ps on the top of record and 97.7 ps on rev B, within the 100 ps of the requirements since the clock trim (runs/clock_trim.rst), which clocks seven slices 7 to 22 ps later and the echo registers 11.5 ps earlier by flavour swaps of 34 clock buffers; rev B's margin is thin, since its ECO left `u_gather.g_output[0]` 3.9 ps later than rev A. The plan's split of the budget is not met: 94.8 ps among the top's registers and 86.6 ps inside a slice, against 40 ps each. The top's clock reaches its registers at up to 857.5 ps and the slices' clock entries at up to 652.8 ps, against 300 and 160 ps, and the slice's part is 203.5 ps against 140 ps. Both checks stand in `signoff/pending`. `make report-clock-trunk` on the top before the trim (runs/flat_timing.rst, "Clock trunk") shows where the time goes: the eight BUFx16f stages from the clock pin to each slice column's node are routed almost wholly on M4, though the flow allows M4 to M7 for the clock, and each stage of about 90 um takes 24 to 46 ps in the buffer and 9 to 46 ps in its wire, so the column nodes are reached at 468 to 491 ps at SS (latest arrivals, about 0.76 ps/um, against the 0.25 ps/um that the specification's budget assumes). Below them, the taps' delay chains, the trees and the clock gates bring the top's registers to about 800 ps, and each slice's clock pin is hung behind a delay chain that matches them. Meeting the split and the insertion delay needs a trunk on the upper layers with fewer and longer stages, shallower trees below the taps and a slice tree within 140 ps and 40 ps of spread, a rework of both levels' trees and layouts. Two parts of it have been tried at global route and are not in the flow. A trunk of `BUFx24` stages 200 um apart, routed with the router's `-resistance_aware` option, lies on M6 and reaches the column nodes 91 to 121 ps sooner without more overflow, and the global-route stage with that option on that tree ends at +0.5 ps of setup at SS and +1.5 ps of hold at FF against +1.2 and -17.5 ps (runs/clock_trunk_trial.rst). A slice tree with the memory branches in two stages, two trunks and gates balanced with the leaves spreads the slice's clock over 42.4 ps instead of 95.6 ps but loses 18 ps of setup on the slot and phase loop, and no slice tree of the trials comes within 140 ps (runs/slice_tree_trial.rst, with the tree as runs/slice_tree_trial.patch). The port-register skew that sign-off judges is met (21.9 ps at SS against 47.05 ps over 625 registers), and the worst clock slew at TT is 51.5 ps against 60 ps.
 - Revision B (lane pins on the east edge, snoop and lane budgets of 490 ps) is an ECO script on the rev A database (`eco/revb.tcl`, `make top-revb`) followed by a touch-up of flavour swaps on its extracted wires (`eco/revb_touchup.tcl`), with its own constraints and sign-off configuration (`signoff/moire_cqe_revb.toml`). On the trimmed rev A top of record it added 183 instances and moved 355 (limit 2,000), routed to no violation, and the touch-up swapped 17 cells of the snoop paths, leaving the worst rev B path at +2.8 ps of setup at SS on its own reading (`cpl0_ready` into lane 0's output gate enable, whose two cells are already of the fastest flavour). `signoff run signoff/moire_cqe_revb.toml -j 9 --record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +1.3 ps at SS (that path, +3.9 ps on the rev B before the trim: its input budget counts from a reference clock arrival that moved 2.6 ps later with the registers' mean), hold +8.8 ps at FF, the frozen check with no change but the lane pins, 538 instances added or moved, and the worst data slew 318.9 ps at SS against 320 ps. Both margins are thin (runs/top_revb.rst, "Rev B on the trimmed top"). Its LEF, Liberty views and GDS were written. The project's own checks on rev B pass but for skew and insertion delay: flat timing +5.3 ps of setup at SS and +8.6 ps of hold at FF with no pin over its transition limit, 40 of 40 scan chains, no floorplan miss with the lane pins on the east edge (`make check-floorplan-revb`, which refuses the damaged copy of `make check-floorplan-revb-bad`), SLVT 10.64% and channels 11.872 um; the skew over every core register is 97.7 ps, 2.9 ps above the trimmed rev A because the ECO's route left `u_gather.g_output[0]`'s registers 3.9 ps later, and the insertion delay 860.3 ps.
 - The top's first global route on the mended RTL had not converged after 37 rounds with the notification box of the earlier floorplan: the unit grew from 6,366 to 7,809 cells with the 14-bit counts while its box kept its size. The box now reaches 28 um into column 1 (commit 8420922), and the top of record's global route converged to zero overflow in 17 rounds (runs/mended_rtl.rst).
 - The top's views (`make top-abstract`: LEF with the M7 blockage cut at the 62 chip-bus bands, and Liberty for SS, FF and TT, one corner a session) were written from the top of record, and `make check-floorplan-top` finds no miss on it (its chip-bus bands, lane window, 324 lane pins two M7 tracks apart, straps and scan chains), while `make check-floorplan-top-bad` refuses the damaged copy (a band cut short, a lane pin on a band and one outside the window, a wire and a strap on bands); the check failed the earlier layout with 162 misses.
