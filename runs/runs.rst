@@ -133,6 +133,7 @@ e7f6460 tree trial 8     slice  global rte  -25.3     -168.6     +9.6       0   
 e7f6460 release run      slice  sign-off    +8.6      0          +1.9       --        0      26,362  14,138 core, 55.9%   release_run.rst
 e7f6460 release run      top    global rte  +1.2      0          -2.0       0         --     --      173,848 core         release_run.rst
 e7f6460 release run      top    det. route  --        --         --         --        0      --      173,848 core         release_run.rst
+e7f6460 release run      top    ECO         -26.1     -101.2     +2.5       --        0      --      173,848 core         release_run.rst
 e7f6460 trunk t0         top    global rte  -73.3     -3,652.2   --         66        --     --      173,848 core         clock_trunk_trial.rst
 e7f6460 trunk t2         top    global rte  -92.1     -3,429.8   --         64        --     --      173,848 core         clock_trunk_trial.rst
 =======================  =====  ==========  ========  =========  =========  ========  =====  ======  ===================  ==========================

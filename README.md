@@ -4,7 +4,7 @@ Moire-CQE is an NVMe completion-queue engine for a storage-offload ASIC, built i
 
 ![Placed top level on the mended RTL, cells coloured by unit along the spine](runs/pictures/moire_cqe_place.png)
 
-The design is not signed off: the project's checks of the skew through the hierarchy (`make check-core-skew`) and of the clock insertion delay (`make check-insertion-delay`) fail on the top of record and on rev B and stand in `signoff/pending`, and the databases of the top and rev B behind the figures below were built across several sessions in a build folder that no longer exists, not by one `make signoff` run from a clean checkout. A `make signoff` run from an empty build on commit e7f6460 rebuilt the slice with the same figures at every stage and the same LEF, and its sign-off again ends SIGNOFF PASS, but that run had taken the top only through its detailed route, with the record's figures, when this was written, and it cannot end within the session that runs it (runs/release_run.rst). Since the clock trim of the top (runs/clock_trim.rst) the skew over every core register is 94.8 ps on the top and 97.7 ps on rev B, within the 100 ps of the requirements, but the plan's split of that budget is not met (among the top's registers 94.8 ps and inside a slice 86.6 ps, against 40 ps each), and the insertion delay is 857.5 ps against the specification's 300 ps, from the top's clock trunk along the spine and the trees below it. The project's other checks pass on both revisions, and the `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed, also when run again on the present bench. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3, runs/mended_rtl.rst), and its fix stage then trimmed its clock on the routed database by flavour swaps of 34 clock buffers (commit 0e915e2). Its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +9.8 ps at SS, hold +8.6 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/clock_trim.rst). Revision B, the I/O ECO on the trimmed top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +1.3 ps at SS, a thin margin on `cpl0_ready`, hold +8.8 ps at FF, runs/top_revb.rst, "Rev B on the trimmed top").
+The design is not signed off: the project's checks of the skew through the hierarchy (`make check-core-skew`) and of the clock insertion delay (`make check-insertion-delay`) fail on the top of record and on rev B and stand in `signoff/pending`, and the databases of the top and rev B behind the figures below were built across several sessions in a build folder that no longer exists, not by one `make signoff` run from a clean checkout. A `make signoff` run from an empty build on commit e7f6460 rebuilt the slice with the same figures at every stage and the same LEF, and its sign-off again ends SIGNOFF PASS, but that run had taken the top only through its ECO stage, with the record's figures, when this was written, and it cannot end within the session that runs it (runs/release_run.rst). Since the clock trim of the top (runs/clock_trim.rst) the skew over every core register is 94.8 ps on the top and 97.7 ps on rev B, within the 100 ps of the requirements, but the plan's split of that budget is not met (among the top's registers 94.8 ps and inside a slice 86.6 ps, against 40 ps each), and the insertion delay is 857.5 ps against the specification's 300 ps, from the top's clock trunk along the spine and the trees below it. The project's other checks pass on both revisions, and the `signoff run` verdicts of the slice, the top and rev B pass. After the earlier layouts of record, three faults that new bench runs found were mended in the RTL (a second stream flush lost while a slice holds no completion credit, a notification count that stopped at 255, and a flushed completion that did not name its slice), and the top's floorplan was changed: the lane window is the east 96 um, every chip-bus band is blocked over the full height, and each gap between bands holds one M7 strap pair. The slice was laid out again on the mended RTL (flow of commit 7105a10), and its sign-off (`signoff run signoff/cqe_slice.toml --record`) ends **SIGNOFF PASS** with 28 checks passed, also when run again on the present bench. The top was laid out again from synthesis on that slice's views and the new floorplan (flow of commit 44312b3, runs/mended_rtl.rst), and its fix stage then trimmed its clock on the routed database by flavour swaps of 34 clock buffers (commit 0e915e2). Its sign-off (`signoff run signoff/moire_cqe.toml --record`) ends **SIGNOFF PASS** with 29 checks passed: setup +9.8 ps at SS, hold +8.6 ps at FF, IR drop 0.945%, routing, DRC and LVS (runs/clock_trim.rst). Revision B, the I/O ECO on the trimmed top, ends **SIGNOFF PASS** with 30 checks passed (`signoff run signoff/moire_cqe_revb.toml --record`: setup +1.3 ps at SS, a thin margin on `cpl0_ready`, hold +8.8 ps at FF, runs/top_revb.rst, "Rev B on the trimmed top").
 
 ![Routed slice of record, drawn by the final stage](runs/pictures/cqe_slice_final.png)
 
