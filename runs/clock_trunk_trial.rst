@@ -55,7 +55,9 @@ hold buffers               472                         156
 
 The clock arrivals were not read on this stage's routes.
 
+A detailed route of that stage's database (6 threads, beside the release run) was stopped after its second iteration (27,007 and then 4,090 violations) to leave the cores to the release run, so the trial trunk has no extracted figures. The release run's own detailed route, extracted the same way, gives the column nodes at 468.6 to 490.8 ps, as the top of record.
+
 What was not checked
 --------------------
 
-Only trial t2 was taken through the global-route stage, and no trial through detailed route, extraction or sign-off. No own check was run on them. Hold, slew and the clock slew at TT were not read. The insertion delay that the trial would give after the flow's trims is not known, and the trees below the taps and the slices' own trees, which take the rest of the 857.5 ps of the top of record, were not changed. What the ``-resistance_aware`` route does to the signal nets' layers was not read.
+Only trial t2 was taken through the global-route stage, and no trial through a whole detailed route, extraction or sign-off. No own check was run on them. Hold, slew and the clock slew at TT were not read. The insertion delay that the trial would give after the flow's trims is not known, and the trees below the taps and the slices' own trees, which take the rest of the 857.5 ps of the top of record, were not changed. What the ``-resistance_aware`` route does to the signal nets' layers was not read.
