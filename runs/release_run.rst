@@ -40,6 +40,9 @@ det. route     0 violations after 7 iterations, 27,495      05:31     same
 ECO            extracted before repair: SS setup -67.8 ps,  06:49     same
                FF hold -6.4 ps; after its route: SS setup
                -26.1 ps, TNS -101.2 ps, FF hold +2.5 ps
+fix, repair    696 edits; on estimates SS setup +7.1 ps,    --        same
+               FF hold +10.0 ps; its route's first pass
+               left 27,757 violations
 =============  ===========================================  ========  ===========================
 
 The record gives the placement and tree figures of the first start on the mended RTL only, before the regions of ``flow/moire_cqe/regions.tcl`` were widened, so those two rows have nothing to compare with. The global route stage's closing lines are the record's to the tenth of a picosecond::
@@ -50,4 +53,4 @@ The record gives the placement and tree figures of the first start on the mended
 What was not run
 ----------------
 
-The top's fix stage (with the clock trim), its final stage, views and GDS, rev B, the sign-off runs of the top and rev B, and the own checks had not ended when this record was written. The session that ran them ends all runs when it stops, and the build folder may or may not survive into the next session. The figures of the top and rev B elsewhere in the documents therefore still come from databases of the earlier build folder, which no longer exists.
+The rest of the top's fix stage (its route rounds, touch-up and clock trim), its final stage, views and GDS, rev B, the sign-off runs of the top and rev B, and the own checks had not ended when this record was written. The session that ran them ends all runs when it stops, and the build folder may or may not survive into the next session. The figures of the top and rev B elsewhere in the documents therefore still come from databases of the earlier build folder, which no longer exists.
